@@ -262,7 +262,7 @@ def test_nan_rules(name):
     payload_qnan = qnan | sign | 0x5A5
     payload_snan = fmt.infinity | 0x5A5
     cases = [
-        # quiet NaN in a used operand: canonical NaN, no flag
+        # quiet NaN in a used operand
         (FMADD, payload_qnan, one, one, qnan, 0),
         (FMADD, one, payload_qnan, one, qnan, 0),
         (FMADD, one, one, payload_qnan, qnan, 0),
