@@ -745,7 +745,7 @@ to the three registers below are performed as 32-bit word accesses whatever
      - OKAY with no wait state. A read returns 0 and a write is ignored.
    * - Any access while the fabric domain is in reset
      - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. The transfer has no
-       effect and a read returns 0.
+       effect and read data carries no meaning.
 
 The number of wait states depends on the phase between the two clocks and on
 whether the previous register access has finished its handshake. At the
