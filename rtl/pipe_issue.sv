@@ -1,0 +1,70 @@
+module pipe_issue (
+  input  logic         core_clk,
+  input  logic         core_rst_sync_n,
+  input  logic         iss_valid,
+  input  logic [2:0]   iss_op,
+  input  logic         iss_fmt,
+  input  logic [1:0]   iss_rm,
+  input  logic [7:0]   iss_lane_mask,
+  input  logic [6:0]   iss_tag,
+  input  logic [511:0] iss_src_a,
+  input  logic [511:0] iss_src_b,
+  input  logic [511:0] iss_src_c,
+  input  logic [1:0]   iss_mem_sel,
+  input  logic [7:0]   lane_disable,
+  output logic         valid,
+  output logic         negate_a,
+  output logic         negate_c,
+  output logic         multiply_only,
+  output logic         add_only,
+  output logic         fmt,
+  output logic [1:0]   rm,
+  output logic [7:0]   lane_mask,
+  output logic [6:0]   tag,
+  output logic [511:0] src_a,
+  output logic [511:0] src_b,
+  output logic [511:0] src_c,
+  output logic         mem_a,
+  output logic         mem_b,
+  output logic         mem_c,
+  output logic [7:0]   lane_disabled
+);
+
+  localparam logic [2:0] OP_FMSUB = 3'd1;
+  localparam logic [2:0] OP_FNMADD = 3'd2;
+  localparam logic [2:0] OP_FNMSUB = 3'd3;
+  localparam logic [2:0] OP_FMUL = 3'd4;
+  localparam logic [2:0] OP_FADD = 3'd5;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= iss_valid;
+    end
+  end
+
+  // op decoded ahead of the register
+  always_ff @(posedge core_clk) begin
+    negate_a <= (iss_op == OP_FNMADD) || (iss_op == OP_FNMSUB);
+    negate_c <= (iss_op == OP_FMSUB) || (iss_op == OP_FNMSUB);
+    multiply_only <= iss_op == OP_FMUL;
+    add_only <= iss_op == OP_FADD;
+    fmt <= iss_fmt;
+    rm <= iss_rm;
+    lane_mask <= iss_lane_mask;
+    tag <= iss_tag;
+    src_a <= iss_src_a;
+    src_b <= iss_src_b;
+    src_c <= iss_src_c;
+    mem_a <= iss_mem_sel == 2'd1;
+    mem_b <= iss_mem_sel == 2'd2;
+    mem_c <= iss_mem_sel == 2'd3;
+  end
+
+  // lane disable travels with the op from here on
+  always_ff @(posedge core_clk) begin
+    lane_disabled <= lane_disable;
+  end
+
+endmodule
