@@ -1,0 +1,23 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# synthesis of one level: top, output folder, constraints, sources
+# The folder gets the netlist, the inner stages for the equivalence check and the reports.
+define synthesize
+	@mkdir -p $(2)
+	$(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|FLOW-042' $(2)/synth.log || true
+endef
+
+# one layout stage: script, log
+define layout
+	@mkdir -p $(dir $(2))
+	$(PNR) -exit -no_init -no_splash $(1) > $(2) 2>&1 || { grep -v PPL-0070 $(2) | tail -30; exit 1; }
+endef
+
+# equivalence of a netlist with the RTL: top, netlist, synthesis folder, work folder, sources
+define equivalence
+	tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+endef
