@@ -8,7 +8,7 @@ all: help
 help:
 	@echo "targets: model vectors sim synth place signoff (see README.rst)"
 
--include tools/tools.mk
+include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include flow/lane.mk
