@@ -1,0 +1,70 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "fma_lane.sdc: no mode named $mode"
+}
+
+# core clock
+set core_period [expr {$mode eq "func" ? 943 : 5000}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan shift
+if {$mode eq "shift"} {
+    # shift mode holds the scan enable high for the whole test
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# operands
+set operands [get_ports {in_fp128 in_rm[*] in_add_off in_a[*] in_b[*] in_c[*]}]
+set_input_delay {*}$core -max 750 $operands
+set_input_delay {*}$core -min 0 $operands
+
+# controls
+# in_valid and the reset also open the lane clock gate, whose enable is checked at the
+# gate's own clock pin, ahead of the registers, so the top must deliver them early.
+set controls [get_ports {in_valid core_rst_sync_n}]
+set_input_delay {*}$core -max 300 $controls
+set_input_delay {*}$core -min 0 $controls
+
+# result
+set result [get_ports {out_data[*] out_flags[*]}]
+set_output_delay {*}$core -max 450 $result
+set_output_delay {*}$core -min 0 $result
+
+# partial product
+set_output_delay {*}$core -max 780 [get_ports {pp_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {pp_data[*]}]
+
+# fill bus
+set fill_in [get_ports {fill_in_valid fill_in_data[*] fill_in_ecc[*]}]
+set_input_delay {*}$core -max 550 $fill_in
+set_input_delay {*}$core -min 0 $fill_in
+set fill_out [get_ports {fill_out_valid fill_out_data[*] fill_out_ecc[*]}]
+set_output_delay {*}$core -max 455 $fill_out
+set_output_delay {*}$core -min 0 $fill_out
+
+# test
+set scan_delay [expr {$mode eq "func" ? 580 : 2200}]
+set_input_delay {*}$core -max $scan_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $scan_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 580 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
