@@ -1,0 +1,42 @@
+source flow/common/kit.tcl
+source flow/common/scan.tcl
+source flow/common/reports.tcl
+set_thread_count 4
+
+read_kit_liberty SS
+read_db build/fma_lane/floorplan.odb
+read_sdc constraints/fma_lane.sdc
+kit_wire_rc
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# placement for the scan order
+global_placement -density 0.6
+set lengths [stitch_scan_chains [scan_flops_of_clock core_clk] \
+    {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+puts "place: scan chains of $lengths flops"
+
+# placement
+global_placement -timing_driven -density 0.6
+report_cell_count global build/fma_lane/reports/global_cells.txt
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_cell_count place build/fma_lane/reports/place_cells.txt
+report_worst_slack -max
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > build/fma_lane/reports/place_setup.txt
+report_checks -path_delay max -group_path_count 200 -format end > build/fma_lane/reports/place_setup_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/fma_lane/reports/place_electrical.txt
+
+write_db build/fma_lane/place.odb
+write_def build/fma_lane/place.def
+write_verilog build/fma_lane/place.v
