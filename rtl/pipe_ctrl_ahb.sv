@@ -113,9 +113,7 @@ module pipe_ctrl_ahb (
   end
 
   assign request = state[1];
-
-  // ready and okay while the fabric side is in reset
-  assign ahb_hreadyout = ~state[0] | ~fabric_rst_sync_n;
-  assign ahb_hresp = state[2] & fabric_rst_sync_n;
+  assign ahb_hreadyout = ~state[0];
+  assign ahb_hresp = state[2];
 
 endmodule
