@@ -1,5 +1,6 @@
 #!/bin/bash
-# usage: tools/equivalence.sh TOP NETLIST SYNTH_FOLDER WORK_FOLDER SOURCES..
+# usage: tools/equivalence.sh TOP NETLIST SYNTH_FOLDER WORK_FOLDER CLOCKS SOURCES..
+# CLOCKS lists every clock port, parted by commas.
 # Proves a netlist with stitched scan chains equal to the RTL with scan_en held low.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real work folder with its inputs one folder below.
@@ -8,7 +9,8 @@ top=$1
 netlist=$2
 stages=$3/stages
 work=$4
-shift 4
+clocks=$5
+shift 5
 
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
@@ -36,14 +38,16 @@ gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['core_clk']
+clock: ['${clocks//,/\', \'}']
 constants: {scan_en: 0}
 hints: ['in/stages']
 report_json: 'report.json'
@@ -51,6 +55,10 @@ log_file: 'eqcheck.log'
 threads: 2
 budget_wall_s: 1800
 JOB
+# glitches and crossings between several clocks are not judged here
+if [[ $clocks == *,* ]]; then
+    echo "control_rule: off" >> "$work/job.yaml"
+fi
 
 cd "$work"
 set +e

@@ -39,4 +39,3 @@ report_results
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/timing.rpt
 write_netlist $out/$top.v
-write_cell_counts -netlist $out/$top.v -top $top $out/counts.txt

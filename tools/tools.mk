@@ -17,7 +17,14 @@ define layout
 	$(PNR) -exit -no_init -no_splash $(1) > $(2) 2>&1 || { grep -v PPL-0070 $(2) | tail -30; exit 1; }
 endef
 
-# equivalence of a netlist with the RTL: top, netlist, synthesis folder, work folder, sources
+# equivalence of a netlist with the RTL: top, netlist, synthesis folder, work folder,
+# clocks parted by commas, sources
 define equivalence
-	tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+	tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(6)
+endef
+
+# a picture of a layout from its DEF: script, log
+# The layout tool draws no pictures, so OpenROAD draws them without a display.
+define picture
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
