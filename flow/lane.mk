@@ -5,11 +5,12 @@ LANE_RTL = rtl/fma_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/clk_gate.sv
 LANE_SDC := constraints/fma_lane.sdc
 LANE_COMMON := flow/common/kit.tcl flow/common/scan.tcl flow/common/reports.tcl
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-ci
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture lane-ci
 lane-synth: $(LANE)/synth/fma_lane.v
 lane-floorplan: $(LANE)/floorplan.odb
 lane-place: $(LANE)/place.odb
 lane-views: $(LANE)/views/fma_lane_ss.lib
+lane-picture: $(LANE)/reports/place.png
 
 # synthesis
 $(LANE)/stamps/synth: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl FORCE
@@ -46,9 +47,12 @@ $(LANE)/stamps/views: $(LANE_VIEW_INPUTS) FORCE
 $(LANE)/views/fma_lane_ss.lib: $(LANE)/stamps/views
 	$(call layout,flow/lane/views.tcl,$(LANE)/logs/views.log)
 
+$(LANE)/reports/place.png: $(LANE)/place.odb flow/lane/picture.tcl
+	$(call picture,flow/lane/picture.tcl,$(LANE)/logs/picture.log)
+
 # continuous integration: constraints, macros and supplies of the placed tile, then its
 # netlist against the RTL
 lane-ci: $(LANE)/place.odb
 	$(call layout,flow/lane/checks.tcl,$(LANE)/logs/checks.log)
 	$(call layout,flow/lane/equivalence.tcl,$(LANE)/logs/equivalence_netlist.log)
-	$(call equivalence,fma_lane,$(LANE)/place_equivalence.v,$(LANE)/synth,$(LANE)/equivalence,$(LANE_RTL))
+	$(call equivalence,fma_lane,$(LANE)/place_equivalence.v,$(LANE)/synth,$(LANE)/equivalence,core_clk,$(LANE_RTL))

@@ -8,9 +8,11 @@ proc strict_read_sdc {file} {
     }
 }
 
-# fails on unconstrained endpoints, ports without delays, unclocked registers and loops
+# Fails on unconstrained endpoints, outputs without delays, unclocked registers, loops and
+# lost generated clocks. Inputs are left out, since an asynchronous input has a bound and
+# no delay.
 proc check_constrained {} {
-    tee -variable text -quiet {check_setup -verbose}
+    tee -variable text -quiet {check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock -loops -generated_clocks}
     if {[string trim $text] ne ""} {
         error "constraints leave gaps:\n$text"
     }

@@ -56,3 +56,37 @@ proc report_cell_count {stage file} {
     close $out
     puts -nonewline $text
 }
+
+proc register_group {pin} {
+    set name [get_full_name $pin]
+    regsub {/[A-Z]+$} $name "" name
+    regsub {\$_[A-Z0-9_]+$} $name "" name
+    regsub -all {\[[0-9]+\]} $name "" name
+    return $name
+}
+
+# The worst setup endpoints, summed up by the registers or ports at both ends with their
+# indexes dropped, so that a path between two pipeline stages shows as one row.
+proc report_stage_paths {file endpoints} {
+    set rows [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count $endpoints -endpoint_path_count 1 -sort_by_slack] {
+        set key [list [register_group [get_property $path startpoint]] [register_group [get_property $path endpoint]]]
+        set slack [get_property $path slack]
+        if {[dict exists $rows $key]} {
+            lassign [dict get $rows $key] count worst
+            dict set rows $key [list [incr count] [expr {min($worst, $slack)}]]
+        } else {
+            dict set rows $key [list 1 $slack]
+        }
+    }
+    set lines {}
+    dict for {key value} $rows {
+        lappend lines [list {*}$key {*}$value]
+    }
+    set out [open $file w]
+    puts $out [format "%-28s %-28s %9s %10s" from to endpoints worst_ps]
+    foreach line [lsort -real -index 3 $lines] {
+        puts $out [format "%-28s %-28s %9d %10.1f" {*}$line]
+    }
+    close $out
+}

@@ -8,7 +8,7 @@ read_db build/fma_lane/floorplan.odb
 read_sdc constraints/fma_lane.sdc
 kit_wire_rc
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # placement for the scan order
 global_placement -density 0.6
@@ -22,7 +22,7 @@ report_cell_count global build/fma_lane/reports/global_cells.txt
 
 # electrical repair
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 detailed_placement
 check_placement -verbose
@@ -35,6 +35,7 @@ report_wns
 report_tns
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > build/fma_lane/reports/place_setup.txt
 report_checks -path_delay max -group_path_count 200 -format end > build/fma_lane/reports/place_setup_ends.txt
+report_stage_paths build/fma_lane/reports/place_stage_paths.txt 500
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/fma_lane/reports/place_electrical.txt
 
 write_db build/fma_lane/place.odb

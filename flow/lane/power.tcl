@@ -11,8 +11,8 @@ add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
 
 # straps
-# Both strap layers repeat every 20 rows. At that pitch a strap segment carries about a
-# quarter milliampere, which keeps the tile's share of the drop well under its 1%.
+# Both strap layers repeat every 20 rows. The fill-bus pins are placed after the grid, on
+# the M6 tracks that the straps leave free.
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 
