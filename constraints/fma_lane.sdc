@@ -49,7 +49,7 @@ set_output_delay {*}$core -max 450 $result
 set_output_delay {*}$core -min 0 $result
 
 # partial product
-set_output_delay {*}$core -max 780 [get_ports {pp_data[*]}]
+set_output_delay {*}$core -max 750 [get_ports {pp_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {pp_data[*]}]
 
 # fill bus
