@@ -39,6 +39,10 @@ module fma_lane (
   logic [56:0]        multiplier;
   logic [52:0]        addend;
   logic [7:0]         align_shift;
+  logic               addend_absent;
+  logic               addend_anchor;
+  logic               shift_beyond;
+  logic               addend_far;
   logic [12:0]        base_exponent;
   logic               product_sign;
   logic               subtract;
@@ -61,6 +65,7 @@ module fma_lane (
   logic [58:0]  tree6_e3;
   logic [162:0] addend_e3;
   logic [52:0]  below_e3;
+  logic         far_e3;
   logic [12:0]  base_e3;
   logic         product_sign_e3;
   logic         subtract_e3;
@@ -89,6 +94,8 @@ module fma_lane (
   logic         sticky_e5;
   logic [12:0]  top_exponent_e5;
   logic [7:0]   limit_e5;
+  logic [8:0]   limit_plus_one_e5;
+  logic [8:0]   limit_plus_two_e5;
   logic         product_sign_e5;
   logic         subtract_e5;
   logic [1:0]   rm_e5;
@@ -99,11 +106,10 @@ module fma_lane (
   logic         result_sign;
   logic [7:0]   coarse_shift;
   logic [1:0]   fine_limit;
-  logic [12:0]  shifted_exponent;
   logic [162:0] magnitude_e6;
   logic [7:0]   coarse_shift_e6;
   logic [1:0]   fine_limit_e6;
-  logic [12:0]  exponent_e6;
+  logic [12:0]  top_exponent_e6;
   logic         sign_e6;
   logic         sticky_e6;
   logic         product_sign_e6;
@@ -173,6 +179,9 @@ module fma_lane (
     .multiplier    (multiplier),
     .addend        (addend),
     .align_shift   (align_shift),
+    .addend_absent (addend_absent),
+    .addend_anchor (addend_anchor),
+    .shift_beyond  (shift_beyond),
     .base_exponent (base_exponent),
     .product_sign  (product_sign),
     .subtract      (subtract),
@@ -194,11 +203,14 @@ module fma_lane (
   );
 
   lane_align u_align (
-    .addend   (addend),
-    .shift    (align_shift),
-    .subtract (subtract),
-    .window   (addend_window),
-    .below    (addend_below)
+    .addend (addend),
+    .shift  (align_shift),
+    .absent (addend_absent),
+    .anchor (addend_anchor),
+    .beyond (shift_beyond),
+    .window (addend_window),
+    .below  (addend_below),
+    .far    (addend_far)
   );
 
   // Only the bits that can toggle are kept: each row's lowest bit is followed by a constant
@@ -213,6 +225,7 @@ module fma_lane (
     tree6_e3 <= {first_rows[6][113:56], first_rows[6][54]};
     addend_e3 <= addend_window;
     below_e3 <= addend_below;
+    far_e3 <= addend_far;
     base_e3 <= base_exponent;
     product_sign_e3 <= product_sign;
     subtract_e3 <= subtract;
@@ -244,7 +257,7 @@ module fma_lane (
 
   lane_tree_final u_tree_final (
     .rows   (tree_rows),
-    .addend ({subtract_e3, subtract_e3, addend_e3}),
+    .addend ({subtract_e3, subtract_e3, addend_e3 ^ {163{subtract_e3}}}),
     .sum    (carry_save_sum),
     .carry  (carry_save_carry)
   );
@@ -254,7 +267,7 @@ module fma_lane (
   always_ff @(posedge gclk) begin
     sum_e4 <= carry_save_sum;
     carry_e4 <= carry_save_carry[164:3];
-    sticky_e4 <= |below_e3;
+    sticky_e4 <= far_e3 | (|below_e3);
     top_exponent_e4 <= base_e3 + 13'd162;
     limit_e4 <= limit_wide[13] ? 8'd0 : ((|limit_wide[12:8]) ? 8'd255 : limit_wide[7:0]);
     product_sign_e4 <= product_sign_e3;
@@ -276,6 +289,8 @@ module fma_lane (
     sticky_e5 <= sticky_e4;
     top_exponent_e5 <= top_exponent_e4;
     limit_e5 <= limit_e4;
+    limit_plus_one_e5 <= {1'b0, limit_e4} + 9'd1;
+    limit_plus_two_e5 <= {1'b0, limit_e4} + 9'd2;
     product_sign_e5 <= product_sign_e4;
     subtract_e5 <= subtract_e4;
     rm_e5 <= rm_e4;
@@ -287,25 +302,25 @@ module fma_lane (
 
   // E6 add select, normalization amount
   lane_select u_select (
-    .sum          (sum_e5),
-    .indicator    (indicator_e5),
-    .subtract     (subtract_e5),
-    .sticky       (sticky_e5),
-    .product_sign (product_sign_e5),
-    .top_exponent (top_exponent_e5),
-    .shift_limit  (limit_e5),
-    .magnitude    (magnitude),
-    .sign         (result_sign),
-    .coarse_shift (coarse_shift),
-    .fine_limit   (fine_limit),
-    .exponent     (shifted_exponent)
+    .sum            (sum_e5),
+    .indicator      (indicator_e5),
+    .subtract       (subtract_e5),
+    .sticky         (sticky_e5),
+    .product_sign   (product_sign_e5),
+    .shift_limit    (limit_e5),
+    .limit_plus_one (limit_plus_one_e5),
+    .limit_plus_two (limit_plus_two_e5),
+    .magnitude      (magnitude),
+    .sign           (result_sign),
+    .coarse_shift   (coarse_shift),
+    .fine_limit     (fine_limit)
   );
 
   always_ff @(posedge gclk) begin
     magnitude_e6 <= magnitude;
     coarse_shift_e6 <= coarse_shift;
     fine_limit_e6 <= fine_limit;
-    exponent_e6 <= shifted_exponent;
+    top_exponent_e6 <= top_exponent_e5;
     sign_e6 <= result_sign;
     sticky_e6 <= sticky_e5;
     product_sign_e6 <= product_sign_e5;
@@ -319,7 +334,7 @@ module fma_lane (
     .magnitude    (magnitude_e6),
     .coarse_shift (coarse_shift_e6),
     .fine_limit   (fine_limit_e6),
-    .exponent_in  (exponent_e6),
+    .top_exponent (top_exponent_e6),
     .sticky_in    (sticky_e6),
     .significand  (significand),
     .round_bit    (round_bit),

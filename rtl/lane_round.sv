@@ -67,7 +67,8 @@ module lane_round (
   assign tiny = ~hidden & ~(&significand[51:0] & round_bit & increment_unbounded);
 
   assign exponent_high = ~exponent[12] & (exponent[11] | &exponent[10:0]);
-  assign overflow = hidden & (exponent_high | &rounded[62:52]);
+  // overflow is decided beside the increment, not from its carry
+  assign overflow = hidden & (exponent_high | ((exponent[11:0] == 12'd2046) & (&significand[51:0]) & increment));
   assign inexact = round_bit | tail | overflow;
   assign underflow = tiny & inexact;
 

@@ -4,24 +4,34 @@ module lane_select (
   input  logic         subtract,
   input  logic         sticky,
   input  logic         product_sign,
-  input  logic [12:0]  top_exponent,
   input  logic [7:0]   shift_limit,
+  input  logic [8:0]   limit_plus_one,
+  input  logic [8:0]   limit_plus_two,
   output logic [162:0] magnitude,
   output logic         sign,
   output logic [7:0]   coarse_shift,
-  output logic [1:0]   fine_limit,
-  output logic [12:0]  exponent
+  output logic [1:0]   fine_limit
 );
 
+  logic [164:0] ones_below;
   logic [164:0] sum_plus_one;
   logic         negative;
   logic [7:0]   anticipated;
-  logic [7:0]   anticipated_low;
-  logic [7:0]   headroom;
+  logic         anticipated_small;
+  logic         at_limit;
+  logic         one_below_limit;
 
   // magnitude without recomplement: the negative case takes the inverse of the sum,
   // a positive difference needs the +1 unless alignment dropped addend bits
-  assign sum_plus_one = sum + 165'd1;
+  // increment by a parallel prefix of trailing ones
+  always_comb begin
+    ones_below = {sum[163:0], 1'b1};
+    for (int distance = 1; distance < 165; distance = distance * 2) begin
+      ones_below = ones_below & ((ones_below << distance) | ((165'd1 << distance) - 165'd1));
+    end
+  end
+
+  assign sum_plus_one = sum ^ ones_below;
   assign negative = subtract & sum_plus_one[164];
   assign sign = product_sign ^ negative;
 
@@ -41,10 +51,23 @@ module lane_select (
     .count (anticipated)
   );
 
-  assign anticipated_low = (anticipated > 8'd2) ? anticipated - 8'd2 : 8'd0;
-  assign coarse_shift = (anticipated_low > shift_limit) ? shift_limit : anticipated_low;
-  assign headroom = shift_limit - coarse_shift;
-  assign fine_limit = (headroom > 8'd2) ? 2'd2 : headroom[1:0];
-  assign exponent = top_exponent - {5'b0, coarse_shift};
+  // The coarse shift is two less than the anticipated count, capped by the subnormal limit.
+  // Comparisons are made against the limit plus one and plus two, which arrive early.
+  assign anticipated_small = anticipated < 8'd2;
+  assign at_limit = anticipated_small ? (shift_limit == 8'd0) : ({1'b0, anticipated} >= limit_plus_two);
+  assign one_below_limit = anticipated_small ? (shift_limit <= 8'd1) : ({1'b0, anticipated} >= limit_plus_one);
+
+  always_comb begin
+    if (at_limit) begin
+      coarse_shift = shift_limit;
+      fine_limit = 2'd0;
+    end else if (anticipated_small) begin
+      coarse_shift = 8'd0;
+      fine_limit = one_below_limit ? 2'd1 : 2'd2;
+    end else begin
+      coarse_shift = anticipated - 8'd2;
+      fine_limit = one_below_limit ? 2'd1 : 2'd2;
+    end
+  end
 
 endmodule

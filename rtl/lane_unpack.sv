@@ -8,6 +8,9 @@ module lane_unpack (
   output logic [56:0]        multiplier,
   output logic [52:0]        addend,
   output logic [7:0]         align_shift,
+  output logic               addend_absent,
+  output logic               addend_anchor,
+  output logic               shift_beyond,
   output logic [12:0]        base_exponent,
   output logic               product_sign,
   output logic               subtract,
@@ -49,10 +52,7 @@ module lane_unpack (
   logic [11:0] exponent_sum;
   logic [13:0] shift_raw;
   logic        shift_negative;
-  logic        shift_beyond;
-  logic        addend_absent;
   logic        product_zero;
-  logic        addend_anchor;
 
   // operand classes
   assign exponent_a_zero = ~|op_a[62:52];
@@ -111,17 +111,7 @@ module lane_unpack (
   assign product_zero = a_zero | b_zero;
   assign addend_anchor = ~addend_absent & (product_zero | shift_negative);
 
-  always_comb begin
-    if (addend_absent) begin
-      align_shift = 8'd163;
-    end else if (addend_anchor) begin
-      align_shift = 8'd0;
-    end else if (shift_beyond) begin
-      align_shift = 8'd163;
-    end else begin
-      align_shift = shift_raw[7:0];
-    end
-  end
+  assign align_shift = shift_raw[7:0];
 
   // biased weight of window bit 0
   assign base_exponent = addend_anchor ? ({2'b0, exponent_c} - 13'd162) : ({1'b0, exponent_sum} - 13'd1129);
