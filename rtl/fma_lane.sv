@@ -213,8 +213,8 @@ module fma_lane (
     .far    (addend_far)
   );
 
-  // Only the bits that can toggle are kept: each row's lowest bit is followed by a constant
-  // zero, and the constant one above some rows is restored in E4.
+  // only the bits that can toggle are registered, since each row's lowest bit is followed
+  // by a constant zero and four rows carry a constant one, which E4 puts back
   always_ff @(posedge gclk) begin
     tree0_e3 <= first_rows[0][86:0];
     tree1_e3 <= {first_rows[1][76:6], first_rows[1][4]};

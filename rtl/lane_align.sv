@@ -11,8 +11,8 @@ module lane_align (
 
   logic [215:0] shifted;
 
-  // The shifter takes the raw difference so that its low stages start on the early adder bits.
-  // The out-of-range cases are applied behind it.
+  // the shifter takes the raw difference so that its first stages start on the early low
+  // bits of the exponent adder, and the out-of-range cases are applied behind it
   assign shifted = {addend, 163'b0} >> shift;
 
   always_comb begin

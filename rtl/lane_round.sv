@@ -53,8 +53,8 @@ module lane_round (
 
   assign rounded = {(hidden ? exponent[10:0] : 11'd0), significand[51:0]} + {62'b0, increment};
 
-  // Tininess after rounding: a result just below the normal range is not tiny when rounding
-  // it to 53 bits with unbounded exponent carries up to the smallest normal.
+  // tininess after rounding, where a result just below the normal range is not tiny if
+  // rounding it to 53 bits with unbounded exponent carries it up to the smallest normal
   assign tail_unbounded = sticky;
   always_comb begin
     case (rounding_mode)

@@ -21,8 +21,6 @@ module lane_select (
   logic         at_limit;
   logic         one_below_limit;
 
-  // magnitude without recomplement: the negative case takes the inverse of the sum,
-  // a positive difference needs the +1 unless alignment dropped addend bits
   // increment by a parallel prefix of trailing ones
   always_comb begin
     ones_below = {sum[163:0], 1'b1};
@@ -35,6 +33,8 @@ module lane_select (
   assign negative = subtract & sum_plus_one[164];
   assign sign = product_sign ^ negative;
 
+  // magnitude without recomplement, where a negative sum is inverted and a positive
+  // difference takes the +1 unless alignment dropped addend bits
   always_comb begin
     if (negative) begin
       magnitude = ~sum[162:0];
@@ -51,8 +51,8 @@ module lane_select (
     .count (anticipated)
   );
 
-  // The coarse shift is two less than the anticipated count, capped by the subnormal limit.
-  // Comparisons are made against the limit plus one and plus two, which arrive early.
+  // the coarse shift is two less than the anticipated count, capped by the subnormal limit,
+  // and is compared with the limit plus one and plus two, which arrive early
   assign anticipated_small = anticipated < 8'd2;
   assign at_limit = anticipated_small ? (shift_limit == 8'd0) : ({1'b0, anticipated} >= limit_plus_two);
   assign one_below_limit = anticipated_small ? (shift_limit <= 8'd1) : ({1'b0, anticipated} >= limit_plus_one);

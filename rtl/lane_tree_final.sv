@@ -55,9 +55,9 @@ module lane_tree_final (
     .carry (level8[1])
   );
 
-  // The product is below 2^114, so bit 114 of the modular sum is zero and the carry into it
-  // equals the XOR of the two bit-114 inputs. That carry becomes the sign of the carry row,
-  // which makes the pair an exact signed sum for the adder and the leading-zero anticipator.
+  // the product is below 2^114, so bit 114 of the modular sum is zero and the carry into it
+  // is the XOR of the two bit-114 inputs. Taken as the sign of the carry row, it makes the
+  // pair an exact signed sum, which the leading-zero anticipation relies on.
   assign product_borrow = level8[0][114] ^ level8[1][114];
   assign product_sum = {49'b0, level8[0][113:0], 2'b0};
   assign product_carry = {{49{product_borrow}}, level8[1][113:0], 2'b0};

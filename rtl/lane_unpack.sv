@@ -101,8 +101,8 @@ module lane_unpack (
   assign exponent_b = {op_b[62:53], op_b[52] | exponent_b_zero};
   assign exponent_c = {op_c[62:53], op_c[52] | exponent_c_zero};
 
-  // The addend starts 56 bits above the product's lowest bit, so the right shift is
-  // ea + eb - ec + 56 with unbiased exponents.
+  // the addend starts 56 bits above the product's lowest bit, so the right shift is
+  // ea + eb - ec + 56 with unbiased exponents
   assign exponent_sum = {1'b0, exponent_a} + {1'b0, exponent_b};
   assign shift_raw = {2'b0, exponent_sum} - {3'b0, exponent_c} - 14'd967;
   assign shift_negative = shift_raw[13];
