@@ -37,11 +37,11 @@ module fma_lane (
   // E3 combinational
   logic [56:0]        multiplicand;
   logic [56:0]        multiplier;
-  logic [52:0]        addend;
-  logic [7:0]         align_shift;
-  logic               addend_absent;
+  logic [59:0]        addend_partial;
+  logic [2:0]         align_fine;
+  logic [4:0]         align_coarse;
   logic               addend_anchor;
-  logic               shift_beyond;
+  logic               addend_beyond;
   logic               addend_far;
   logic [12:0]        base_exponent;
   logic               product_sign;
@@ -52,8 +52,6 @@ module fma_lane (
   logic               invalid;
   logic [28:0][114:0] booth_rows;
   logic [6:0][114:0]  first_rows;
-  logic [162:0]       addend_window;
-  logic [52:0]        addend_below;
 
   // E3 registers
   logic [86:0]  tree0_e3;
@@ -63,8 +61,11 @@ module fma_lane (
   logic [73:0]  tree4_e3;
   logic [67:0]  tree5_e3;
   logic [58:0]  tree6_e3;
-  logic [162:0] addend_e3;
-  logic [52:0]  below_e3;
+  logic [59:0]  addend_e3;
+  logic [2:0]   align_fine_e3;
+  logic [4:0]   align_coarse_e3;
+  logic         anchor_e3;
+  logic         beyond_e3;
   logic         far_e3;
   logic [12:0]  base_e3;
   logic         product_sign_e3;
@@ -74,6 +75,8 @@ module fma_lane (
 
   // E4
   logic [6:0][114:0] tree_rows;
+  logic [162:0]      addend_window;
+  logic              addend_sticky;
   logic [164:0]      carry_save_sum;
   logic [164:0]      carry_save_carry;
   logic [13:0]       limit_wide;
@@ -168,27 +171,28 @@ module fma_lane (
     fp128_e2 <= in_fp128;
   end
 
-  // E3 booth recoding, first compression, alignment
+  // E3 booth recoding, first compression, exponent difference, first alignment steps
   lane_unpack u_unpack (
-    .op_a          (op_a_e2),
-    .op_b          (op_b_e2),
-    .op_c          (op_c_e2),
-    .add_off       (add_off_e2),
-    .fp128         (fp128_e2),
-    .multiplicand  (multiplicand),
-    .multiplier    (multiplier),
-    .addend        (addend),
-    .align_shift   (align_shift),
-    .addend_absent (addend_absent),
-    .addend_anchor (addend_anchor),
-    .shift_beyond  (shift_beyond),
-    .base_exponent (base_exponent),
-    .product_sign  (product_sign),
-    .subtract      (subtract),
-    .special       (special),
-    .special_nan   (special_nan),
-    .special_sign  (special_sign),
-    .invalid       (invalid)
+    .op_a           (op_a_e2),
+    .op_b           (op_b_e2),
+    .op_c           (op_c_e2),
+    .add_off        (add_off_e2),
+    .fp128          (fp128_e2),
+    .multiplicand   (multiplicand),
+    .multiplier     (multiplier),
+    .addend_partial (addend_partial),
+    .align_fine     (align_fine),
+    .align_coarse   (align_coarse),
+    .addend_anchor  (addend_anchor),
+    .addend_beyond  (addend_beyond),
+    .addend_far     (addend_far),
+    .base_exponent  (base_exponent),
+    .product_sign   (product_sign),
+    .subtract       (subtract),
+    .special        (special),
+    .special_nan    (special_nan),
+    .special_sign   (special_sign),
+    .invalid        (invalid)
   );
 
   lane_booth u_booth (
@@ -202,17 +206,6 @@ module fma_lane (
     .reduced (first_rows)
   );
 
-  lane_align u_align (
-    .addend (addend),
-    .shift  (align_shift),
-    .absent (addend_absent),
-    .anchor (addend_anchor),
-    .beyond (shift_beyond),
-    .window (addend_window),
-    .below  (addend_below),
-    .far    (addend_far)
-  );
-
   // only the bits that can toggle are registered, since each row's lowest bit is followed
   // by a constant zero and four rows carry a constant one, which E4 puts back
   always_ff @(posedge gclk) begin
@@ -223,8 +216,11 @@ module fma_lane (
     tree4_e3 <= {first_rows[4][112:40], first_rows[4][38]};
     tree5_e3 <= {first_rows[5][113:47], first_rows[5][45]};
     tree6_e3 <= {first_rows[6][113:56], first_rows[6][54]};
-    addend_e3 <= addend_window;
-    below_e3 <= addend_below;
+    addend_e3 <= addend_partial;
+    align_fine_e3 <= align_fine;
+    align_coarse_e3 <= align_coarse;
+    anchor_e3 <= addend_anchor;
+    beyond_e3 <= addend_beyond;
     far_e3 <= addend_far;
     base_e3 <= base_exponent;
     product_sign_e3 <= product_sign;
@@ -233,7 +229,7 @@ module fma_lane (
     special_e3 <= {special, special_nan, special_sign, invalid};
   end
 
-  // E4 compression to carry-save, 3:2 with the addend
+  // E4 alignment by multiples of 8, compression to carry-save, 3:2 with the addend
   always_comb begin
     tree_rows = '0;
     tree_rows[0][86:0] = tree0_e3;
@@ -255,9 +251,20 @@ module fma_lane (
     tree_rows[6][114] = 1'b1;
   end
 
+  lane_align u_align (
+    .partial (addend_e3),
+    .fine    (align_fine_e3),
+    .coarse  (align_coarse_e3),
+    .anchor  (anchor_e3),
+    .beyond  (beyond_e3),
+    .far     (far_e3),
+    .window  (addend_window),
+    .sticky  (addend_sticky)
+  );
+
   lane_tree_final u_tree_final (
     .rows   (tree_rows),
-    .addend ({subtract_e3, subtract_e3, addend_e3 ^ {163{subtract_e3}}}),
+    .addend ({subtract_e3, subtract_e3, addend_window ^ {163{subtract_e3}}}),
     .sum    (carry_save_sum),
     .carry  (carry_save_carry)
   );
@@ -267,7 +274,7 @@ module fma_lane (
   always_ff @(posedge gclk) begin
     sum_e4 <= carry_save_sum;
     carry_e4 <= carry_save_carry[164:3];
-    sticky_e4 <= far_e3 | (|below_e3);
+    sticky_e4 <= addend_sticky;
     top_exponent_e4 <= base_e3 + 13'd162;
     limit_e4 <= limit_wide[13] ? 8'd0 : ((|limit_wide[12:8]) ? 8'd255 : limit_wide[7:0]);
     product_sign_e4 <= product_sign_e3;

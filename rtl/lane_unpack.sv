@@ -6,11 +6,12 @@ module lane_unpack (
   input  logic               fp128,
   output logic [56:0]        multiplicand,
   output logic [56:0]        multiplier,
-  output logic [52:0]        addend,
-  output logic [7:0]         align_shift,
-  output logic               addend_absent,
+  output logic [59:0]        addend_partial,
+  output logic [2:0]         align_fine,
+  output logic [4:0]         align_coarse,
   output logic               addend_anchor,
-  output logic               shift_beyond,
+  output logic               addend_beyond,
+  output logic               addend_far,
   output logic [12:0]        base_exponent,
   output logic               product_sign,
   output logic               subtract,
@@ -52,7 +53,10 @@ module lane_unpack (
   logic [11:0] exponent_sum;
   logic [13:0] shift_raw;
   logic        shift_negative;
+  logic        shift_beyond;
   logic        product_zero;
+  logic        addend_absent;
+  logic [52:0] addend;
 
   // operand classes
   assign exponent_a_zero = ~|op_a[62:52];
@@ -111,7 +115,14 @@ module lane_unpack (
   assign product_zero = a_zero | b_zero;
   assign addend_anchor = ~addend_absent & (product_zero | shift_negative);
 
-  assign align_shift = shift_raw[7:0];
+
+  // the first three shift steps are taken here on the early low bits of the difference,
+  // and the steps by multiples of 8 and the out-of-range cases in E4
+  assign align_fine = shift_raw[2:0];
+  assign align_coarse = shift_raw[7:3];
+  assign addend_partial = {addend, 7'b0} >> align_fine;
+  assign addend_beyond = shift_beyond;
+  assign addend_far = shift_beyond & ~addend_anchor & ~addend_absent;
 
   // biased weight of window bit 0
   assign base_exponent = addend_anchor ? ({2'b0, exponent_c} - 13'd162) : ({1'b0, exponent_sum} - 13'd1129);
