@@ -24,7 +24,6 @@ module lane_round (
   logic        hidden;
   logic        tail;
   logic        increment;
-  logic        tail_unbounded;
   logic        increment_unbounded;
   logic [62:0] rounded;
   logic        exponent_high;
@@ -55,13 +54,12 @@ module lane_round (
 
   // tininess after rounding, where a result just below the normal range is not tiny if
   // rounding it to 53 bits with unbounded exponent carries it up to the smallest normal
-  assign tail_unbounded = sticky;
   always_comb begin
     case (rounding_mode)
-      RNE:     increment_unbounded = next_bit & (tail_unbounded | round_bit);
+      RNE:     increment_unbounded = next_bit & (sticky | round_bit);
       RTZ:     increment_unbounded = 1'b0;
-      RUP:     increment_unbounded = ~sign & (next_bit | tail_unbounded);
-      default: increment_unbounded = sign & (next_bit | tail_unbounded);
+      RUP:     increment_unbounded = ~sign & (next_bit | sticky);
+      default: increment_unbounded = sign & (next_bit | sticky);
     endcase
   end
   assign tiny = ~hidden & ~(&significand[51:0] & round_bit & increment_unbounded);
