@@ -49,10 +49,14 @@ set_output_delay {*}$core -max 450 $result
 set_output_delay {*}$core -min 0 $result
 
 # partial product
+# The back end's E6 logic follows these outputs, so the tile keeps only clock-to-output,
+# the inverter behind a QN-only flop and the port buffer.
 set_output_delay {*}$core -max 750 [get_ports {pp_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {pp_data[*]}]
 
 # fill bus
+# The block's west and east budgets plus the port buffer and the margin wire at each end.
+# Between neighbouring tiles both budgets together still leave room in one period.
 set fill_in [get_ports {fill_in_valid fill_in_data[*] fill_in_ecc[*]}]
 set_input_delay {*}$core -max 550 $fill_in
 set_input_delay {*}$core -min 0 $fill_in
@@ -61,6 +65,7 @@ set_output_delay {*}$core -max 455 $fill_out
 set_output_delay {*}$core -min 0 $fill_out
 
 # test
+# the top's budget plus a buffered run from the block's south port to the farthest tile
 set scan_delay [expr {$mode eq "func" ? 580 : 2200}]
 set_input_delay {*}$core -max $scan_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
