@@ -1,5 +1,15 @@
+# Words after the constraints are RTL sources, or Liberty views of hardened blocks, such
+# as the lane's, which the top then times in place of a guess at its black box.
 lassign $argv top out sdc
-set sources [lrange $argv 3 end]
+set sources {}
+set views {}
+foreach word [lrange $argv 3 end] {
+    if {[regexp {\.lib(\.gz)?$} $word]} {
+        lappend views $word
+    } else {
+        lappend sources $word
+    }
+}
 file mkdir $out
 
 set_thread_count 2
@@ -14,6 +24,9 @@ foreach vt {RVT LVT SLVT} {
 }
 if {$top eq "fma_pipe"} {
     read_liberty $lib_dir/fakeregfile_64x64.lib
+}
+foreach view $views {
+    read_liberty $view
 }
 
 # platform bars, less the clock gate that the RTL names
