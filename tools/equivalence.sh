@@ -34,7 +34,8 @@ cp -r "$(realpath "$stages")" "$work/in/stages"
 
 # the scan outputs are tied low in the RTL and end the chains in the netlist
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
-    -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@" > "$work/ref.log" 2>&1
+    -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@" > "$work/ref.log" 2>&1 \
+    || { tail -20 "$work/ref.log"; exit 4; }
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
