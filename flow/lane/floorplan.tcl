@@ -11,8 +11,9 @@ read_sdc constraints/fma_lane.sdc
 kit_wire_rc
 
 # die size
-# The scan swap, the port buffers and the clock tree, hold and repair buffers all come after
-# this step, so the core is sized for the netlist with them at the specification's 52%.
+# The scan swap, the port buffers and the placement, tree, hold and repair buffers all come
+# after this step, so the core is sized for the netlist with them at the specification's
+# 52%. The last group took 6.5% of the scan netlist's area on the trial placement.
 set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.27
@@ -20,7 +21,7 @@ set netlist_area [cell_area [$block getInsts]]
 set scan_growth [scan_swap_growth [$block getInsts]]
 set port_count [llength [$block getBTerms]]
 set port_buffers [expr {$port_count * [master_area BUFx2_ASAP7_75t_R]}]
-set later_share 0.05
+set later_share 0.07
 set utilization 0.52
 set core_area [expr {($netlist_area + $scan_growth + $port_buffers) * (1 + $later_share) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area) / $site_width) * $site_width}]
