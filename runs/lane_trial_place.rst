@@ -9,8 +9,9 @@ threads and synthesis on 2. The whole target took 37 s, of which the CI part
 separate clean run.
 
 Timing is at SS (0.63 V, 100 C) with ideal clocks, the 5% early and late derates, 30 ps
-setup uncertainty and wire parasitics estimated from placement. No clock tree was built,
-so hold, clock gating after the tree and clock skew were not judged.
+setup uncertainty and wire parasitics estimated from placement. The flow stops before the
+clock tree, so hold, clock gating after the tree and skew were seen only in the runs by
+hand that the section on the utilization allowance describes.
 
 Cell counts
 -----------
@@ -143,10 +144,51 @@ in the repository.
 A global route of the placed tile on M2 to M6 ended without overflow (tightest area 83%
 of what detailed routing can fill). It was run by hand and is not part of the flow.
 
+Utilization allowance
+---------------------
+
+A clock tree and hold repair were then run by hand on the placed tile, to see what the 5%
+allowance had to hold: ``clock_tree_synthesis`` with ``BUFx4``, ``BUFx8`` and ``BUFx12f``
+buffers and the clock wires priced as M5, the constraints read again with the tree built,
+and ``repair_timing -hold`` at SS and FF with a 5 ps margin. The timing-driven placement,
+tree and hold buffers together took 6.5% of the scan netlist's area, and the core ended at
+52.9%. The allowance was raised to 7% (commit 193e0da) and the same RTL was run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 14 16 16
+
+   * - Allowance
+     - Die (um)
+     - Placed
+     - After tree and hold
+     - Placed WNS (ps)
+     - Placed TNS (ps)
+   * - 5%
+     - 71.334 x 71.550
+     - 51.4%
+     - 52.9%
+     - 0 (worst +4.6)
+     - 0
+   * - 7%
+     - 71.982 x 72.090
+     - 50.3%
+     - 51.8%
+     - -3.7
+     - -8.1
+
+The tree runs by hand built 122 and 91 clock buffers, and hold repair added 691 and 659
+buffers. Once the clock was propagated, and before any setup repair, the worst endpoints
+were the ``pp_data`` outputs at 5% (-20.9 ps) and a scan-enable pin at 7% (-38.6 ps, with
+``pp_data`` at -29.8 ps). The tree was not bounded in skew and clocked the ``sum_e5``
+registers about 40 ps after the mean arrival that the port delays count from, so both
+port budgets depend on a tree with bounded skew. On the 5% run the ``in_valid`` enable of
+the clock gate kept 168 ps of slack behind the tree.
+
 Not checked
 -----------
 
-Hold, clock gating after the tree, shift-mode timing (the flow times ``func`` only, since
+Hold and skew in the flow, shift-mode timing (the flow times ``func`` only, since
 a clock gate whose test enable is held at 1 passes no edge in the timer), detailed routing,
 IR drop and the other corners. The abstract and the SS timing view that ``lane-views``
 writes come from this placement with ideal clocks and estimated wires, and are estimates
