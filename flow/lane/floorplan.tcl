@@ -29,7 +29,7 @@ set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_heigh
 set margin 0.54
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: netlist %.1f um2, scan growth %.1f, port buffers %.1f, %.0f%% for the tree and repair" \
+puts [format "floorplan: netlist %.1f um2, scan growth %.1f, port buffers %.1f, %.0f%% for placement, tree, hold and repair buffers" \
     $netlist_area $scan_growth $port_buffers [expr {100 * $later_share}]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
