@@ -1,6 +1,7 @@
 module b128_align (
   input  logic               core_clk,
   input  logic [112:0]       addend,
+  input  logic [8:0]         addend_floor,
   input  logic [8:0]         shift,
   input  logic               subtract,
   input  logic               product_sign,
@@ -26,22 +27,14 @@ module b128_align (
   output logic               special_sign_q
 );
 
-  // alignment over the window, bits shifted out go to sticky
+  // alignment over the window; a shift past the lowest set bit leaves a sticky tail
   logic [454:0] extended;
   logic [341:0] aligned;
-  logic [112:0] below_window;
   logic         sticky;
 
   assign extended = {addend, 342'd0} >> shift;
   assign aligned = extended[454:113];
-
-  always_comb begin
-    for (int i = 0; i < 113; i++) begin
-      below_window[i] = shift > 9'(i + 229);
-    end
-  end
-
-  assign sticky = |(addend & below_window);
+  assign sticky = shift > addend_floor;
 
   // E4: the addend is inverted here for an effective subtraction
   logic [342:0]       addend_e4;

@@ -6,6 +6,7 @@ module b128_classify (
   input  logic [1:0]         rm,
   input  logic               add_off,
   output logic [112:0]       addend_q,
+  output logic [8:0]         addend_floor_q,
   output logic [8:0]         shift_q,
   output logic               subtract_q,
   output logic               product_sign_q,
@@ -124,12 +125,15 @@ module b128_classify (
   assign shift_raw = $signed({2'b00, product_exponent}) - $signed({3'b000, effective_c}) - 18'sd16268;
   assign product_top = $signed({2'b00, product_exponent}) - 18'sd16268;
 
-  // a product far below the addend, or zero, leaves the window
+  // a product far below the addend, or zero, leaves the window; only its
+  // middle terms stay, which is exact below the rounding point
   logic squash;
+  logic middle_zero;
   logic shift_saturate;
   logic [8:0] shift;
 
   assign squash = ~addend_zero & (product_zero | shift_raw[17]);
+  assign middle_zero = (~|a[56:0] | ~|{~exponent_b_zero, b[111:57]}) & (~|{~exponent_a_zero, a[111:57]} | ~|b[56:0]);
   assign shift_saturate = addend_zero | (shift_raw > 18'sd342);
   always_comb begin
     if (squash) begin
@@ -141,16 +145,34 @@ module b128_classify (
     end
   end
 
-  // biased exponent of window bit 341 and the subnormal limit of the count
+  // biased exponent of window bit 341 and the subnormal limit of the count,
+  // both ways ahead of the squash decision
   logic signed [17:0] top_exponent;
-  logic signed [17:0] limit;
+  logic [15:0] product_position;
+  logic [14:0] addend_position;
   logic limit_valid;
   logic [8:0] limit_position;
 
   assign top_exponent = squash ? $signed({3'b000, effective_c}) : product_top;
-  assign limit = top_exponent - 18'sd1;
-  assign limit_valid = ~limit[17] & (limit < 18'sd342);
-  assign limit_position = 9'd341 - limit[8:0];
+  assign product_position = 16'd16610 - product_exponent;
+  assign addend_position = 15'd342 - effective_c;
+  assign limit_valid = squash ? (effective_c < 15'd343) : ((product_exponent > 16'd16268) & (product_exponent < 16'd16611));
+  assign limit_position = squash ? addend_position[8:0] : product_position[8:0];
+
+  // trailing zeros of the addend place its sticky tail for the aligner
+  logic [112:0] addend;
+  logic [6:0] trailing;
+
+  assign addend = {~exponent_c_zero, c[111:0]} & {113{~addend_zero}};
+
+  always_comb begin
+    trailing = 7'd113;
+    for (int i = 112; i >= 0; i--) begin
+      if (addend[i]) begin
+        trailing = 7'(i);
+      end
+    end
+  end
 
   // results that bypass the datapath
   logic [2:0] special;
@@ -179,12 +201,13 @@ module b128_classify (
   end
 
   always_ff @(posedge core_clk) begin
-    addend_q         <= {~exponent_c_zero, c[111:0]} & {113{~addend_zero}};
+    addend_q         <= addend;
+    addend_floor_q   <= 9'd229 + 9'(trailing);
     shift_q          <= shift;
     subtract_q       <= (product_sign ^ addend_sign) & ~addend_zero;
     product_sign_q   <= product_sign;
     squash_q         <= squash;
-    product_sticky_q <= squash & ~product_zero;
+    product_sticky_q <= squash & ~product_zero & middle_zero;
     top_exponent_q   <= top_exponent;
     limit_valid_q    <= limit_valid;
     limit_position_q <= limit_position;

@@ -33,31 +33,25 @@ module b128_merge (
 
   // partial products by weight, window bit 2 is product bit 0
   logic [225:0] outer;
-  logic [113:0] middle_low;
-  logic [113:0] middle_high;
-
-  assign outer = {pp3, pp0} & {226{~squash}};
-  assign middle_low = pp1 & {114{~squash}};
-  assign middle_high = pp2 & {114{~squash}};
-
   logic [342:0] term_outer;
   logic [342:0] term_low;
   logic [342:0] term_high;
 
+  assign outer = {pp3, pp0} & {226{~squash}};
   assign term_outer = {115'd0, outer, 2'd0};
-  assign term_low = {170'd0, middle_low, 59'd0};
-  assign term_high = {170'd0, middle_high, 59'd0};
+  assign term_low = {170'd0, pp1, 59'd0};
+  assign term_high = {170'd0, pp2, 59'd0};
 
-  // 4:2 compression as two carry-save rows
+  // 4:2 compression as two carry-save rows, the squashed term in the second
   logic [342:0] sum_first;
   logic [342:0] carry_first;
   logic [342:0] sum_second;
   logic [342:0] carry_second;
 
-  assign sum_first = term_outer ^ term_low ^ term_high;
-  assign carry_first = {(term_outer[341:0] & term_low[341:0]) | (term_outer[341:0] & term_high[341:0]) | (term_low[341:0] & term_high[341:0]), 1'b0};
-  assign sum_second = sum_first ^ carry_first ^ addend;
-  assign carry_second = {(sum_first[341:0] & carry_first[341:0]) | (sum_first[341:0] & addend[341:0]) | (carry_first[341:0] & addend[341:0]), 1'b0};
+  assign sum_first = term_low ^ term_high ^ addend;
+  assign carry_first = {(term_low[341:0] & term_high[341:0]) | (term_low[341:0] & addend[341:0]) | (term_high[341:0] & addend[341:0]), 1'b0};
+  assign sum_second = sum_first ^ carry_first ^ term_outer;
+  assign carry_second = {(sum_first[341:0] & carry_first[341:0]) | (sum_first[341:0] & term_outer[341:0]) | (carry_first[341:0] & term_outer[341:0]), 1'b0};
 
   // seven segments, each for carry-in 0 and 1
   logic [342:0] sum0;

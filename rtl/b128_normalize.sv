@@ -8,7 +8,7 @@ module b128_normalize (
   input  logic [1:0]         rm,
   input  logic [2:0]         special,
   input  logic               special_sign,
-  output logic [115:0]       window_q,
+  output logic [114:0]       window_q,
   output logic               sticky_q,
   output logic               sign_q,
   output logic signed [17:0] exponent_q,
@@ -17,12 +17,12 @@ module b128_normalize (
   output logic               special_sign_q
 );
 
-  // the leading one lands on bit 341 of the shifted value, or one either side
-  logic [342:0] shifted;
+  // the anticipated count leaves the leading one on bit 341 or 340
+  logic [341:0] shifted;
   logic [226:0] below_window;
   logic         lost;
 
-  assign shifted = {1'b0, magnitude} << count;
+  assign shifted = magnitude << count;
 
   // sticky of the bits shifted below the kept window, taken before the shift
   always_comb begin
@@ -34,7 +34,7 @@ module b128_normalize (
   assign lost = |(magnitude[226:0] & below_window);
 
   always_ff @(posedge core_clk) begin
-    window_q       <= shifted[342:227];
+    window_q       <= shifted[341:227];
     sticky_q       <= sticky | lost;
     sign_q         <= sign;
     exponent_q     <= top_exponent - $signed({9'd0, count});

@@ -1,5 +1,5 @@
 module b128_round (
-  input  logic [115:0]       window,
+  input  logic [114:0]       window,
   input  logic               sticky,
   input  logic               sign,
   input  logic signed [17:0] exponent,
@@ -20,16 +20,14 @@ module b128_round (
   localparam logic [1:0] RM_UP      = 2'd2;
   localparam logic [1:0] RM_DOWN    = 2'd3;
 
-  // correction of the anticipated count; at the subnormal limit no left step
-  logic high;
+  // the count can be one short; at the subnormal limit no left step is taken
   logic middle;
   logic subnormal;
   logic at_limit;
 
   assign at_limit = exponent == 18'sd1;
-  assign high = window[115];
-  assign middle = ~window[115] & window[114];
-  assign subnormal = ~window[115] & ~window[114] & at_limit;
+  assign middle = window[114];
+  assign subnormal = ~window[114] & at_limit;
 
   logic [112:0] significand;
   logic         round_bit;
@@ -37,12 +35,7 @@ module b128_round (
   logic signed [17:0] biased;
 
   always_comb begin
-    if (high) begin
-      significand = window[115:3];
-      round_bit = window[2];
-      sticky_bit = sticky | window[1] | window[0];
-      biased = exponent + 18'sd1;
-    end else if (middle | subnormal) begin
+    if (middle | subnormal) begin
       significand = window[114:2];
       round_bit = window[1];
       sticky_bit = sticky | window[0];

@@ -16,18 +16,17 @@ module b128_segment_add (
   assign propagate_bit = x ^ y;
 
   // sklansky prefix tree
-  always_comb begin
-    group_generate[0] = generate_bit;
-    group_propagate[0] = propagate_bit;
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 0; i < 49; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          group_generate[level + 1][i] = group_generate[level][i] | (group_propagate[level][i] & group_generate[level][((i >> level) << level) - 1]);
-          group_propagate[level + 1][i] = group_propagate[level][i] & group_propagate[level][((i >> level) << level) - 1];
-        end else begin
-          group_generate[level + 1][i] = group_generate[level][i];
-          group_propagate[level + 1][i] = group_propagate[level][i];
-        end
+  assign group_generate[0] = generate_bit;
+  assign group_propagate[0] = propagate_bit;
+
+  for (genvar level = 0; level < 6; level++) begin : g_level
+    for (genvar i = 0; i < 49; i++) begin : g_bit
+      if (((i >> level) & 1) == 1) begin : g_merge
+        assign group_generate[level + 1][i] = group_generate[level][i] | (group_propagate[level][i] & group_generate[level][((i >> level) << level) - 1]);
+        assign group_propagate[level + 1][i] = group_propagate[level][i] & group_propagate[level][((i >> level) << level) - 1];
+      end else begin : g_pass
+        assign group_generate[level + 1][i] = group_generate[level][i];
+        assign group_propagate[level + 1][i] = group_propagate[level][i];
       end
     end
   end

@@ -27,13 +27,12 @@ module b128_select (
   logic [6:0] carry_in0;
   logic [6:0] carry_in1;
 
-  always_comb begin
-    carry_in0[0] = 1'b0;
-    carry_in1[0] = 1'b1;
-    for (int k = 0; k < 6; k++) begin
-      carry_in0[k + 1] = carry_in0[k] ? carry1[k] : carry0[k];
-      carry_in1[k + 1] = carry_in1[k] ? carry1[k] : carry0[k];
-    end
+  assign carry_in0[0] = 1'b0;
+  assign carry_in1[0] = 1'b1;
+
+  for (genvar k = 0; k < 6; k++) begin : g_carry
+    assign carry_in0[k + 1] = carry_in0[k] ? carry1[k] : carry0[k];
+    assign carry_in1[k + 1] = carry_in1[k] ? carry1[k] : carry0[k];
   end
 
   // magnitude without recomplement: S1, or S0 when the addend left a sticky

@@ -32,6 +32,7 @@ module fma_b128 (
   end
 
   logic [112:0] addend_e3;
+  logic [8:0]   addend_floor_e3;
   logic [8:0]   shift_e3;
   logic         subtract_e3;
   logic         product_sign_e3;
@@ -52,6 +53,7 @@ module fma_b128 (
     .rm                (rm_e2),
     .add_off           (add_off_e2),
     .addend_q          (addend_e3),
+    .addend_floor_q    (addend_floor_e3),
     .shift_q           (shift_e3),
     .subtract_q        (subtract_e3),
     .product_sign_q    (product_sign_e3),
@@ -81,6 +83,7 @@ module fma_b128 (
   b128_align u_align (
     .core_clk          (core_clk),
     .addend            (addend_e3),
+    .addend_floor      (addend_floor_e3),
     .shift             (shift_e3),
     .subtract          (subtract_e3),
     .product_sign      (product_sign_e3),
@@ -187,7 +190,7 @@ module fma_b128 (
     .special_sign_q    (special_sign_e7)
   );
 
-  logic [115:0] window_e8;
+  logic [114:0] window_e8;
   logic         sticky_e8;
   logic         sign_e8;
   logic signed [17:0] exponent_e8;
