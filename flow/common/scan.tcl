@@ -18,7 +18,7 @@ proc scan_swap_growth {insts} {
     return $growth
 }
 
-proc excluded {name patterns} {
+proc scan_excluded {name patterns} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} {
             return 1
@@ -35,7 +35,7 @@ proc swap_scan_flops {enable_port exclude_patterns} {
     set count 0
     foreach inst [$block getInsts] {
         set twin [scan_twin [[$inst getMaster] getName]]
-        if {$twin eq "" || [excluded [$inst getName] $exclude_patterns]} {
+        if {$twin eq "" || [scan_excluded [$inst getName] $exclude_patterns]} {
             continue
         }
         set scan_flop [replace_master $inst [$db findMaster $twin]]
