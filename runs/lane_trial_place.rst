@@ -64,8 +64,8 @@ Floorplan
 The core was sized from the synthesized area (2,203.0 um2), the exact growth of the scan
 swap (169.2 um2), one ``BUFx2`` for each of the 968 port bits (70.6 um2) and 5% for the
 clock tree, hold buffers and repair, at 52%. The die is 71.334 x 71.550 um with a core of
-70.254 x 70.470 um (4,950.8 um2). After detailed placement the core is 51.4% full
-(``DPL-0009``), taps included, which leaves 0.6 points of the 52% for the clock tree and
+70.254 x 70.470 um (4,950.8 um2). After detailed placement the core is 51.4% full,
+taps included, which leaves 0.6 points of the 52% for the clock tree and
 the hold buffers.
 
 The 390 south-edge pins are on M5, and the 289 fill-bus bits enter on the west edge and
