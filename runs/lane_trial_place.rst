@@ -130,8 +130,8 @@ enables and the clock gate through a buffer tree that repair built. The CI check
 the constraints read without a warning, ``check_setup`` found nothing, the tile has no
 macro, every supply pin is connected and both grids are whole, and ``check_placement``
 is clean. The equivalence check of the placed netlist, scan outputs removed and
-``scan_en`` held low, ended ``EQUIVALENT (exit 0)``. A netlist with one AND gate changed to
-an OR gate ended ``NOT-EQUIVALENT (exit 1)``. Each check was also seen to fail once on a
+``scan_en`` held low, proved it equal to the RTL (exit 0). A netlist with one AND gate
+changed to an OR gate was found to differ (exit 1). Each check was also seen to fail once on a
 bad input: constraints with a port name that matches nothing, constraints without the
 ``pp_data`` delays, an added SRAM instance that was turned, unfixed and outside the core,
 and one cell with its ``VDD`` pin disconnected.
