@@ -139,8 +139,8 @@ and one cell with its ``VDD`` pin disconnected.
 The early sign-off run (``--early`` on the placed DEF) passed lock, placement (taps),
 exceptions, constrained and sdc in both modes, for a verdict of PARTIAL. It ran on a copy
 of the tile's sign-off configuration with the tile's port budgets added as
-``[[timing.port]]`` entries. The committed configuration has no such entries yet, and on
-the same DEF it fails sdc for want of them.
+``[[timing.port]]`` entries. The committed configuration has no such entries yet, and
+on the placement of the RTL of commit a71c8d3 it fails sdc for want of them.
 
 A global route of the placed tile on M2 to M6 ended without overflow (tightest area 83%
 of what detailed routing can fill). It was run by hand and is not part of the flow.
