@@ -125,8 +125,8 @@ module b128_classify (
   assign shift_raw = $signed({2'b00, product_exponent}) - $signed({3'b000, effective_c}) - 18'sd16268;
   assign product_top = $signed({2'b00, product_exponent}) - 18'sd16268;
 
-  // a product far below the addend, or zero, leaves the window; only its
-  // middle terms stay, which is exact below the rounding point
+  // a product far below the addend, or a zero product, drops its outer terms;
+  // the middle terms stay in the sum, wholly below the rounding point
   logic squash;
   logic middle_zero;
   logic shift_saturate;

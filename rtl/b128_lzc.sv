@@ -17,7 +17,7 @@ module b128_lzc (
     assign zeros[0][n] = 9'd0;
   end
 
-  // node n of a level covers its two children 2n (upper) and 2n+1 (lower)
+  // node n of a level covers its children 2n+1 (upper) and 2n (lower)
   for (genvar level = 1; level < 10; level++) begin : g_level
     for (genvar n = 0; n < (512 >> level); n++) begin : g_node
       assign found[level][n] = found[level - 1][2 * n + 1] | found[level - 1][2 * n];
