@@ -23,8 +23,9 @@ if {$mode eq "func"} {
     # functional mode keeps the reset synchronizers in the reset path
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # shift mode holds the scan enable and the synchronizer bypass high for the whole test
+    # shift mode holds the scan enable high for the whole test
     set_case_analysis 1 [get_ports scan_en]
+    # and bypasses the reset synchronizers, so the reset port reaches every register
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -91,16 +92,19 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # in its own domain, so the ports get a bound of one core period and no hold check.
 set resets [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 943 -ignore_clock_latency -from $resets
+# an asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from $resets
 
 # fabric to core crossing
 # The request passes a two-flop synchronizer while address and write data are held for the
 # whole transfer, so the held data only has to arrive within one core period of the request.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# the clocks are asynchronous, so there is no hold relation between them
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # core to fabric crossing
 # The acknowledge passes a two-flop synchronizer while read data are held until the next
 # request, and the synchronized core reset has its own synchronizer, so one core period bounds them.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# the clocks are asynchronous, so there is no hold relation between them
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
