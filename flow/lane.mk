@@ -9,7 +9,7 @@ LANE_COMMON := flow/common/kit.tcl flow/common/scan.tcl flow/common/reports.tcl
 lane-synth: $(LANE)/synth/fma_lane.v
 lane-floorplan: $(LANE)/floorplan.odb
 lane-place: $(LANE)/place.odb
-lane-views: $(LANE)/views/fma_lane_ss.lib
+lane-views: $(LANE)/views/fma_lane_ss.lib $(LANE)/views/fma_lane_tt.lib $(LANE)/views/fma_lane_ff.lib
 lane-picture: $(LANE)/reports/place.png
 
 # synthesis
@@ -38,14 +38,15 @@ $(LANE)/stamps/place: $(LANE_PLACE_INPUTS) FORCE
 $(LANE)/place.odb: $(LANE)/stamps/place
 	$(call layout,flow/lane/place.tcl,$(LANE)/logs/place.log)
 
-# abstract and slow-corner timing view for the top
+# abstract and timing views for the top, one corner a session
 LANE_VIEW_INPUTS = $(LANE)/place.odb $(LANE_SDC) flow/common/kit.tcl flow/lane/views.tcl
 
 $(LANE)/stamps/views: $(LANE_VIEW_INPUTS) FORCE
 	$(call stamp,$@,$(LANE_VIEW_INPUTS))
 
-$(LANE)/views/fma_lane_ss.lib: $(LANE)/stamps/views
-	$(call layout,flow/lane/views.tcl,$(LANE)/logs/views.log)
+$(LANE)/views/fma_lane_%.lib: export VIEW_CORNER = $(shell echo $* | tr a-z A-Z)
+$(LANE)/views/fma_lane_%.lib: $(LANE)/stamps/views
+	$(call layout,flow/lane/views.tcl,$(LANE)/logs/views_$*.log)
 
 $(LANE)/reports/place.png: $(LANE)/place.odb flow/lane/picture.tcl
 	$(call picture,flow/lane/picture.tcl,$(LANE)/logs/picture.log)
