@@ -20,3 +20,81 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# tile port budgets, derived in the specification's section on tile port budgets
+[[timing.port]]
+name = "in_valid"
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "core_rst_sync_n"
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "in_a*"
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "in_b*"
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "in_c*"
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "in_rm*"
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "in_fp128"
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "in_add_off"
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "pp_data*"
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "fill_in_*"
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "fill_out_*"
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
