@@ -128,12 +128,10 @@ module b128_classify (
   // a product far below the addend, or a zero product, drops its outer terms;
   // the middle terms stay in the sum, wholly below the rounding point
   logic squash;
-  logic middle_zero;
   logic shift_saturate;
   logic [8:0] shift;
 
   assign squash = ~addend_zero & (product_zero | shift_raw[17]);
-  assign middle_zero = (~|a[56:0] | ~|{~exponent_b_zero, b[111:57]}) & (~|{~exponent_a_zero, a[111:57]} | ~|b[56:0]);
   assign shift_saturate = addend_zero | (shift_raw > 18'sd342);
   always_comb begin
     if (squash) begin
@@ -207,7 +205,7 @@ module b128_classify (
     subtract_q       <= (product_sign ^ addend_sign) & ~addend_zero;
     product_sign_q   <= product_sign;
     squash_q         <= squash;
-    product_sticky_q <= squash & ~product_zero & middle_zero;
+    product_sticky_q <= squash & ~product_zero;
     top_exponent_q   <= top_exponent;
     limit_valid_q    <= limit_valid;
     limit_position_q <= limit_position;

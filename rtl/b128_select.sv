@@ -36,7 +36,8 @@ module b128_select (
   end
 
   // magnitude without recomplement: S1, or S0 when the addend left a sticky
-  // tail; a negative sum is ~S0, or ~S1 when the squashed product left only a sticky
+  // tail; a negative sum is ~S0, or ~S1 after a squash, which only moves bits
+  // below the rounding point
   logic negative;
   logic use_sum1;
   logic [6:0] segment_carry;
