@@ -213,7 +213,7 @@ def trace_chain(block, index):
     start = block.findBTerm(f"scan_in[{index}]")
     end = f"scan_out[{index}]"
     if start is None or block.findBTerm(end) is None:
-        return None, "no scan port"
+        return [], "no scan port"
     flops = []
     net = start.getNet()
     seen = set()

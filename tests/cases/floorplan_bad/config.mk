@@ -1,0 +1,2 @@
+export MAX_ROUTING_LAYER = M8
+export TOP_MACRO_HALO_UM = 1
