@@ -256,13 +256,62 @@ foreach direction {back forward back} {
 set access $::env(TOP_SRAM_ACCESS_UM)
 set region [odb::dbRegion_create $block b128]
 odb::dbBox_create $region \
-  [dbu [expr {$sram_x(1) + $sram_width + $access}]] [dbu $::env(TOP_SLICE_BAND_UM)] \
-  [dbu [expr {$sram_x(2) - $access}]] [dbu [expr {$strip_height - $halo}]]
+  [dbu [expr {$sram_x(1) + $sram_width + $halo + $access}]] [dbu $::env(TOP_SLICE_BAND_UM)] \
+  [dbu [expr {$sram_x(2) - $halo - $access}]] [dbu [expr {$strip_height - $halo}]]
 set group [odb::dbGroup_create $region b128]
 foreach name [array names back_end] {
   $group addInst [$block findInst $name]
 }
 puts "floorplan: $registers back-end registers and [expr {[array size back_end] - $registers}] cells of their logic bound to the region between load-buffer macros 1 and 2"
+
+# write registers beside their macro
+# The column registers that drive a macro's write pins feed it on the falling edge, half a
+# cycle later, so each set is fenced in beside the pin edge of its own macro. They are found
+# from the macro's write pins back through buffers and inverters.
+dict for {column inst} $srams {
+  set writers {}
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^w(data|mask|addr|en)_in} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set step 0} {$step < 8 && $net != "NULL"} {incr step} {
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver == ""} {
+        break
+      }
+      if {[is_register $driver]} {
+        dict set writers [$driver getName] $driver
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {[dict size $writers] == 0} {
+    error "no write register found behind load-buffer macro [$inst getName]"
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] == "MY"} {
+    set x0 [expr {[$box xMax] + [dbu $halo]}]
+  } else {
+    set x0 [expr {[$box xMin] - [dbu $halo] - [dbu $access]}]
+  }
+  set region [odb::dbRegion_create $block write$column]
+  odb::dbBox_create $region $x0 [$box yMin] [expr {$x0 + [dbu $access]}] [$box yMax]
+  set group [odb::dbGroup_create $region write$column]
+  dict for {name register} $writers {
+    $group addInst $register
+  }
+  puts "floorplan: [dict size $writers] write registers fenced beside load-buffer macro $column"
+}
 
 # rows and taps
 # Row pieces narrower than 3 um, in the channels between tiles and between macros 2 and 3, are
