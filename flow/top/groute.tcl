@@ -21,6 +21,9 @@ report_wns
 report_tns
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
   > $reports/groute_setup.txt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/groute_setup_ends.txt
+report_checks -path_delay max -to [get_cells u_b128.*] -format full_clock_expanded -digits 1 \
+  > $reports/groute_setup_back_end.txt
 
 write_db $::env(TOP_RESULTS)/4_groute.odb
 write_def $::env(TOP_RESULTS)/4_groute.def

@@ -47,6 +47,8 @@ report_tns
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
   > $reports/place_setup.txt
 report_checks -path_delay max -group_path_count 200 -format end > $reports/place_setup_ends.txt
+report_checks -path_delay max -to [get_cells u_b128.*] -format full_clock_expanded -digits 1 \
+  > $reports/place_setup_back_end.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
 write_db $::env(TOP_RESULTS)/3_place.odb
