@@ -101,7 +101,7 @@ module fma_pipe (
   logic                acknowledge;
   logic [31:0]         acknowledge_data;
 
-  // reset synchronizers, each reset also into the other domain
+  // reset synchronizers
   rst_sync u_core_rst_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
@@ -116,18 +116,18 @@ module fma_pipe (
     .rst_out_n (fabric_rst_sync_n)
   );
 
-  rst_sync u_core_rst_fabric_sync (
-    .clk       (fabric_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_fabric_n)
+  // each reset seen in the other domain steers logic there, so it is synchronized on both
+  // edges like data rather than asserted asynchronously
+  cdc_sync u_core_rst_fabric_sync (
+    .clk (fabric_clk),
+    .d   (core_rst_n),
+    .q   (core_rst_fabric_n)
   );
 
-  rst_sync u_fabric_rst_core_sync (
-    .clk       (core_clk),
-    .rst_in_n  (fabric_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (fabric_rst_core_n)
+  cdc_sync u_fabric_rst_core_sync (
+    .clk (core_clk),
+    .d   (fabric_rst_n),
+    .q   (fabric_rst_core_n)
   );
 
   // issue register (E1)

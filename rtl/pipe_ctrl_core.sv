@@ -37,11 +37,11 @@ module pipe_ctrl_core (
   // handshake, cleared by either reset
   assign handshake_rst_n = core_rst_sync_n & fabric_rst_core_n;
 
-  // acknowledge leaves reset high and falls only once the request is seen low, so a request left
-  // over from before the reset is never served
+  // a request still high after either reset is served then, and the fabric side waits for the
+  // acknowledge to fall before its next request
   always_ff @(posedge core_clk) begin
     if (!handshake_rst_n) begin
-      acknowledge <= 1'b1;
+      acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_sync;
     end
