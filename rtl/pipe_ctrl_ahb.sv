@@ -49,13 +49,6 @@ module pipe_ctrl_ahb (
 
   always_comb begin
     case (state)
-      READY, ERROR_LAST: begin
-        if (transfer && register_hit) begin
-          state_next = core_in_reset ? ERROR_FIRST : START;
-        end else begin
-          state_next = READY;
-        end
-      end
       START: begin
         if (core_in_reset) begin
           state_next = ERROR_FIRST;
@@ -75,7 +68,13 @@ module pipe_ctrl_ahb (
         end
       end
       ERROR_FIRST: state_next = ERROR_LAST;
-      default: state_next = READY;
+      default: begin
+        if (transfer && register_hit) begin
+          state_next = core_in_reset ? ERROR_FIRST : START;
+        end else begin
+          state_next = READY;
+        end
+      end
     endcase
   end
 

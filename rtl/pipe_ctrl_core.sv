@@ -59,8 +59,7 @@ module pipe_ctrl_core (
       case (request_select)
         SELECT_LANE_DISABLE: acknowledge_data <= {24'd0, lane_disable};
         SELECT_FLAGS: acknowledge_data <= flags;
-        SELECT_STATUS: acknowledge_data <= {31'd0, status};
-        default: acknowledge_data <= 32'd0;
+        default: acknowledge_data <= {31'd0, status};
       endcase
     end
   end
