@@ -115,11 +115,11 @@ module lane_unpack (
   assign product_zero = a_zero | b_zero;
   assign addend_anchor = ~addend_absent & (product_zero | shift_negative);
 
-
   // the first three shift steps are taken here on the early low bits of the difference,
   // and the steps by multiples of 8 and the out-of-range cases in E4
-  assign align_fine = shift_raw[2:0];
-  assign align_coarse = shift_raw[7:3];
+  // binary128 mode holds the shift at zero, so that the unused c never reaches the product
+  assign align_fine = fp128 ? 3'b0 : shift_raw[2:0];
+  assign align_coarse = fp128 ? 5'b0 : shift_raw[7:3];
   assign addend_partial = {addend, 7'b0} >> align_fine;
   assign addend_beyond = shift_beyond;
   assign addend_far = shift_beyond & ~addend_anchor & ~addend_absent;
