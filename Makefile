@@ -14,3 +14,7 @@ include tools/tools.mk
 -include flow/lane.mk
 -include flow/top.mk
 -include scripts/checks.mk
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
