@@ -53,20 +53,20 @@ module fma_pipe (
   logic                fabric_rst_core_n;
 
   logic                issue_valid;
-  logic                issue_negate_a;
-  logic                issue_negate_c;
+  logic [7:0]          issue_negate_a;
+  logic [7:0]          issue_negate_c;
   logic                issue_multiply_only;
-  logic                issue_add_only;
-  logic                issue_fmt;
+  logic [7:0]          issue_add_only;
+  logic [7:0]          issue_fmt;
   logic [1:0]          issue_rm;
   logic [7:0]          issue_lane_mask;
   logic [6:0]          issue_tag;
   logic [511:0]        issue_src_a;
   logic [511:0]        issue_src_b;
   logic [511:0]        issue_src_c;
-  logic                issue_mem_a;
-  logic                issue_mem_b;
-  logic                issue_mem_c;
+  logic [7:0]          issue_mem_a;
+  logic [7:0]          issue_mem_b;
+  logic [7:0]          issue_mem_c;
   logic [7:0]          issue_lane_disabled;
   logic [511:0]        buffer_data;
 

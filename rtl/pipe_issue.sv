@@ -13,20 +13,20 @@ module pipe_issue (
   input  logic [1:0]   iss_mem_sel,
   input  logic [7:0]   lane_disable,
   output logic         valid,
-  output logic         negate_a,
-  output logic         negate_c,
+  output logic [7:0]   negate_a,
+  output logic [7:0]   negate_c,
   output logic         multiply_only,
-  output logic         add_only,
-  output logic         fmt,
+  output logic [7:0]   add_only,
+  output logic [7:0]   fmt,
   output logic [1:0]   rm,
   output logic [7:0]   lane_mask,
   output logic [6:0]   tag,
   output logic [511:0] src_a,
   output logic [511:0] src_b,
   output logic [511:0] src_c,
-  output logic         mem_a,
-  output logic         mem_b,
-  output logic         mem_c,
+  output logic [7:0]   mem_a,
+  output logic [7:0]   mem_b,
+  output logic [7:0]   mem_c,
   output logic [7:0]   lane_disabled
 );
 
@@ -45,21 +45,23 @@ module pipe_issue (
   end
 
   // op decoded ahead of the register
+  // The operand selects are held once per column, so that each drives only its own
+  // column's 192 multiplexers instead of a tree across the whole strip.
   always_ff @(posedge core_clk) begin
-    negate_a <= (iss_op == OP_FNMADD) || (iss_op == OP_FNMSUB);
-    negate_c <= (iss_op == OP_FMSUB) || (iss_op == OP_FNMSUB);
+    negate_a <= {8{(iss_op == OP_FNMADD) || (iss_op == OP_FNMSUB)}};
+    negate_c <= {8{(iss_op == OP_FMSUB) || (iss_op == OP_FNMSUB)}};
     multiply_only <= iss_op == OP_FMUL;
-    add_only <= iss_op == OP_FADD;
-    fmt <= iss_fmt;
+    add_only <= {8{iss_op == OP_FADD}};
+    fmt <= {8{iss_fmt}};
     rm <= iss_rm;
     lane_mask <= iss_lane_mask;
     tag <= iss_tag;
     src_a <= iss_src_a;
     src_b <= iss_src_b;
     src_c <= iss_src_c;
-    mem_a <= iss_mem_sel == 2'd1;
-    mem_b <= iss_mem_sel == 2'd2;
-    mem_c <= iss_mem_sel == 2'd3;
+    mem_a <= {8{iss_mem_sel == 2'd1}};
+    mem_b <= {8{iss_mem_sel == 2'd2}};
+    mem_c <= {8{iss_mem_sel == 2'd3}};
   end
 
   // lane disable travels with the op from here on
