@@ -16,6 +16,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 if {$mode eq "shift"} {
     # shift mode holds the scan enable high for the whole test
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # functional mode holds the scan enable low; stuck-at capture runs at the shift clock,
+    # so the enable is timed in the shift mode alone
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # on-chip variation

@@ -22,6 +22,9 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 if {$mode eq "func"} {
     # functional mode keeps the reset synchronizers in the reset path
     set_case_analysis 0 [get_ports test_mode]
+    # functional mode holds the scan enable low; stuck-at capture runs at the shift clock,
+    # so the enable is timed in the shift mode alone
+    set_case_analysis 0 [get_ports scan_en]
 } else {
     # shift mode holds the scan enable high for the whole test
     set_case_analysis 1 [get_ports scan_en]
