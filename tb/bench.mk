@@ -27,7 +27,8 @@ $(BENCH_BINARY): $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/verilator
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator $(BENCH_FILES)
 
-# one line of plusargs per run; a run passes when its last line is BENCH PASS
+# one line of plusargs per run; a run passes when its last line, before the simulator's own
+# closing lines that start with a dash, is BENCH PASS
 define bench_loop
 	@mkdir -p $(BENCH_DIR)/$(1); \
 	failed=0; total=0; \
@@ -41,7 +42,7 @@ define bench_loop
 	  $(2) $$line $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(tail -n 1 $$log); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    printf "pass  %-40s %6.1f s\n" "$$name" "$$seconds"; \
 	  else \
