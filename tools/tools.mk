@@ -3,6 +3,9 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
+# procs for the layout tool's own commands, which the flow scripts source
+export LAYOUT_HOOKS := tools/layout.tcl
+
 # synthesis of one level: top, output folder, constraints, sources
 # The folder gets the netlist, the inner stages for the equivalence check and the reports.
 define synthesize
