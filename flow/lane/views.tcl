@@ -6,7 +6,7 @@ set_thread_count 4
 set corner $::env(VIEW_CORNER)
 set suffix [string tolower $corner]
 read_kit_liberty $corner
-read_db build/fma_lane/place.odb
+read_db build/fma_lane/final.odb
 
 # The driving cell on the clock port would be counted into every arc of the view, so the
 # views are timed from the tile's constraints without it.
@@ -18,9 +18,10 @@ set sdc build/fma_lane/views/fma_lane_views_$suffix.sdc
 set target [open $sdc w]
 puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
 close $target
+set ::clock_tree_built 1
 read_sdc $sdc
-kit_wire_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef build/fma_lane/final.spef
 
 write_timing_model -library_name fma_lane_$suffix -cell_name fma_lane build/fma_lane/views/fma_lane_$suffix.lib
 if {$corner eq "SS"} {

@@ -1,0 +1,87 @@
+source flow/common/kit.tcl
+source flow/common/reports.tcl
+source flow/lane/corners.tcl
+source $::env(LAYOUT_HOOKS)
+set_thread_count 4
+
+read_kit_corners {SS FF}
+read_db build/fma_lane/place.odb
+read_sdc constraints/fma_lane.sdc
+kit_wire_rc
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+# clock gate
+# The placer leaves the lane's gate beside its enable logic. It is moved to the middle of
+# the registers that it drives, so that the gated tree grows from there, and it stays the
+# RTL's cell.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm core_clk] getNet]
+set gates {}
+set ungated 0
+foreach iterm [$clock_net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+    } elseif {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+        incr ungated
+    }
+}
+if {[llength $gates] != 1} {
+    error "cts: [llength $gates] clock gates on core_clk, one expected"
+}
+set gate [lindex $gates 0]
+set sum_x 0
+set sum_y 0
+set gated 0
+foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $gate} {
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr gated
+}
+$gate setLocation [expr {$sum_x / $gated}] [expr {$sum_y / $gated}]
+detailed_placement
+set_dont_touch [$gate getName]
+lassign [$gate getLocation] x y
+puts [format "cts: gate %s at %.2f %.2f um, %d registers behind it, %d on the ungated branch" \
+    [$gate getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $gated $ungated]
+
+# clock tree
+# Clock wires are priced as M5, on which the trunks are routed. SLVT buffers keep the
+# insertion short, and with it the derates' spread between the register that port budgets
+# count from and the registers at the ports.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+build_clock_tree {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} 20
+report_cts -out_file build/fma_lane/reports/cts.txt
+
+# port budgets
+# They count from the mean register arrival, which only the built tree gives.
+set ::clock_tree_built 1
+read_sdc constraints/fma_lane.sdc
+set_propagated_clock [all_clocks]
+
+# repair at both corners
+# Hold is repaired to 6 ps, since a register pair inside the tile reads up to 6 ps worse
+# in the top's flat timing.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_cell_count cts build/fma_lane/reports/cts_cells.txt
+report_corner_slack cts build/fma_lane/reports/cts_slack.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > build/fma_lane/reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > build/fma_lane/reports/cts_hold.txt
+report_stage_paths build/fma_lane/reports/cts_stage_paths.txt 500
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/fma_lane/reports/cts_electrical.txt
+
+write_db build/fma_lane/cts.odb
+write_def build/fma_lane/cts.def

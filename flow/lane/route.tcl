@@ -1,0 +1,33 @@
+source flow/common/kit.tcl
+source flow/common/reports.tcl
+set_thread_count 4
+
+read_kit_liberty SS
+read_db build/fma_lane/groute.odb
+set ::clock_tree_built 1
+read_sdc constraints/fma_lane.sdc
+set_propagated_clock [all_clocks]
+kit_wire_rc
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# detailed route
+detailed_route -output_drc build/fma_lane/reports/route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+
+# fill
+# Plain fill cells only, since decap cells added after routing can break spacing to the
+# wires. Each threshold voltage has fill cells of its own implant.
+set fillers {}
+foreach flavor $kit_flavors {
+    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# The kit has no antenna rules, so this must find nothing.
+set antennas [check_antennas -report_file build/fma_lane/reports/route_antennas.txt]
+puts "route: $antennas antenna violations"
+
+write_db build/fma_lane/route.odb
+write_def build/fma_lane/route.def
