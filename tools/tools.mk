@@ -31,3 +31,12 @@ endef
 define picture
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
+
+# four-state simulation: file list, top, log, plusargs, defines
+# It compiles and runs in one command and exits non-zero on $error. Gate-level netlists
+# run from X with the kit's cell models, without their timing.
+simulate = $(SIM) sim -f $(1) --top $(2) $(addprefix +define+,$(5)) $(4) > $(3) 2>&1 < /dev/null
+simulate_netlist = $(SIM) sim -nospecify -f $(1) --top $(2) $(addprefix +define+,$(5)) $(4) > $(3) 2>&1 < /dev/null
+
+# the same simulator for the testbench's four-state runs
+SIM_FOURSTATE := $(SIM) sim
