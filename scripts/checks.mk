@@ -36,3 +36,103 @@ check-floorplan-bad:
 		grep -q "^MISS $$key:" $(BUILD)/checks/floorplan_bad.txt || { echo "floorplan check let $$key pass"; exit 1; }; \
 	done
 	@echo "floorplan check failed its bad input on all $(words $(FLOORPLAN_BAD_MISSES)) planted faults"
+
+# scan shift through every chain, on the tile and on the block flat with the tile's netlist
+# in all eight instances, against the chain lengths that the stitching logged
+SCAN := $(BUILD)/checks/scan
+SCAN_TILE_NETLIST ?= $(BUILD)/fma_lane/place.v
+SCAN_TOP_NETLIST ?= $(BUILD)/fma_pipe/3_place.v
+SCAN_TILE_LOG ?= $(BUILD)/fma_lane/logs/place.log
+SCAN_TOP_LOG ?= $(BUILD)/fma_pipe/logs/3_place.log
+SCAN_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+# $(call scan_files,RUN,NETLISTS)
+# The kit ships cell models for RVT alone, so the netlists are copied with every cell
+# renamed to its RVT twin, which has the same function.
+define scan_files
+	@mkdir -p $(SCAN)/$(1)
+	@for netlist in $(2); do \
+		test -f $$netlist || { echo "scan: could not run, no netlist $$netlist"; exit 1; }; \
+		sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $$netlist > $(SCAN)/$(1)/$$(basename $$netlist); \
+	done
+	@printf "%s\n" $(SCAN_CELL_MODELS) tb/fakeregfile_64x64.sv $(addprefix $(SCAN)/$(1)/,$(notdir $(2))) \
+		scripts/scan_shift_tb.sv > $(SCAN)/$(1)/files.f
+endef
+
+# $(call scan_shift,RUN,LOGS,DEFINES): one shift run, which prints its figures and leaves
+# its exit status
+scan_shift = lengths=$$(tclsh scripts/scan_lengths.tcl $(2)) || exit 1; \
+	$(call simulate_netlist,$(SCAN)/$(1)/files.f,scan_shift_tb,$(SCAN)/$(1)/shift.log,$$lengths,$(3)); \
+	status=$$?; \
+	grep -q '^scan_chain_misses' $(SCAN)/$(1)/shift.log || { tail -20 $(SCAN)/$(1)/shift.log; status=1; }; \
+	sed -n 's/^scan/$(1).scan/p' $(SCAN)/$(1)/shift.log
+
+.PHONY: check-scan check-scan-bad
+check-scan:
+	$(call scan_files,tile,$(SCAN_TILE_NETLIST))
+	$(call scan_files,flat,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST))
+	@$(call scan_shift,tile,$(SCAN_TILE_LOG),); tile=$$status; \
+	$(call scan_shift,flat,$(SCAN_TILE_LOG) $(SCAN_TOP_LOG),SCAN_PIPE); \
+	[ $$tile -eq 0 ] && [ $$status -eq 0 ]
+
+# the tile with one chain cut and two scan inputs swapped, which must fail
+check-scan-bad:
+	$(call scan_files,bad,$(SCAN_TILE_NETLIST))
+	@tclsh tests/cases/scan_bad.tcl $(SCAN)/bad/$(notdir $(SCAN_TILE_NETLIST)) $(SCAN)/bad/broken.v
+	@mv $(SCAN)/bad/broken.v $(SCAN)/bad/$(notdir $(SCAN_TILE_NETLIST))
+	@$(call scan_shift,bad,$(SCAN_TILE_LOG),) > $(SCAN)/bad/figures.txt; \
+	cat $(SCAN)/bad/figures.txt; \
+	if [ $$status -eq 0 ]; then echo "scan check passed its bad input"; exit 1; fi; \
+	if grep -q 'could not run' $(SCAN)/bad/figures.txt; then exit 1; fi; \
+	grep -q ': MISS' $(SCAN)/bad/figures.txt || { echo "scan check failed its bad input without a miss"; exit 1; }; \
+	echo "scan check failed its bad input with $$(grep -c ": MISS" $(SCAN)/bad/figures.txt) misses"
+
+# four-state simulation of the block's RTL from all-X state: no control output is unknown
+# once both resets are applied, through idle cycles, ops, a load write, a fill beat and
+# register accesses
+XRESET := $(BUILD)/checks/xreset
+XRESET_MODELS = tb/fakeregfile_64x64.sv $(sort $(wildcard tb/cells/*.sv))
+
+# $(call xreset,RUN,RTL_DIR)
+xreset = mkdir -p $(XRESET)/$(1); \
+	printf "%s\n" $(sort $(wildcard rtl/*.sv)) $(XRESET_MODELS) scripts/xreset_tb.sv | sed 's|^rtl/|$(2)/|' \
+		> $(XRESET)/$(1)/files.f; \
+	$(call simulate,$(XRESET)/$(1)/files.f,xreset_tb,$(XRESET)/$(1)/run.log,,); \
+	status=$$?; \
+	grep -q '^xreset_unknown_control_samples' $(XRESET)/$(1)/run.log || { tail -20 $(XRESET)/$(1)/run.log; status=1; }; \
+	grep -E '^xreset' $(XRESET)/$(1)/run.log
+
+.PHONY: check-xreset check-xreset-bad
+check-xreset:
+	@$(call xreset,rtl,rtl); exit $$status
+
+# a copy of the RTL whose lane-disable register has lost its power-on clear, which must fail
+check-xreset-bad:
+	@rm -rf $(XRESET)/bad && mkdir -p $(XRESET)/bad && cp -r rtl $(XRESET)/bad/rtl
+	@cd $(XRESET)/bad && patch -p1 --quiet < $(CURDIR)/tests/cases/xreset_bad.patch
+	@$(call xreset,bad,$(XRESET)/bad/rtl); \
+	if [ $$status -eq 0 ]; then echo "reset check passed its bad input"; exit 1; fi; \
+	grep -q '^xreset_unknown_control_samples [1-9].*: MISS' $(XRESET)/bad/run.log || { echo "reset check failed its bad input without unknown outputs"; exit 1; }; \
+	echo "reset check failed its bad input"
+
+# SLVT share of each level's netlists, against the specification's 35%
+VT_LIMIT_PCT := 35
+VT_NETLISTS ?= fma_lane.synth $(BUILD)/fma_lane/synth/fma_lane.v fma_lane.place $(BUILD)/fma_lane/place.v \
+	fma_lane.final $(BUILD)/fma_lane/final.v \
+	fma_pipe.synth $(BUILD)/fma_pipe/synth/fma_pipe.v fma_pipe.place $(BUILD)/fma_pipe/3_place.v
+
+.PHONY: check-vt check-vt-bad
+check-vt:
+	@tclsh scripts/check_vt.tcl $(VT_LIMIT_PCT) $(VT_NETLISTS)
+
+# the placed tile with its RVT cells renamed to SLVT, which must fail
+check-vt-bad:
+	@mkdir -p $(BUILD)/checks/vt
+	@test -f $(BUILD)/fma_lane/place.v || { echo "vt: could not run, no netlist $(BUILD)/fma_lane/place.v"; exit 1; }
+	@sed -f tests/cases/vt_bad.sed $(BUILD)/fma_lane/place.v > $(BUILD)/checks/vt/bad.v
+	@if tclsh scripts/check_vt.tcl $(VT_LIMIT_PCT) fma_lane.bad $(BUILD)/checks/vt/bad.v > $(BUILD)/checks/vt/bad.txt; then \
+		cat $(BUILD)/checks/vt/bad.txt; echo "vt check passed its bad input"; exit 1; fi
+	@cat $(BUILD)/checks/vt/bad.txt
+	@grep -q '^fma_lane.bad.slvt_pct .*: MISS' $(BUILD)/checks/vt/bad.txt || { echo "vt check failed its bad input without a miss"; exit 1; }
+	@echo "vt check failed its bad input"
