@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN fma_lane ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 20000 20016 ) ;
+DIEAREA ( 0 0 ) ( 0 20016 ) ( 20000 20016 ) ( 20000 4000 ) ( 16000 4000 ) ( 16000 0 ) ;
 ROW row_0 asap7sc7p5t 540 540 FS DO 350 BY 1 STEP 54 0 ;
 TRACKS Y 16 DO 312 STEP 64 LAYER M6 ;
 TRACKS X 12 DO 416 STEP 48 LAYER M6 ;
