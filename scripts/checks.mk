@@ -137,3 +137,72 @@ check-vt-bad:
 	@grep -q '^fma_lane.bad.slvt_pct .*: MISS' $(BUILD)/checks/vt/bad.txt || { echo "vt check failed its bad input without a miss"; exit 1; }
 	@echo "vt check failed its bad input"
 
+# flat timing across the hierarchy against the tile's views: the slack through every tile
+# pin at SS and FF in both modes, flat and with the views, within the specification's 10 ps
+FLAT := $(BUILD)/checks/flat
+FLAT_TOLERANCE_PS := 10
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+FLAT_LANE_NETLIST ?= $(BUILD)/fma_lane/final.v
+FLAT_LANE_SPEF ?= $(BUILD)/fma_lane/final.spef
+FLAT_LANE_VIEWS ?= $(BUILD)/fma_lane/views/fma_lane
+
+# Until the top is routed, its parasitics are estimated from the placement and its clock
+# nets are timed as ideal, since it has no tree yet.
+FLAT_STAGE ?= placed
+ifeq ($(FLAT_STAGE),placed)
+FLAT_TOP_NETLIST ?= $(BUILD)/fma_pipe/3_place.v
+FLAT_TOP_SPEF ?= $(FLAT)/top_placed.spef
+FLAT_TOP_CLOCK := ideal
+FLAT_TOP_PARASITICS := $(FLAT_TOP_SPEF)
+else
+FLAT_TOP_NETLIST ?= $(BUILD)/fma_pipe/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/fma_pipe/final.spef
+FLAT_TOP_CLOCK := propagated
+FLAT_TOP_PARASITICS :=
+endif
+
+$(FLAT)/top_placed.spef: export FLAT_TOP_DB = $(BUILD)/fma_pipe/3_place.odb
+$(FLAT)/top_placed.spef: export FLAT_TOP_SPEF = $@
+$(FLAT)/top_placed.spef: FORCE
+	$(call layout,scripts/flat_top_parasitics.tcl,$(FLAT)/logs/top_parasitics.log)
+
+# one table a run and kind, such as func_ss_flat, shift_ff_views or func_ss_scaled (the
+# bad input below)
+$(FLAT)/%.txt: export SIGNOFF_MODE = $(word 1,$(subst _, ,$*))
+$(FLAT)/%.txt: export FLAT_CORNER = $(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z)
+$(FLAT)/%.txt: export FLAT_KIND = $(word 3,$(subst _, ,$*))
+$(FLAT)/%.txt: export FLAT_TABLE = $@
+$(FLAT)/%.txt: export FLAT_SDC = $(TOP_SDC)
+$(FLAT)/%.txt: export FLAT_TOP_NETLIST := $(FLAT_TOP_NETLIST)
+$(FLAT)/%.txt: export FLAT_TOP_SPEF := $(FLAT_TOP_SPEF)
+$(FLAT)/%.txt: export FLAT_TOP_CLOCK := $(FLAT_TOP_CLOCK)
+$(FLAT)/%.txt: export FLAT_LANE_NETLIST := $(FLAT_LANE_NETLIST)
+$(FLAT)/%.txt: export FLAT_LANE_SPEF := $(FLAT_LANE_SPEF)
+$(FLAT)/%.txt: export FLAT_LANE_VIEW = $(if $(filter scaled,$(word 3,$(subst _, ,$*))),$(FLAT)/scaled,$(FLAT_LANE_VIEWS))_$(word 2,$(subst _, ,$*)).lib
+$(FLAT)/%.txt: $(FLAT_TOP_PARASITICS) FORCE
+	$(call layout,scripts/tile_port_slack.tcl,$(FLAT)/logs/$*.log)
+
+FLAT_TABLES = $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)_flat.txt $(FLAT)/$(run)_views.txt)
+
+.PHONY: check-flat check-flat-bad
+check-flat: $(FLAT_TABLES)
+	@echo "flat: top $(FLAT_STAGE), parasitics $(FLAT_TOP_SPEF), clock $(FLAT_TOP_CLOCK)"
+	@tclsh scripts/check_flat.tcl $(FLAT_TOLERANCE_PS) $(FLAT)/detail \
+		$(foreach run,$(FLAT_RUNS),$(run) $(FLAT)/$(run)_flat.txt $(FLAT)/$(run)_views.txt)
+
+# the SS view with every delay scaled by 1.2, against the flat table, which must fail
+$(FLAT)/scaled_ss.lib: FORCE
+	@mkdir -p $(FLAT)
+	@test -f $(FLAT_LANE_VIEWS)_ss.lib || { echo "flat: could not run, no view $(FLAT_LANE_VIEWS)_ss.lib"; exit 1; }
+	@tclsh tests/cases/flat_bad.tcl $(FLAT_LANE_VIEWS)_ss.lib $@
+
+$(FLAT)/func_ss_scaled.txt: $(FLAT)/scaled_ss.lib
+
+check-flat-bad: $(FLAT)/func_ss_flat.txt $(FLAT)/func_ss_scaled.txt
+	@if tclsh scripts/check_flat.tcl $(FLAT_TOLERANCE_PS) $(FLAT)/detail \
+		func_ss_scaled $(FLAT)/func_ss_flat.txt $(FLAT)/func_ss_scaled.txt > $(FLAT)/bad.txt; then \
+		cat $(FLAT)/bad.txt; echo "flat check passed its bad input"; exit 1; fi
+	@cat $(FLAT)/bad.txt
+	@if grep -q 'could not run' $(FLAT)/bad.txt; then exit 1; fi
+	@grep -q '^func_ss_scaled.pins_over_tolerance [1-9].*: MISS' $(FLAT)/bad.txt || { echo "flat check failed its bad input without a miss"; exit 1; }
+	@echo "flat check failed its bad input"

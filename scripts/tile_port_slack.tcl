@@ -1,0 +1,99 @@
+# Worst setup and hold slack through every pin of the eight tile instances, in one corner
+# and mode, either flat (the tile's netlist and parasitics in each instance) or with the
+# tile's timing view. check_flat.tcl compares the two tables.
+source flow/common/kit.tcl
+set_thread_count 3
+
+set corner $::env(FLAT_CORNER)
+set kind $::env(FLAT_KIND)
+set table $::env(FLAT_TABLE)
+set inputs [list $::env(FLAT_SDC) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)]
+if {$kind eq "flat"} {
+    lappend inputs $::env(FLAT_LANE_NETLIST) $::env(FLAT_LANE_SPEF)
+} else {
+    lappend inputs $::env(FLAT_LANE_VIEW)
+}
+foreach path $inputs {
+    if {![file exists $path]} {
+        puts "flat: could not run, no $path"
+        exit 1
+    }
+}
+
+# design
+read_kit_liberty $corner
+read_liberty $kit_dir/lib/NLDM/fakeregfile_64x64.lib
+if {$kind ne "flat"} {
+    read_liberty $::env(FLAT_LANE_VIEW)
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {$kind eq "flat"} {
+    read_verilog $::env(FLAT_LANE_NETLIST)
+}
+link_design fma_pipe
+
+# constraints
+# Port budgets are left on the ideal clock edge in both tables. Against the mean register
+# arrival they would move with the tile's registers, which the flat design counts and the
+# views do not.
+read_sdc $::env(FLAT_SDC)
+set lanes [get_cells {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}]
+if {$kind eq "flat"} {
+    # The constraints give the tile instances a unit derate, so that the views, which
+    # carry the derates, count them once. Flat, the tile's own cells are timed and take the
+    # 5% like every other cell.
+    set_timing_derate -early -cell_delay 0.95 $lanes
+    set_timing_derate -late -cell_delay 1.05 $lanes
+}
+
+# parasitics
+read_spef $::env(FLAT_TOP_SPEF)
+if {$kind eq "flat"} {
+    foreach lane $lanes {
+        read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
+    }
+}
+
+# clocks
+set_propagated_clock [all_clocks]
+if {$::env(FLAT_TOP_CLOCK) eq "ideal"} {
+    # A placed top has no tree yet, so its clock nets reach the tile pins and its own
+    # registers with no delay and no slew, and each tile's own tree times from there.
+    foreach port {core_clk fabric_clk} {
+        set loads {}
+        set nets [list [get_nets -of_objects [get_ports $port]]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach pin [get_pins -of_objects $net] {
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                if {[get_property $pin is_hierarchical]} {
+                    lappend nets [get_nets [get_full_name $pin]]
+                } else {
+                    lappend loads $pin
+                }
+            }
+        }
+        set_assigned_delay -net -from [get_ports $port] -to $loads 0
+        set_assigned_transition 0 [concat [get_ports $port] $loads]
+    }
+}
+
+# slack through each tile pin
+# The clock pin carries no data path; the paths that its arrival moves are compared at the
+# data pins.
+set out [open $table w]
+set count 0
+foreach lane $lanes {
+    foreach pin [get_pins [get_full_name $lane]/*] {
+        set name [get_full_name $pin]
+        if {[string match */core_clk $name]} {
+            continue
+        }
+        puts $out "$name [get_property $pin direction] [get_property $pin slack_max] [get_property $pin slack_min]"
+        incr count
+    }
+}
+close $out
+puts "flat: $kind $corner $::env(SIGNOFF_MODE): $count tile pins written to $table"
