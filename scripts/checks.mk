@@ -38,9 +38,10 @@ check-floorplan-bad:
 	@echo "floorplan check failed its bad input on all $(words $(FLOORPLAN_BAD_MISSES)) planted faults"
 
 # scan shift through every chain, on the tile and on the block flat with the tile's netlist
-# in all eight instances, against the chain lengths that the stitching logged
+# in all eight instances, against the chain lengths that the stitching logged; the routed
+# tile and, until it is routed, the placed top
 SCAN := $(BUILD)/checks/scan
-SCAN_TILE_NETLIST ?= $(BUILD)/fma_lane/place.v
+SCAN_TILE_NETLIST ?= $(BUILD)/fma_lane/final.v
 SCAN_TOP_NETLIST ?= $(BUILD)/fma_pipe/3_place.v
 SCAN_TILE_LOG ?= $(BUILD)/fma_lane/logs/place.log
 SCAN_TOP_LOG ?= $(BUILD)/fma_pipe/logs/3_place.log
