@@ -1,8 +1,3 @@
-# Compares the slack through every tile pin, flat against the tile's views, in each corner
-# and mode, against the specification's tolerance. A difference is the views' slack less
-# the flat one, so a positive difference means the views are optimistic.
-# usage: tclsh check_flat.tcl TOLERANCE_PS DETAIL_DIR NAME FLAT_TABLE VIEWS_TABLE [...]
-
 proc read_table {path} {
     set table {}
     set file [open $path]
@@ -68,6 +63,7 @@ foreach {name flat_path views_path} [lrange $argv 2 end] {
                 lappend one_side "$pin $check flat $flat_slack views $views_slack"
                 continue
             }
+            # a positive difference means the views are optimistic
             set difference [expr {$views_slack - $flat_slack}]
             incr compared
             if {abs($difference) > $tolerance} {

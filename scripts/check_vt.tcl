@@ -1,8 +1,3 @@
-# Share of SLVT cells (names ending in _SL) among the kit's cells in each netlist, against
-# the specification's limit. Taps, fillers and decaps carry no logic and are left out of
-# both counts. Macros are not cells of the kit and are not counted.
-# usage: tclsh check_vt.tcl LIMIT_PCT NAME NETLIST [NAME NETLIST ...]
-
 set limit [lindex $argv 0]
 set misses 0
 
@@ -20,6 +15,7 @@ foreach {name path} [lrange $argv 1 end] {
         if {![regexp {^\s*(\w+)_ASAP7_75t_(R|L|SL)\s} $line -> cell flavor]} {
             continue
         }
+        # taps and fillers carry no logic, and macros are no cells of the kit
         if {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
             incr physical
             continue

@@ -37,9 +37,9 @@ check-floorplan-bad:
 	done
 	@echo "floorplan check failed its bad input on all $(words $(FLOORPLAN_BAD_MISSES)) planted faults"
 
-# scan shift through every chain, on the tile and on the block flat with the tile's netlist
-# in all eight instances, against the chain lengths that the stitching logged; the routed
-# tile and, until it is routed, the placed top
+# scan shift through every chain
+# The block runs flat, with the tile's netlist in all eight instances and, until it is
+# routed, the placed top. Lengths are those that the stitching logged.
 SCAN := $(BUILD)/checks/scan
 SCAN_TILE_NETLIST ?= $(BUILD)/fma_lane/final.v
 SCAN_TOP_NETLIST ?= $(BUILD)/fma_pipe/3_place.v
@@ -61,8 +61,7 @@ define scan_files
 		scripts/scan_shift_tb.sv > $(SCAN)/$(1)/files.f
 endef
 
-# $(call scan_shift,RUN,LOGS,DEFINES): one shift run, which prints its figures and leaves
-# its exit status
+# $(call scan_shift,RUN,LOGS,DEFINES), which leaves the run's exit in status
 scan_shift = lengths=$$(tclsh scripts/scan_lengths.tcl $(2)) || exit 1; \
 	$(call simulate_netlist,$(SCAN)/$(1)/files.f,scan_shift_tb,$(SCAN)/$(1)/shift.log,$$lengths,$(3)); \
 	status=$$?; \
@@ -89,9 +88,7 @@ check-scan-bad:
 	grep -q ': MISS' $(SCAN)/bad/figures.txt || { echo "scan check failed its bad input without a miss"; exit 1; }; \
 	echo "scan check failed its bad input with $$(grep -c ": MISS" $(SCAN)/bad/figures.txt) misses"
 
-# four-state simulation of the block's RTL from all-X state: no control output is unknown
-# once both resets are applied, through idle cycles, ops, a load write, a fill beat and
-# register accesses
+# control outputs after reset, four-state from all-X
 XRESET := $(BUILD)/checks/xreset
 XRESET_MODELS = tb/fakeregfile_64x64.sv $(sort $(wildcard tb/cells/*.sv))
 
@@ -117,7 +114,7 @@ check-xreset-bad:
 	grep -q '^xreset_unknown_control_samples [1-9].*: MISS' $(XRESET)/bad/run.log || { echo "reset check failed its bad input without unknown outputs"; exit 1; }; \
 	echo "reset check failed its bad input"
 
-# SLVT share of each level's netlists, against the specification's 35%
+# SLVT share of each level
 VT_LIMIT_PCT := 35
 VT_NETLISTS ?= fma_lane.synth $(BUILD)/fma_lane/synth/fma_lane.v fma_lane.place $(BUILD)/fma_lane/place.v \
 	fma_lane.final $(BUILD)/fma_lane/final.v \
@@ -138,8 +135,7 @@ check-vt-bad:
 	@grep -q '^fma_lane.bad.slvt_pct .*: MISS' $(BUILD)/checks/vt/bad.txt || { echo "vt check failed its bad input without a miss"; exit 1; }
 	@echo "vt check failed its bad input"
 
-# flat timing across the hierarchy against the tile's views: the slack through every tile
-# pin at SS and FF in both modes, flat and with the views, within the specification's 10 ps
+# flat timing against the tile views
 FLAT := $(BUILD)/checks/flat
 FLAT_TOLERANCE_PS := 10
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff

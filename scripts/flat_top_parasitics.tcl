@@ -1,5 +1,3 @@
-# Parasitics of a placed top, estimated from its placement, for the flat timing check until
-# the top is routed and extracted.
 source flow/common/kit.tcl
 source flow/top/read.tcl
 
@@ -10,6 +8,7 @@ if {![file exists $database]} {
     exit 1
 }
 
+# estimate from the placement
 read_top_liberty
 read_db $database
 kit_wire_rc

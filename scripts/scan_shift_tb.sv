@@ -8,8 +8,7 @@ module scan_shift_tb;
   localparam int CHAINS = 4;
 `endif
 
-  // chains hold at most about 1,000 flops, so a random stream of twice that plus a margin
-  // fills every chain and leaves a window longer than the longest one
+  // a window past the longest chain
   localparam int MAX_LENGTH = 1200;
   localparam int CYCLES = 2 * MAX_LENGTH + 64;
 
@@ -19,7 +18,7 @@ module scan_shift_tb;
 
   always #2.5 clock = ~clock;
 
-  // shift mode: scan enable and test mode high, resets released, other inputs low
+  // shift mode
 `ifdef SCAN_PIPE
   fma_pipe dut (
     .core_clk      (clock),
@@ -98,8 +97,7 @@ module scan_shift_tb;
   logic [CYCLES-1:0] sent [CHAINS];
   logic [CYCLES-1:0] seen [CHAINS];
 
-  // Inputs change and outputs are sampled at the falling edge, so bit m of seen holds the
-  // chain's output after rising edge m, and bit m of sent the input taken at that edge.
+  // random stream in, outputs out
   initial begin
     for (int m = 0; m < CYCLES; m++) begin
       @(negedge clock);
@@ -114,8 +112,7 @@ module scan_shift_tb;
   end
 
   // The output of a chain of L flops after edge m is the input taken at edge m - L + 1,
-  // inverted when L is odd. Only bits past the longest chain are compared, where no
-  // flop holds its start state any more.
+  // inverted when L is odd, because each scan flop has only QN.
   function automatic void report();
     int misses = 0;
     logic [CYCLES-1:0] window = {CYCLES{1'b1}} << MAX_LENGTH;

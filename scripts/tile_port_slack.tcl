@@ -1,9 +1,7 @@
-# Worst setup and hold slack through every pin of the eight tile instances, in one corner
-# and mode, either flat (the tile's netlist and parasitics in each instance) or with the
-# tile's timing view. check_flat.tcl compares the two tables.
 source flow/common/kit.tcl
 set_thread_count 3
 
+# inputs
 set corner $::env(FLAT_CORNER)
 set kind $::env(FLAT_KIND)
 set table $::env(FLAT_TABLE)
@@ -80,9 +78,7 @@ if {$::env(FLAT_TOP_CLOCK) eq "ideal"} {
     }
 }
 
-# slack through each tile pin
-# The clock pin carries no data path; the paths that its arrival moves are compared at the
-# data pins.
+# slack through each tile data pin
 set out [open $table w]
 set count 0
 foreach lane $lanes {

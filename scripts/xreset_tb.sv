@@ -85,7 +85,7 @@ module xreset_tb;
     .ahb_hresp      (ahb_hresp)
   );
 
-  // each lane's valids at its ports and in its stages
+  // lane valids
   logic [7:0] lane_in_valid;
   logic [7:0] lane_fill_valid;
   logic [7:0][7:2] lane_stage_valid;
@@ -99,8 +99,8 @@ module xreset_tb;
                              dut.u_lane4.stage_valid, dut.u_lane3.stage_valid, dut.u_lane2.stage_valid,
                              dut.u_lane1.stage_valid, dut.u_lane0.stage_valid};
 
-  // Control outputs are sampled at every falling edge of either clock. Unknowns before the
-  // resets only show that the run starts from X; those after them are misses.
+  // control outputs at every falling edge
+  // Unknowns before the resets only show that the run starts from X.
   bit checking = 0;
   int samples = 0;
   int unknown = 0;
@@ -153,7 +153,7 @@ module xreset_tb;
     iss_valid = 1'b0;
   endtask
 
-  // one transfer, address phase then data phase, with at most 100 wait states
+  // one register access
   task automatic ahb_access(logic write, logic [31:0] address, logic [31:0] data);
     @(negedge fabric_clk);
     ahb_hsel = 1'b1;
@@ -170,14 +170,14 @@ module xreset_tb;
   endtask
 
   initial begin
-    // a few cycles from all-X state before the resets
+    // all-X start
     repeat (3) @(posedge fabric_clk);
     #0.3;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
 
-    // both resets overlap for eight fabric cycles; checking starts once they have been
-    // held for the specification's minimum of four cycles of each clock
+    // both resets
+    // Checking starts once they have been held for the minimum of four cycles.
     repeat (4) @(posedge fabric_clk);
     checking = 1;
     repeat (4) @(posedge fabric_clk);
@@ -185,7 +185,7 @@ module xreset_tb;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
 
-    // idle, then a few ops, a load write, a fill beat and register accesses
+    // idle and traffic
     repeat (20) @(posedge core_clk);
     issue(1'b0, 8'hff, 3'd0);
     issue(1'b1, 8'h01, 3'd1);

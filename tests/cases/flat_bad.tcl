@@ -1,10 +1,7 @@
-# Writes a copy of a tile timing view with every cell delay table scaled by 1.2, which the
-# flat timing check must fail.
-# usage: tclsh flat_bad.tcl VIEW SCALED_VIEW
-
 lassign $argv source_path scaled_path
 set source [open $source_path]
 set scaled [open $scaled_path w]
+# numbers in quotes times 1.2
 proc scale {line} {
     set result ""
     while {[regexp -indices {\"([^\"]*)\"} $line -> numbers]} {
@@ -16,6 +13,7 @@ proc scale {line} {
     return $result$line
 }
 
+# values of the cell delay tables
 set in_delay 0
 set in_values 0
 set tables 0

@@ -1,7 +1,3 @@
-# Breaks the scan chains of a netlist for the scan shift check, which must then fail: one
-# flop's scan input is tied low and two other flops' scan inputs are swapped.
-# usage: tclsh scan_bad.tcl NETLIST BROKEN_NETLIST
-
 lassign $argv source_path broken_path
 set source [open $source_path]
 set text [read $source]
@@ -17,7 +13,8 @@ if {[llength $nets] < 2000} {
     exit 1
 }
 
-# later edits first, so the earlier spans keep their place
+# one scan input tied low, two swapped
+# The later spans are edited first, so the earlier ones keep their place.
 set cut [lindex $nets 100]
 set first [lindex $nets 500]
 set second [lindex $nets 1500]
