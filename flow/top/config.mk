@@ -5,12 +5,13 @@ export TOP_CHANNEL_UM = 4
 export TOP_MARGIN_UM = 5
 # The strip is 8 um taller than the plan's 38 um, because the back end placed at about
 # 2,500 um2, and at 38 um its region between macros 1 and 2 ran at 71% and the global
-# route overflowed around macro 1 (runs/top_trial_place.rst). The block stays within the
-# plan's height of about 118 um, since the tile came out smaller than planned.
+# route overflowed around macro 1 (Top trial placement and global route, Strip height).
+# The block stays within the plan's height of about 118 um, since the tile came out
+# smaller than planned.
 export TOP_STRIP_UM = 46
 export TOP_MACRO_HALO_UM = 1
-export TOP_SLICE_BAND_UM = 10
-export TOP_SRAM_ACCESS_UM = 4
+export TOP_SLICE_BAND_UM = 14
+export TOP_SRAM_ACCESS_UM = 6
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE_UM = 25
 

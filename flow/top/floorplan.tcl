@@ -266,14 +266,20 @@ puts "floorplan: $registers back-end registers and [expr {[array size back_end] 
 
 # write registers beside their macro
 # The column registers that drive a macro's write pins feed it on the falling edge, half a
-# cycle later, so each set is fenced in beside the pin edge of its own macro. They are found
-# from the macro's write pins back through buffers and inverters.
+# cycle later, so each set is fenced in beside its own macro, along the stretch of the pin
+# edge that the write pins take. They are found from those pins back through buffers and
+# inverters. The read data pins below stay open to their loads.
 dict for {column inst} $srams {
   set writers {}
+  set box [$inst getBBox]
+  set write_low [$box yMax]
+  set write_high [$box yMin]
   foreach iterm [$inst getITerms] {
     if {![regexp {^w(data|mask|addr|en)_in} [[$iterm getMTerm] getName]]} {
       continue
     }
+    set write_low [expr {min($write_low, [[$iterm getBBox] yMin])}]
+    set write_high [expr {max($write_high, [[$iterm getBBox] yMax])}]
     set net [$iterm getNet]
     for {set step 0} {$step < 8 && $net != "NULL"} {incr step} {
       set driver ""
@@ -298,14 +304,14 @@ dict for {column inst} $srams {
   if {[dict size $writers] == 0} {
     error "no write register found behind load-buffer macro [$inst getName]"
   }
-  set box [$inst getBBox]
   if {[$inst getOrient] == "MY"} {
     set x0 [expr {[$box xMax] + [dbu $halo]}]
   } else {
     set x0 [expr {[$box xMin] - [dbu $halo] - [dbu $access]}]
   }
   set region [odb::dbRegion_create $block write$column]
-  odb::dbBox_create $region $x0 [$box yMin] [expr {$x0 + [dbu $access]}] [$box yMax]
+  odb::dbBox_create $region $x0 [expr {$write_low - [dbu $halo]}] \
+    [expr {$x0 + [dbu $access]}] [expr {$write_high + [dbu $halo]}]
   set group [odb::dbGroup_create $region write$column]
   dict for {name register} $writers {
     $group addInst $register
