@@ -38,15 +38,16 @@ define bench_loop
 	  case "$$name" in *$(BENCH_ONLY)*) ;; *) continue ;; esac; \
 	  total=$$((total + 1)); \
 	  log=$(BENCH_DIR)/$(1)/$$name.log; \
-	  start=$$(date +%s.%N); \
+	  start=$$(date +%s%N); \
 	  $(2) $$line $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
 	  status=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  seconds=$$((tenths / 10)).$$((tenths % 10)); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	    printf "pass  %-40s %6.1f s\n" "$$name" "$$seconds"; \
+	    printf "pass  %-40s %6s s\n" "$$name" "$$seconds"; \
 	  else \
-	    printf "FAIL  %-40s %6.1f s  exit %s, see %s\n" "$$name" "$$seconds" "$$status" "$$log"; \
+	    printf "FAIL  %-40s %6s s  exit %s, see %s\n" "$$name" "$$seconds" "$$status" "$$log"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	  grep "^FIGURE" $$log || true; \
