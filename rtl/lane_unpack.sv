@@ -117,9 +117,9 @@ module lane_unpack (
 
   // the first three shift steps are taken here on the early low bits of the difference,
   // and the steps by multiples of 8 and the out-of-range cases in E4
-  // binary128 mode holds the shift at zero, so that the unused c never reaches the product
-  assign align_fine = fp128 ? 3'b0 : shift_raw[2:0];
-  assign align_coarse = fp128 ? 5'b0 : shift_raw[7:3];
+  // without an addend the shift is held at zero, so that the unused c never reaches the sum
+  assign align_fine = (fp128 | ~addend_used) ? 3'b0 : shift_raw[2:0];
+  assign align_coarse = (fp128 | ~addend_used) ? 5'b0 : shift_raw[7:3];
   assign addend_partial = {addend, 7'b0} >> align_fine;
   assign addend_beyond = shift_beyond;
   assign addend_far = shift_beyond & ~addend_anchor & ~addend_absent;
