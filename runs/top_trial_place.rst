@@ -1,12 +1,12 @@
 Top trial placement and global route
 ====================================
 
-The top RTL of commit 097be44 was taken through synthesis, floorplan, scan swap and
+The top RTL of commit 5c144bd was taken through synthesis, floorplan, scan swap and
 stitching, placement, electrical repair and a trial global route with ``make top-images
-check-floorplan``, from an empty ``build/fma_pipe`` folder, on the flow of commit 493c46e.
-The lane was read as its abstract and SS timing view from ``build/fma_lane/views``, as
-``make lane-views`` had written them on the same checkout. Layout ran on 4 threads and
-synthesis on 2. The whole target took 72 s.
+check-floorplan``, from an empty ``build/fma_pipe`` folder, on the flow of commit 188a675.
+The lane was read as its abstract and SS timing view from ``build/fma_lane/views``, as the
+lane flow had last written them on the same checkout (a tile of 71.442 x 71.550 um). Layout
+ran on 4 threads and synthesis on 2. The whole target took 79 s.
 
 Timing is at SS (0.63 V, 100 C) with ideal clocks and the constraints' 5% early and late
 derates, 30 ps setup uncertainty and wire parasitics estimated from placement, then from
@@ -23,35 +23,37 @@ Floorplan
    * - Item
      - Figure
    * - Die
-     - 609.984 x 117.720 um
+     - 610.038 x 117.720 um
    * - Tile (from its abstract)
-     - 71.388 x 71.550 um
+     - 71.442 x 71.550 um
    * - Tile row
      - eight tiles in R0, lane order west to east, flush with the north edge
        (0.090 um short of it), pitch 75.456 um
    * - Channels between tiles
-     - 4.068 um
+     - 4.014 um
    * - Margins, west and east
      - 5.184 um and 5.220 um
    * - South strip
-     - 609.984 x 46.080 um, macros on the south edge, 18.080 um clear above them
+     - 610.038 x 46.080 um, macros on the south edge, 18.080 um clear above them
    * - Load-buffer macros
      - macro 1 at the west end of its column (MY), macro 2 at the east end of
        its column (R0), the other six just east of their tile's result pins (R0)
    * - Back-end region
-     - 94.0 to 213.9 um in x, 10.0 to 45.1 um in y
+     - 96.0 to 211.9 um in x, 14.0 to 45.1 um in y
    * - Write-register fences
-     - 4 um beside each macro's pin edge, 79 registers each
+     - 6 um wide beside each macro's write pins (6.4 to 26.5 um in y), 79
+       registers each
 
 The tiles and macros sit on a 0.576 um grid in x and a 0.192 um grid in y, so that all
 tile pins land on top-level tracks. Each macro is matched to its column by tracing its
 ``wdata_in[0]`` back to the ``ldw_data`` bit that it stores. The back end's 2,906
-registers and the 12,436 cells that only they feed or only they drive are bound to the
-region between macros 1 and 2. The region leaves a 10 um band along the south edge for
-the issue, feeder and result slices of lanes 1 and 2, and a 4 um column beside each of the
+registers and the 12,302 cells that only they feed or only they drive are bound to the
+region between macros 1 and 2. The region leaves a 14 um band along the south edge for
+the issue, feeder and result slices of lanes 1 and 2, and a 6 um column beside each of the
 two macros. Each macro's 79 write registers (data, byte mask, entry and write enable),
-found back from its write pins, are fenced beside its pin edge, since they feed it on the
-falling edge half a cycle later.
+found back from its write pins, are fenced beside the stretch of its pin edge that the
+write pins take, since they feed it on the falling edge half a cycle later. The read data
+pins below them stay open to their loads.
 
 All 3,481 signal ports are placed by script. Each lane's ``iss_src_*``, ``res_data``,
 ``res_flags`` and scan pins are on M5 under the tile's own matching pins, moved only as
@@ -75,7 +77,7 @@ from M8 to M9 of 0.114 um. ``check_power_grid`` found both nets whole.
 
 The grid is fed from a bump pattern of 15 x 3 bumps on a 40 um grid, VDD and VSS
 alternating as on a checkerboard (VDD where row plus column is even), with 16 um square
-pads. The first bump is at (24.992, 18.860) um. Under each pad one VDD and one VSS M9 strap
+pads. The first bump is at (25.019, 18.860) um. Under each pad one VDD and one VSS M9 strap
 run 10 um apart, and the pad feeds its own net's strap at four points, 92 for VDD and 88
 for VSS. The floorplan writes them as ``power.sources`` to
 ``build/fma_pipe/bump_sources.toml``. No drop analysis was run on them.
@@ -96,26 +98,26 @@ out.
      - LVT
      - SLVT
    * - Synthesis
-     - 25,185
+     - 25,076
      -
      -
      -
    * - Timing-driven global placement
-     - 36,204
-     - 78.4%
-     - 13.7%
-     - 7.9%
-   * - Port buffers, repair, detailed placement
-     - 39,222
-     - 72.4%
+     - 35,936
+     - 82.8%
      - 12.7%
-     - 14.9%
+     - 4.4%
+   * - Port buffers, repair, detailed placement
+     - 39,012
+     - 76.5%
+     - 11.7%
+     - 11.7%
 
-Synthesis gave 25,201 cells with 6,525 registers (``FLOW-040``), of which 16 are the tiles
+Synthesis gave 25,092 cells with 6,574 registers (``FLOW-040``), of which 16 are the tiles
 and macros. All registers but the 12 synchronizer stages became scan flops. Placement
-added about 11,000 buffers and sized cells on long feeder, result and scan-enable nets,
-then 3,000 port buffers and 12 repair buffers. The top thus has about twice the 19,000
-cells of the plan's estimate, and the back end alone takes 2,488 um2 after placement.
+added about 10,900 buffers and sized cells on long feeder, result and load-write nets, then
+2,987 port buffers and 83 repair buffers. The top thus has about twice the 19,000 cells of
+the plan's estimate, and the back end alone takes about 2,500 um2 after placement.
 
 Strip height
 ------------
@@ -125,7 +127,9 @@ the global route overflowed around macro 1. The nets there are the back end's in
 column 0 (operands and lane 0's product), its results back to column 0, lane 1's
 binary128 operand halves and the load-write bus to columns 0 and 1, about 600 wires that
 must pass macro 1 over M6 or through the band above it. The strip was raised in steps on
-the same netlist and flow:
+the RTL of commit 097be44, the first tile views (71.388 um wide) and the flow of commit
+493c46e, with its write fences along the whole macro, an 8 um band at 38 um and a 10 um
+band above:
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +161,45 @@ the same netlist and flow:
      - -0.22 / -1.20
 
 The flow keeps 46 um. The block is then 117.7 um high, within the plan's 118 um, because
-the tile came out 4.5 um lower than planned. The slice band is 8 um at 38 um and 10 um
-above.
+the tile came out 4.5 um lower than planned.
+
+Write fences and slice band
+---------------------------
+
+At 46 um the overflow still gathered beside macro 1's pin edge and in the band under lane
+2's operand pins, where lanes 1 and 2 keep their issue registers and feeders under the
+back end's region. On the RTL of commit 5c144bd, three placement seeds were run for each
+step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Floorplan
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - 10 um band, 4 um write column along the whole macro (493c46e)
+     - 309
+     - 407
+     - 345
+   * - write fence along the write pins only
+     - 410
+     - 441
+     - 303
+   * - and a 14 um band
+     - 47
+     - 133
+     - 50
+   * - and a 6 um write column (188a675)
+     - 41
+     - 52
+     - 56
+
+The figures are gcell edges of overflow. The band of 14 um leaves the region 31 um high, at
+about 67%, and takes most of the gain; a band of 16 or 18 um gave 170 to 300 again on the
+earlier RTL, as the region filled. Worst setup slack after the global route ranged from
+-93 to 0 ps over these runs, with no trend between the steps.
 
 Earlier trials on the first netlist (25,097 cells), with flow states that were not
 committed, showed how the region came about. With the back end free, the placer spread it
@@ -174,23 +215,22 @@ Global route
 ::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M2              759689        198972           26.19%             1 /  0 / 41
-   M3              938640        247188           26.33%             0 /  2 / 14
-   M4              698564        299879           42.93%             2 /  0 / 160
-   M5              642529        103391           16.09%             0 /  1 / 11
-   M6              481910        231124           47.96%             2 /  0 / 215
-   M7             1141444        105878            9.28%             0 /  1 / 10
-   Total          4662776       1186432           25.44%             5 /  4 / 451
-   Tightest area (168.7, 10.3) (171.0, 12.5) um: 108% of what detailed routing can fill;
+   M2              758006        193960           25.59%             1 /  0 /  2
+   M3              938300        240675           25.65%             0 /  0 /  0
+   M4              697535        295664           42.39%             1 /  0 / 11
+   M5              642482         96949           15.09%             0 /  0 /  0
+   M6              481357        228289           47.43%             1 /  0 / 28
+   M7             1141399         99038            8.68%             0 /  0 /  0
+   Total          4659079       1154575           24.78%             3 /  0 / 41
+   Tightest area (169.9, 17.1) (172.1, 19.4) um: 106% of what detailed routing can fill;
    0.2% of the die is above 100%.
 
-The aim of no overflow is missed by 451 gcell edges, all but 35 of them horizontal. The
-map below draws each overflowing gcell edge of the report as a marker over the placement.
-About 60% of them lie in a column at x 85 to 95 um, over macro 1's pin edge and its write
-registers, from the south edge up to the tiles, where the back end's inputs from
-column 0 meet macro 1's write registers and lane 1's feeders. Most of the rest lie in the
-slice band under lane 2's operand pins (x 160 to 175 um). The other columns and macros 2
-to 7 show at most 5 each, among them the load-write bus past macro 7.
+The aim of no overflow is missed by 41 gcell edges, all horizontal, none of them over by
+more than one track. The map below draws each overflowing gcell edge of the report as a
+marker over the placement. They are scattered: 14 along the pin edge of macro 1, 8 at the
+top of the back end's region under lane 1's product pins (x 145 um), 7 along the pin edge
+of macro 7, 4 in the band under lane 2's operand pins, and single ones near macros 0, 4 and
+6. The channels between the tiles show none.
 
 .. image:: img/top_trial_congestion.png
    :width: 600
@@ -205,29 +245,22 @@ Timing
 
 After placement and after the global route the reports give::
 
-   wns max -78.24
-   tns max -220.00
+   wns max 0.00
+   tns max 0.00
 
-   wns max -88.11
-   tns max -1202.64
+   wns max -40.10
+   tns max -84.46
 
-After placement 5 endpoints fail, all on ``scan_en``. The constraints give ``scan_en`` the
-issue budget of 380 ps in the functional mode, and each tile's view asks for it 347 ps
-before the clock edge, for the tree inside the tile, which leaves 186 ps for the top's
-buffer tree across the block; the one to lane 1 takes 264 ps (-78.2 ps).
-
-After the global route 46 endpoints fail. The worst are the feeders of lanes 2 and 3,
-where a load-buffer select bit (``u_issue.mem_a``, ``mem_b``) fans out across all 512 bits
-and the binary128 halves then travel from columns 0 and 1 to lanes 2 and 3. The worst,
-into ``u_lane3/in_a[6]``, spends 396 ps in the select bit's buffer tree, from the register
-at the centre to the multiplexer in column 0, and 384 ps from there to the multiplexer under
-lane 3, 168 um east (-88.1 ps). One copy of each select register per column would cut the tree,
-which is a change to the RTL and not made here.
+Placement meets timing with ideal clocks and placement parasitics. After the global route
+6 endpoints fail, all on the load-write bus: its entry, mask and data bits from the
+registers at the east end to the column registers, and from the ``ldw_`` pins into them.
+The worst runs from ``u_lbuf.load_entry[5]`` at the east end to column 0's write register,
+about 550 um west, through eleven repeaters at 60 to 80 ps each (-40.1 ps). These are the
+longest nets of the block, and the repair that follows the clock tree has not run on them.
 
 The back end is not the critical path at this stage. Its worst path, from lane 1's product
-through the merge adder into ``u_b128.u_merge.sum1_q``, has 11.6 ps after placement and
--15.4 ps after the global route, of which 120 ps is the buffer and wire from the tile's
-pin into the region.
+through the merge adder into ``u_b128.u_merge.sum1_q``, has 23.9 ps after placement and
+6.1 ps after the global route.
 
 Floorplan check
 ---------------
@@ -237,7 +270,7 @@ Floorplan check
 
    tile.utilization_pct                                 50.3   52.0 +- 5.0                  pass
    tile.fill_pins_off_track                                0   0 of 289, same layer and track pass
-   top.channel_max_um                                  4.068   0 to 10.0                    pass
+   top.channel_max_um                                  4.014   0 to 10.0                    pass
    top.sram_orientations_off                               0   0, R0 or MY                  pass
    top.clear_band_um                                  18.080   at least 9.5                 pass
    top.keepout_intrusions                                  0   0 in macro halos and channels pass
@@ -248,9 +281,9 @@ Floorplan check
    top.routing_top_layer                                  M7   M7                           pass
    top.scan_flops_outside_chains                           0   0                            pass
 
-The eight core chains hold 805 or 806 flops each, and the fabric chain 70, each on one
-clock and with no synchronizer stage. The tile's four chains hold 543 to 544. The strip's
-utilization is 25.9% (5,419.8 um2 of cells and 1,872.6 um2 of macros in 28,108 um2),
+The eight core chains hold 811 or 812 flops each, and the fabric chain 70, each on one
+clock and with no synchronizer stage. The tile's four chains hold 543 or 544. The strip's
+utilization is 25.9% (5,421.3 um2 of cells and 1,872.6 um2 of macros in 28,110.5 um2),
 against the specification's 54%. It stays a listed miss, with the cause that the plan
 gives, and the taller strip lowers it further. ``make check-floorplan-bad`` failed on all
 ten planted faults of its bad input.
@@ -258,11 +291,11 @@ ten planted faults of its bad input.
 Open
 ----
 
-* Overflow of 451 gcell edges, mostly between macro 1 and the back end.
-* ``scan_en`` is timed at the issue budget in the functional mode and misses by 78 ps into
-  the tiles.
-* The load-buffer select bits fan out across the whole width and miss by up to 88 ps after
-  the global route.
-* The top has about 39,200 placed cells against the plan's 19,000.
+* Overflow of 41 gcell edges, scattered, none over by more than one track.
+* The load-write bus misses by up to 40 ps after the global route, before any repair.
+* The top has about 39,000 placed cells against the plan's 19,000, and the strip is 46 um
+  against the plan's 38 um.
+* The lane figures in the check come from the lane's placed DEF as it stood, not from a
+  run of this record.
 * No clock tree, hold repair, detailed route or drop analysis was run, and the bump pattern
   is not yet in the sign-off configuration.
