@@ -31,7 +31,8 @@ $(TOP)/synth/fma_pipe.v: $(TOP)/stamps/synth
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(TOP_COMMON) \
 	flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl
 
-$(TOP_RESULTS)/stamps/floorplan: $(TOP_FLOORPLAN_INPUTS) FORCE
+# The lane's abstract is written with its SS view, so the view's rule stands for both.
+$(TOP_RESULTS)/stamps/floorplan: $(filter-out $(LANE_LEF),$(TOP_FLOORPLAN_INPUTS)) FORCE
 	$(call stamp,$@,$(TOP_FLOORPLAN_INPUTS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/stamps/floorplan

@@ -14,7 +14,7 @@ FLOORPLAN_BAD_MISSES = tile.outline_um tile.fill_pins_off_track tile.routing_top
 .PHONY: check-floorplan check-floorplan-bad
 
 # floorplan and scan targets of the placed tile and top
-check-floorplan: $(BUILD)/fma_lane/place.odb $(BUILD)/fma_pipe/3_place.odb
+check-floorplan: $(BUILD)/fma_lane/place.odb $(BUILD)/fma_lane/views/fma_lane_ss.lib $(BUILD)/fma_pipe/3_place.odb
 	@mkdir -p $(BUILD)/checks
 	$(FLOORPLAN_CHECK) --lane-lef $(BUILD)/fma_lane/views/fma_lane.lef \
 		--tile-def $(BUILD)/fma_lane/place.def --tile-settings flow/lane/place.tcl \

@@ -5,7 +5,7 @@ read_top_liberty
 
 read_db $::env(TOP_RESULTS)/3_place.odb
 strict_read_sdc $::env(TOP_SDC)
-kit_wire_rc
+top_wire_rc
 set reports $::env(TOP_RESULTS)/reports
 
 # trial global route

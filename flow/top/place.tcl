@@ -7,7 +7,7 @@ read_top_liberty
 
 read_db $::env(TOP_RESULTS)/2_floorplan.odb
 strict_read_sdc $::env(TOP_SDC)
-kit_wire_rc
+top_wire_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -13,3 +13,11 @@ proc read_top_liberty {} {
   read_liberty $kit_dir/lib/NLDM/fakeregfile_64x64.lib
   read_liberty $::env(LANE_LIB)
 }
+
+# The kit gives M8 and M9 no resistance, which stops any drop analysis of the mesh, so they
+# get the values of the kit's extraction rules.
+proc top_wire_rc {} {
+  kit_wire_rc
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
