@@ -286,7 +286,7 @@ clock and with no synchronizer stage. The tile's four chains hold 543 or 544. Th
 utilization is 25.9% (5,421.3 um2 of cells and 1,872.6 um2 of macros in 28,110.5 um2),
 against the specification's 54%. It stays a listed miss, with the cause that the plan
 gives, and the taller strip lowers it further. ``make check-floorplan-bad`` failed on all
-ten planted faults of its bad input.
+eleven planted faults of its bad input.
 
 Open
 ----
