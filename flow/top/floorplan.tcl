@@ -90,8 +90,8 @@ dict for {lane inst} $lanes {
   set tile_x($lane) $x
 }
 
-# Each load-buffer macro is matched to its column by the bit slice that it stores: the trace
-# runs back from its write data pins through at most a few registers and buffers to the ldw_data port.
+# Each load-buffer macro is matched to its column by the bit slice that it stores, traced back
+# from its first write data pin through a few registers and buffers to an ldw_data port.
 proc trace_to_port {iterm port_pattern depth} {
   set net [$iterm getNet]
   if {$net == "NULL"} {
@@ -141,7 +141,7 @@ if {[lsort -integer [dict keys $srams]] != {0 1 2 3 4 5 6 7}} {
 # end facing west, so that the binary128 back end lies between them. Every other macro sits just
 # east of its tile's result pins, facing west, which keeps the south edge under the tile's
 # operand and result pins free for the matching ports. The macros stand on the south edge, and
-# the strip keeps about 10 um between them and the tiles clear of macros, where the buses run
+# the strip keeps the space between them and the tiles clear of macros, where the buses run
 # past the macros and the tiles' south pins fan out.
 set result_end 0
 foreach mterm [$lane_master getMTerms] {
@@ -320,8 +320,8 @@ dict for {column inst} $srams {
 }
 
 # rows and taps
-# Row pieces narrower than 3 um, in the channels between tiles and between macros 2 and 3, are
-# dropped. The 5 um margins beside the tile row keep theirs for the fill-bus port buffers.
+# Row pieces narrower than 3 um, in the channels between the tiles, are dropped. The 5 um
+# margins beside the tile row keep theirs for the fill-bus port buffers.
 tapcell -distance $::env(TAP_DISTANCE_UM) \
   -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 3
