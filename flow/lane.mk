@@ -5,13 +5,15 @@ LANE_RTL = rtl/fma_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/clk_gate.sv
 LANE_SDC := constraints/fma_lane.sdc
 LANE_COMMON := flow/common/kit.tcl flow/common/scan.tcl flow/common/reports.tcl
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-views lane-picture lane-ci
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-final lane-views \
+	lane-picture lane-ci
 lane-synth: $(LANE)/synth/fma_lane.v
 lane-floorplan: $(LANE)/floorplan.odb
 lane-place: $(LANE)/place.odb
 lane-cts: $(LANE)/cts.odb
 lane-groute: $(LANE)/groute.odb
 lane-route: $(LANE)/route.odb
+lane-final: $(LANE)/final.def $(LANE)/final.gds lane-views lane-clock
 lane-views: $(LANE)/views/fma_lane_ss.lib $(LANE)/views/fma_lane_tt.lib $(LANE)/views/fma_lane_ff.lib
 lane-picture: $(LANE)/reports/place.png $(LANE)/reports/final.png
 

@@ -61,36 +61,19 @@ if {[llength $spef_entries]} {
     error "clock: [file tail $first] needs parasitics (CLOCK_SPEF)"
 }
 
-# Arrivals of the rising edge at every register clock pin, once with the derates and once
-# without. A hardened block's registers are reached through its timing view, which gives
-# the latency inside it.
+# Arrivals of the rising edge at every register clock pin. At a top, a block's registers
+# count only where its netlist is read flat, with its parasitics at its instance.
 proc register_arrivals {clock} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-        set cell [get_cells -of_objects $pin]
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
         if {$late eq "" || $early eq "" || abs($late) > 1e20 || abs($early) > 1e20} {
             continue
         }
-        set inside 0.0
-        if {[get_property [get_lib_cells -of_objects $cell] is_macro]} {
-            set inside [macro_latency $pin]
-        }
-        lappend arrivals [list [get_full_name $pin] [expr {$early + $inside}] [expr {$late + $inside}]]
+        lappend arrivals [list [get_full_name $pin] $early $late]
     }
     return $arrivals
-}
-
-# latency inside a block, from its timing view's clock tree path
-proc macro_latency {pin} {
-    set lib_pin [get_lib_pins -of_objects $pin]
-    foreach arc [get_timing_arcs -of_objects [get_lib_cells -of_objects [get_cells -of_objects $pin]]] {
-        if {[get_property $arc from_pin] eq $lib_pin && [string match *max_clock_tree_path* [get_property $arc role]]} {
-            return [get_property $arc delay_max_rise]
-        }
-    }
-    return 0.0
 }
 
 proc summary {arrivals} {
@@ -105,13 +88,13 @@ proc summary {arrivals} {
         first $first_pin last $last_pin count [llength $arrivals]
 }
 
+# once with the derates and once without
 set derated [register_arrivals $clock_name]
 if {![llength $derated]} {
     error "clock: $clock_name reaches no register"
 }
 set with_derates [summary $derated]
 
-# the same without on-chip variation
 set_timing_derate -early -cell_delay 1.0
 set_timing_derate -late -cell_delay 1.0
 set_timing_derate -early -net_delay 1.0

@@ -20,9 +20,12 @@ set clock_net [[$block findBTerm core_clk] getNet]
 set gates {}
 set ungated 0
 foreach iterm [$clock_net getITerms] {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend gates [$iterm getInst]
-    } elseif {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    } elseif {![string match fill_out_* [$inst getName]]} {
+        error "cts: [$inst getName] is on the ungated clock, which only the fill bus may use"
+    } else {
         incr ungated
     }
 }
