@@ -8,12 +8,11 @@ module b128_lzc (
 
   assign padded = {value, 1'b1, 169'd0};
 
-  logic [9:0][511:0]      found;
-  logic [9:0][511:0][8:0] zeros;
-
-  assign found[0] = padded;
+  logic       found [10][512];
+  logic [8:0] zeros [10][512];
 
   for (genvar n = 0; n < 512; n++) begin : g_leaf
+    assign found[0][n] = padded[n];
     assign zeros[0][n] = 9'd0;
   end
 
