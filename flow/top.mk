@@ -57,7 +57,7 @@ $(TOP_RESULTS)/4_groute.odb: $(TOP_RESULTS)/stamps/groute
 	$(call layout,flow/top/groute.tcl,$(TOP_RESULTS)/logs/4_groute.log)
 
 # Pictures are drawn by OpenROAD from the DEF, in its window mode without a display, which
-# the overflow markers need.
+# the overflow markers and the heat map need.
 $(TOP_RESULTS)/images/top_layout.png: $(TOP_RESULTS)/4_groute.odb flow/top/images.tcl
 	@mkdir -p $(TOP_RESULTS)/images $(TOP_RESULTS)/logs
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/top/images.tcl \

@@ -1,3 +1,4 @@
+set_thread_count $::env(THREADS)
 source flow/common/kit.tcl
 read_kit_lef
 read_lef $kit_dir/lef/fakeregfile_64x64.lef
@@ -13,10 +14,22 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 save_image -area $area -resolution 0.25 $images/top_layout.png
 
-# The router's overflow report is drawn as markers, one for each gcell edge over capacity,
-# because only the router that made the routes holds their congestion data.
+# The layout tool's overflow report is drawn as markers, one for each gcell edge over
+# capacity, since only the router that made the routes holds their congestion data.
 set overflow [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] overflow $::env(TOP_RESULTS)/reports/groute_congestion.rpt]
 puts "images: [$overflow getMarkerCount] overflow markers"
 gui::select_marker_category $overflow
 gui::set_display_controls "Instances/Physical/*" visible false
+save_image -area $area -resolution 0.25 $images/top_overflow.png
+
+# congestion map
+# OpenROAD routes the DEF again for its heat map, with the same layers and adjustment. The
+# clock net, which has no tree yet, is left out, since one net of 6,500 pins takes most of
+# the router's time.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(TOP_ROUTING_ADJUSTMENT)
+global_route -allow_congestion -verbose -skip_large_fanout_nets 1000
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
 save_image -area $area -resolution 0.25 $images/top_congestion.png
