@@ -1,12 +1,13 @@
 Top trial placement and global route
 ====================================
 
-The top RTL of commit 5c144bd was taken through synthesis, floorplan, scan swap and
+The top RTL of commit 2c40eff was taken through synthesis, floorplan, scan swap and
 stitching, placement, electrical repair and a trial global route with ``make top-images
-check-floorplan``, from an empty ``build/fma_pipe`` folder, on the flow of commit 188a675.
+check-floorplan``, from an empty ``build/fma_pipe`` folder, on the flow of commit 7d50f40.
 The lane was read as its abstract and SS timing view from ``build/fma_lane/views``, as the
-lane flow had last written them on the same checkout (a tile of 71.442 x 71.550 um). Layout
-ran on 4 threads and synthesis on 2. The whole target took 79 s.
+lane flow of commit 361c10a had last written them on the same checkout, from its clock
+tree stage (a tile of 71.388 x 71.550 um). Layout ran on 4 threads and synthesis on 2. The
+whole target took 161 s, of which about 70 s were the pictures.
 
 Timing is at SS (0.63 V, 100 C) with ideal clocks and the constraints' 5% early and late
 derates, 30 ps setup uncertainty and wire parasitics estimated from placement, then from
@@ -23,18 +24,18 @@ Floorplan
    * - Item
      - Figure
    * - Die
-     - 610.038 x 117.720 um
+     - 609.984 x 117.720 um
    * - Tile (from its abstract)
-     - 71.442 x 71.550 um
+     - 71.388 x 71.550 um
    * - Tile row
      - eight tiles in R0, lane order west to east, flush with the north edge
        (0.090 um short of it), pitch 75.456 um
    * - Channels between tiles
-     - 4.014 um
+     - 4.068 um
    * - Margins, west and east
      - 5.184 um and 5.220 um
    * - South strip
-     - 610.038 x 46.080 um, macros on the south edge, 18.080 um clear above them
+     - 609.984 x 46.080 um, macros on the south edge, 18.080 um clear above them
    * - Load-buffer macros
      - macro 1 at the west end of its column (MY), macro 2 at the east end of
        its column (R0), the other six just east of their tile's result pins (R0)
@@ -77,7 +78,7 @@ from M8 to M9 of 0.114 um. ``check_power_grid`` found both nets whole.
 
 The grid is fed from a bump pattern of 15 x 3 bumps on a 40 um grid, VDD and VSS
 alternating as on a checkerboard (VDD where row plus column is even), with 16 um square
-pads. The first bump is at (25.019, 18.860) um. Under each pad one VDD and one VSS M9 strap
+pads. The first bump is at (24.992, 18.860) um. Under each pad one VDD and one VSS M9 strap
 run 10 um apart, and the pad feeds its own net's strap at four points, 92 for VDD and 88
 for VSS. The floorplan writes them as ``power.sources`` to
 ``build/fma_pipe/bump_sources.toml``. No drop analysis was run on them.
@@ -103,20 +104,20 @@ out.
      -
      -
    * - Timing-driven global placement
-     - 35,936
-     - 82.8%
-     - 12.7%
+     - 35,901
+     - 82.6%
+     - 13.0%
      - 4.4%
    * - Port buffers, repair, detailed placement
-     - 39,012
-     - 76.5%
-     - 11.7%
+     - 39,001
+     - 76.4%
+     - 11.9%
      - 11.7%
 
 Synthesis gave 25,092 cells with 6,574 registers (``FLOW-040``), of which 16 are the tiles
 and macros. All registers but the 12 synchronizer stages became scan flops. Placement
-added about 10,900 buffers and sized cells on long feeder, result and load-write nets, then
-2,987 port buffers and 83 repair buffers. The top thus has about twice the 19,000 cells of
+added about 10,800 buffers and sized cells on long feeder, result and load-write nets, then
+2,982 port buffers and 112 repair buffers. The top thus has about twice the 19,000 cells of
 the plan's estimate, and the back end alone takes about 2,500 um2 after placement.
 
 Strip height
@@ -168,8 +169,8 @@ Write fences and slice band
 
 At 46 um the overflow still gathered beside macro 1's pin edge and in the band under lane
 2's operand pins, where lanes 1 and 2 keep their issue registers and feeders under the
-back end's region. On the RTL of commit 5c144bd, three placement seeds were run for each
-step:
+back end's region. On the RTL of commit 5c144bd and tile views 71.442 um wide, three
+placement seeds were run for each step:
 
 .. list-table::
    :header-rows: 1
@@ -215,30 +216,41 @@ Global route
 ::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M2              758006        193960           25.59%             1 /  0 /  2
-   M3              938300        240675           25.65%             0 /  0 /  0
-   M4              697535        295664           42.39%             1 /  0 / 11
-   M5              642482         96949           15.09%             0 /  0 /  0
-   M6              481357        228289           47.43%             1 /  0 / 28
-   M7             1141399         99038            8.68%             0 /  0 /  0
-   Total          4659079       1154575           24.78%             3 /  0 / 41
-   Tightest area (169.9, 17.1) (172.1, 19.4) um: 106% of what detailed routing can fill;
-   0.2% of the die is above 100%.
+   M2              759470        195187           25.70%             1 /  0 /  8
+   M3              938640        240300           25.60%             0 /  0 /  0
+   M4              698564        296188           42.40%             1 /  0 / 13
+   M5              642529         98136           15.27%             0 /  0 /  0
+   M6              481910        229689           47.66%             1 /  0 / 32
+   M7             1141444        100176            8.78%             0 /  0 /  0
+   Total          4662557       1159676           24.87%             3 /  0 / 53
+   Tightest area (166.4, 18.2) (168.7, 20.5) um: 106% of what detailed routing can fill;
+   0.1% of the die is above 100%.
 
-The aim of no overflow is missed by 41 gcell edges, all horizontal, none of them over by
-more than one track. The map below draws each overflowing gcell edge of the report as a
-marker over the placement. They are scattered: 14 along the pin edge of macro 1, 8 at the
-top of the back end's region under lane 1's product pins (x 145 um), 7 along the pin edge
-of macro 7, 4 in the band under lane 2's operand pins, and single ones near macros 0, 4 and
-6. The channels between the tiles show none.
+The aim of no overflow is missed by 53, all horizontal and none over by more than one
+track. The report lists 44 gcell edges, drawn below as markers over the placement: 17
+around macro 1, 18 at the top of the back end's region under lane 1's product pins and
+the channel to lane 2 (x 143 to 158 um, y 35 to 45 um), 5 along the pin edge of macro 7 and
+single ones near macros 3, 5 and 6. The channels between the tiles show none.
+
+.. image:: img/top_trial_overflow.png
+   :width: 600
+
+For the congestion map, OpenROAD routes the same DEF again with the same layers and
+adjustment, leaving out the clock net, which has no tree yet. Its own report shows no
+overflow::
+
+   Total          4144617       1171623           28.27%             0 /  0 /  0
+
+Its map shows each gcell's use of its most used layer, and the medians below are read from
+the map's own data. The tiles read full, as their obstructions cover M1 to M6. In the
+strip the back end's region has a median of 81% (92% at the 90th percentile) and the slice
+band under it 75%. The macros, where only M5 to M7 are free, read 94%, and a band about
+4 um deep above each of macros 2 to 7 and its write registers 83 to 89%. The band above the macros in the columns of
+lanes 4 to 6, where the load-write bus runs, has a median of 49%, and the logic of columns
+0 and 5 47% and 63%.
 
 .. image:: img/top_trial_congestion.png
    :width: 600
-
-The map is drawn by OpenROAD from ``4_groute.def`` with the layout tool's congestion
-report loaded as markers. OpenROAD's own global route of the DEF, which would fill its congestion
-heat map, was tried on the first netlist and stopped unfinished after several minutes,
-still in its rounds against overflow.
 
 Timing
 ------
@@ -248,19 +260,20 @@ After placement and after the global route the reports give::
    wns max 0.00
    tns max 0.00
 
-   wns max -40.10
-   tns max -84.46
+   wns max -28.11
+   tns max -72.15
 
 Placement meets timing with ideal clocks and placement parasitics. After the global route
-6 endpoints fail, all on the load-write bus: its entry, mask and data bits from the
-registers at the east end to the column registers, and from the ``ldw_`` pins into them.
-The worst runs from ``u_lbuf.load_entry[5]`` at the east end to column 0's write register,
-about 550 um west, through eleven repeaters at 60 to 80 ps each (-40.1 ps). These are the
-longest nets of the block, and the repair that follows the clock tree has not run on them.
+5 endpoints fail: four of column 0 and column 1's write entry registers, at the end of the
+load-write bus from the registers at the east end about 500 um away, and one binary128
+operand half into lane 3 (-3.4 ps). The worst runs from ``u_lbuf.load_entry[2]`` to
+``u_lbuf.column_entry[2]`` (-28.1 ps), through a chain of repeaters at 60 to 80 ps each.
+These are the longest nets of the block, and the repair that follows the clock tree has
+not run on them.
 
 The back end is not the critical path at this stage. Its worst path, from lane 1's product
-through the merge adder into ``u_b128.u_merge.sum1_q``, has 23.9 ps after placement and
-6.1 ps after the global route.
+through the merge adder into ``u_b128.u_merge.sum1_q``, has 32.9 ps after placement and
+11.3 ps after the global route.
 
 Floorplan check
 ---------------
@@ -268,13 +281,15 @@ Floorplan check
 ``make check-floorplan`` passed on the placed top and on the lane's placed DEF in
 ``build/fma_lane``, with one listed miss (lines from ``build/checks/floorplan.txt``)::
 
-   tile.utilization_pct                                 50.3   52.0 +- 5.0                  pass
+   tile.outline_um                            71.388 x 71.550   a rectangle                  pass
+   tile.utilization_pct                                 50.1   52.0 +- 5.0                  pass
    tile.fill_pins_off_track                                0   0 of 289, same layer and track pass
-   top.channel_max_um                                  4.014   0 to 10.0                    pass
+   top.outline_um                             609.984 x 117.720   a rectangle                  pass
+   top.channel_max_um                                  4.068   0 to 10.0                    pass
    top.sram_orientations_off                               0   0, R0 or MY                  pass
    top.clear_band_um                                  18.080   at least 9.5                 pass
    top.keepout_intrusions                                  0   0 in macro halos and channels pass
-   top.strip_utilization_pct                            25.9   54.0 +- 5.0                  listed miss
+   top.strip_utilization_pct                            26.0   54.0 +- 5.0                  listed miss
    top.pins_off_side                                       0   0                            pass
    top.operand_result_pins_off_column                      0   0, under their own tile      pass
    top.fill_pins_off_track                                 0   0, block and tiles on one track pass
@@ -283,7 +298,7 @@ Floorplan check
 
 The eight core chains hold 811 or 812 flops each, and the fabric chain 70, each on one
 clock and with no synchronizer stage. The tile's four chains hold 543 or 544. The strip's
-utilization is 25.9% (5,421.3 um2 of cells and 1,872.6 um2 of macros in 28,110.5 um2),
+utilization is 26.0% (5,431.0 um2 of cells and 1,872.6 um2 of macros in 28,108.0 um2),
 against the specification's 54%. It stays a listed miss, with the cause that the plan
 gives, and the taller strip lowers it further. ``make check-floorplan-bad`` failed on all
 eleven planted faults of its bad input.
@@ -291,8 +306,9 @@ eleven planted faults of its bad input.
 Open
 ----
 
-* Overflow of 41 gcell edges, scattered, none over by more than one track.
-* The load-write bus misses by up to 40 ps after the global route, before any repair.
+* Overflow of 53 in the layout tool's global route, scattered and none over by more than
+  one track; OpenROAD's route of the same placement shows none.
+* The load-write bus misses by up to 28 ps after the global route, before any repair.
 * The top has about 39,000 placed cells against the plan's 19,000, and the strip is 46 um
   against the plan's 38 um.
 * The lane figures in the check come from the lane's placed DEF as it stood, not from a
