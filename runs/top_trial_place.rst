@@ -114,8 +114,7 @@ out.
      - 11.9%
      - 11.7%
 
-Synthesis gave 25,092 cells with 6,574 registers (``FLOW-040``), of which 16 are the tiles
-and macros. All registers but the 12 synchronizer stages became scan flops. Placement
+Synthesis gave 25,092 cells with 6,574 registers, of which 16 are the tiles and macros. All registers but the 12 synchronizer stages became scan flops. Placement
 added about 10,800 buffers and sized cells on long feeder, result and load-write nets, then
 2,982 port buffers and 112 repair buffers. The top thus has about twice the 19,000 cells of
 the plan's estimate, and the back end alone takes about 2,500 um2 after placement.
@@ -223,8 +222,6 @@ Global route
    M6              481910        229689           47.66%             1 /  0 / 32
    M7             1141444        100176            8.78%             0 /  0 /  0
    Total          4662557       1159676           24.87%             3 /  0 / 53
-   Tightest area (166.4, 18.2) (168.7, 20.5) um: 106% of what detailed routing can fill;
-   0.1% of the die is above 100%.
 
 The aim of no overflow is missed by 53, all horizontal and none over by more than one
 track. The report lists 44 gcell edges, drawn below as markers over the placement: 17
