@@ -102,7 +102,7 @@ LANE_FINISH_INPUTS = $(LANE)/route.odb $(LANE_SDC) flow/common/kit.tcl flow/comm
 $(LANE)/stamps/finish: $(LANE_FINISH_INPUTS) FORCE
 	$(call stamp,$@,$(LANE_FINISH_INPUTS))
 
-$(LANE)/final.def $(LANE)/final.spef: $(LANE)/stamps/finish
+$(LANE)/final.def $(LANE)/final.spef &: $(LANE)/stamps/finish
 	$(call layout,flow/lane/finish.tcl,$(LANE)/logs/finish.log)
 
 # layout stream

@@ -11,12 +11,16 @@ save_image -width 1200 \
     -display_option {Nets/Ground false} \
     build/fma_lane/reports/$stage.png
 
-# the clock tree alone, over the cells
+# the clock tree's wires and buffers
 if {$stage eq "final"} {
     save_image -width 1200 \
         -display_option {Nets/Power false} \
         -display_option {Nets/Ground false} \
         -display_option {Nets/Signal false} \
+        -display_option {Instances/StdCells/Combinational false} \
+        -display_option {Instances/StdCells/Sequential false} \
+        -display_option {Instances/Physical/Welltap false} \
+        -display_option {Instances/Physical/Endcap false} \
         -display_option {{Instances/Physical/Fill cell} false} \
         build/fma_lane/reports/clock_tree.png
 }
