@@ -50,3 +50,53 @@ the stage does not give.
      - -
      - -
      - 39,001
+   * - `lane_route <lane_route.rst>`_ (RVT clock tree, hold at FF)
+     - fma_lane
+     - clock tree
+     - -0.3
+     - -0.3
+     - +2.1
+     - -
+     - -
+     - 2,554.1
+     - 17,556
+   * - `lane_route <lane_route.rst>`_ (LVT clock tree, hold at FF)
+     - fma_lane
+     - clock tree
+     - +7.0
+     - 0
+     - +6.6
+     - -
+     - -
+     - 2,536.0
+     - 17,501
+   * - `lane_route <lane_route.rst>`_ (SLVT clock tree, hold at FF)
+     - fma_lane
+     - clock tree
+     - +13.5
+     - 0
+     - +6.4
+     - -
+     - -
+     - 2,531.2
+     - 17,485
+   * - `lane_route <lane_route.rst>`_ (RTL 5103ebf, sign-off FAIL on record; hold at FF)
+     - fma_lane
+     - sign-off
+     - +11.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 2,540.5
+     - 17,493
+   * - `lane_route <lane_route.rst>`_ (RTL 537852f, sign-off PASS; hold at FF)
+     - fma_lane
+     - sign-off
+     - +14.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 2,549.7
+     - 17,535
