@@ -1,5 +1,5 @@
 Lane tile clock tree, route and sign-off
-=======================================
+========================================
 
 The lane RTL of commit 537852f was taken from its placed database through the clock tree,
 repair at SS and FF, global and detailed route, fill, extraction, the GDS merge and the
