@@ -25,9 +25,18 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# The kit has no antenna rules, so this must find nothing.
+# checks
+# The kit has no antenna rules, so the antenna check must find nothing.
 set antennas [check_antennas -report_file build/fma_lane/reports/route_antennas.txt]
-puts "route: $antennas antenna violations"
+set report [open build/fma_lane/reports/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "route: $violations router violations, $antennas antenna violations"
 
 write_db build/fma_lane/route.odb
 write_def build/fma_lane/route.def
+
+# The database stays for an ECO to start from.
+if {$violations || $antennas} {
+    error "route: $violations router violations and $antennas antenna violations left"
+}
