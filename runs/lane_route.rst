@@ -152,7 +152,34 @@ fill``). The detailed route went from 1,187 violations in its first pass to none
 sixth, with 103,962 um of signal wire and 169,434 vias. Rows were filled with plain fill
 cells of each threshold voltage, and the antenna check found nothing (the kit has no
 antenna rules). No metal fill was added, as no density rule is checked for the kit, and no
-ECO stage was needed.
+ECO stage was needed. The stage fails on any router or antenna marker left; its count read
+31 markers on a copy of the routed tile with one register moved by 0.54 um.
+
+Views
+-----
+
+The abstract has the 390 south-edge pins on M5, the 289 fill-bus inputs on M6 at the west
+edge and the 289 outputs on M6 at the east edge, and ``VDD`` and ``VSS`` as 13 M6 straps
+each. Each Liberty view was written from the extracted tile in a session with its corner
+alone, with the derates and without the driving cell on the clock port. The clock latency
+inside the tile stands in each view as the clock pin's clock tree paths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - View (ps)
+     - SS
+     - TT
+     - FF
+   * - Latest clock tree path, by clock slew
+     - 138.2 to 168.8
+     - 107.0 to 128.8
+     - 90.3 to 106.9
+   * - ``pp_data[0]`` clock to output, least load
+     - 228.1
+     - 166.0
+     - 131.8
 
 Sign-off
 --------
