@@ -14,7 +14,8 @@ lane-cts: $(LANE)/cts.odb
 lane-groute: $(LANE)/groute.odb
 lane-route: $(LANE)/route.odb
 lane-final: $(LANE)/final.def $(LANE)/final.gds lane-views lane-clock
-lane-views: $(LANE)/views/fma_lane_ss.lib $(LANE)/views/fma_lane_tt.lib $(LANE)/views/fma_lane_ff.lib
+lane-views: $(LANE)/views/fma_lane.lef $(LANE)/views/fma_lane_ss.lib $(LANE)/views/fma_lane_tt.lib \
+	$(LANE)/views/fma_lane_ff.lib
 lane-picture: $(LANE)/reports/place.png $(LANE)/reports/final.png
 
 # synthesis
@@ -54,6 +55,9 @@ $(LANE)/stamps/views: $(LANE_VIEW_INPUTS) FORCE
 $(LANE)/views/fma_lane_%.lib: export VIEW_CORNER = $(shell echo $* | tr a-z A-Z)
 $(LANE)/views/fma_lane_%.lib: $(LANE)/stamps/views
 	$(call layout,flow/lane/views.tcl,$(LANE)/logs/views_$*.log)
+
+# the abstract comes with the SS view
+$(LANE)/views/fma_lane.lef: $(LANE)/views/fma_lane_ss.lib ;
 
 $(LANE)/reports/%.png: export PICTURE_STAGE = $*
 $(LANE)/reports/%.png: $(LANE)/%.def flow/lane/picture.tcl
