@@ -124,6 +124,73 @@ results are kept in ``runs/`` and in the sign-off reports.
        be reviewed again.
      - ``runs/lane_trial_place.rst``: the trial synthesis and placement
        counts.
+   * - 9
+     - South strip of 38 um
+     - The trial global route of the top at 38 um overflowed by 7,561 gcell
+       edges, mostly around SRAM 1, where about 600 wires from column 0 to
+       the back end must pass the macro over M6 or through the band above it.
+       The back-end region between SRAMs 1 and 2 ran at 71%.
+     - high
+     - The strip is 46 um, with 18 um clear above the macros and a 14 um band
+       along the south edge for the slices of lanes 1 and 2. The block stays
+       within the plan's 118 um height because the tile came out 71.6 um
+       high.
+     - ``runs/top_trial_place.rst``: overflow 7,561 at 38 um, 1,328 at 42 um
+       and 53 at 46 um.
+   * - 10
+     - Tile budgets against the top's arrivals
+     - At the placed top, ``in_valid`` reached lane 0 at 450.7 ps and
+       ``core_rst_sync_n`` at 491.5 ps after the global route, against the
+       tile's budget of 300 ps; lane 3's ``in_b[5]`` from SRAM 0 arrived at
+       799 ps against 750 ps, with 117 ps needed inside the tile;
+       ``out_flags`` of lanes 6 and 7 took 498 ps to the sticky flags against
+       450 ps.
+     - medium
+     - Open. The tile passes with 215 ps to spare on ``in_valid`` and the
+       reset, so their budget can be raised, and the binary128 operand halves
+       must be shortened on the top side.
+     - The top's sign-off timing through the tile views, and the flat timing
+       script.
+   * - 11
+     - Block outline not fixed
+     - The tile's die is computed from its synthesized area, so the same RTL
+       at a 5% and a 7% allowance gave tiles of 71.334 and 71.982 um, and
+       blocks of 609.930 x 117.720 and 614.574 x 118.260 um. A flow setting
+       alone moved the block past 118 um.
+     - medium
+     - Open. The tile and block dies become fixed figures at RTL freeze, the
+       floorplan stops if the tile does not fit, and the floorplan check
+       compares the outline with them.
+     - ``make check-floorplan``.
+   * - 12
+     - Static drop at the strip's south edge
+     - An estimate from the placed top's own supply wires, with the tile's
+       sign-off power, 3 mW per SRAM and about 22 mW of top logic, gave 2.03%
+       on VDD at SRAM 0 and 2.41% on VSS at SRAM 1, over the top's 2% share,
+       because the lowest M8 straps lie 13.9 and 23.9 um above the south
+       edge.
+     - medium
+     - Open. Both nets' M8 straps start within about 4 um of the south edge,
+       and the bump feed points go into the top's sign-off configuration.
+     - The top's sign-off drop analysis.
+   * - 13
+     - Tracks past SRAM 1
+     - At least 743 nets cross the strip at x = 84.8 um, against about 738
+       tracks on M6 and M4 after the global-route adjustment, so the crossing
+       leans on M2 in the band above the macro.
+     - low
+     - Open. SRAM 1 west of column 0's logic, or M6 kept free over it.
+     - The top's global route.
+   * - 14
+     - Scan enable timed in no mode
+     - The functional mode holds ``scan_en`` at 0 and the shift mode at 1, so
+       the enable's transition before a capture cycle reaches no timing
+       check.
+     - low
+     - Open. A capture mode with ``test_mode`` at 1, 5 ns clocks and
+       ``scan_en`` free.
+     - The sign-off timing in that mode.
 
-Later changes to the architecture are reviewed in the same way before design
-work, and their findings are added to this table.
+Findings 9 to 14 come from a review of the floorplan as built after the trial
+placement, against the same requirements. Later changes to the architecture
+are reviewed in the same way, and their findings are added to this table.
