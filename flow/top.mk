@@ -7,17 +7,22 @@ TOP_NETLIST ?= $(TOP)/synth/fma_pipe.v
 TOP_SDC ?= constraints/fma_pipe.sdc
 LANE_LEF ?= $(BUILD)/fma_lane/views/fma_lane.lef
 LANE_LIB ?= $(BUILD)/fma_lane/views/fma_lane_ss.lib
+LANE_VIEWS ?= $(BUILD)/fma_lane/views/fma_lane
 TOP_RTL = rtl/fma_pipe.sv $(sort $(wildcard rtl/pipe_*.sv rtl/b128_*.sv)) rtl/fma_b128.sv \
 	rtl/lbuf.sv rtl/lbuf_ram.sv rtl/cdc_sync.sv rtl/rst_sync.sv rtl/fma_lane.sv
 TOP_COMMON := $(wildcard flow/common/*.tcl) flow/top/read.tcl flow/top/config.mk
 
-export TOP_RESULTS TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB THREADS
+export TOP_RESULTS TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB LANE_VIEWS THREADS
 
-.PHONY: top-synth top-floorplan top-place top-groute top-images
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-images
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
-top-groute: $(TOP_RESULTS)/4_groute.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-groute: $(TOP_RESULTS)/5_groute.odb
+top-route: $(TOP_RESULTS)/6_route.odb
+top-eco: $(TOP_RESULTS)/7_eco.odb
+top-final: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.gds
 top-images: $(TOP_RESULTS)/images/top_layout.png
 
 # synthesis, with the lane as a black box
@@ -47,14 +52,76 @@ $(TOP_RESULTS)/stamps/place: $(TOP_PLACE_INPUTS) FORCE
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/stamps/place
 	$(call layout,flow/top/place.tcl,$(TOP_RESULTS)/logs/3_place.log)
 
-# trial global route
-TOP_GROUTE_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_COMMON) flow/top/groute.tcl
+# clock trunk and trees, port budgets from the tree, repair at SS and FF
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/cts.tcl \
+	$(LANE_VIEWS)_ss.lib $(LANE_VIEWS)_ff.lib $(LAYOUT_HOOKS)
+
+$(TOP_RESULTS)/stamps/cts: $(TOP_CTS_INPUTS) FORCE
+	$(call stamp,$@,$(TOP_CTS_INPUTS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/stamps/cts
+	$(call layout,flow/top/cts.tcl,$(TOP_RESULTS)/logs/4_cts.log)
+
+# global route and repair on its wires
+TOP_GROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/groute.tcl \
+	$(LANE_VIEWS)_ss.lib $(LANE_VIEWS)_ff.lib $(LAYOUT_HOOKS)
 
 $(TOP_RESULTS)/stamps/groute: $(TOP_GROUTE_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_GROUTE_INPUTS))
 
-$(TOP_RESULTS)/4_groute.odb: $(TOP_RESULTS)/stamps/groute
-	$(call layout,flow/top/groute.tcl,$(TOP_RESULTS)/logs/4_groute.log)
+$(TOP_RESULTS)/5_groute.odb: $(TOP_RESULTS)/stamps/groute
+	$(call layout,flow/top/groute.tcl,$(TOP_RESULTS)/logs/5_groute.log)
+
+# detailed route
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_groute.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/route.tcl \
+	$(LAYOUT_HOOKS)
+
+$(TOP_RESULTS)/stamps/route: $(TOP_ROUTE_INPUTS) FORCE
+	$(call stamp,$@,$(TOP_ROUTE_INPUTS))
+
+$(TOP_RESULTS)/6_route.odb: $(TOP_RESULTS)/stamps/route
+	$(call layout,flow/top/route.tcl,$(TOP_RESULTS)/logs/6_route.log)
+
+# repair on extracted wires of the routed database, then fill
+TOP_ECO_INPUTS = $(TOP_RESULTS)/6_route.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/eco.tcl \
+	$(LAYOUT_HOOKS)
+
+$(TOP_RESULTS)/stamps/eco: $(TOP_ECO_INPUTS) FORCE
+	$(call stamp,$@,$(TOP_ECO_INPUTS))
+
+$(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/stamps/eco
+	$(call layout,flow/top/eco.tcl,$(TOP_RESULTS)/logs/7_eco.log)
+
+# final database, layout, netlist, parasitics and constraints
+TOP_FINISH_INPUTS = $(TOP_RESULTS)/7_eco.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/finish.tcl \
+	$(LANE_VIEWS)_tt.lib
+
+$(TOP_RESULTS)/stamps/finish: $(TOP_FINISH_INPUTS) FORCE
+	$(call stamp,$@,$(TOP_FINISH_INPUTS))
+
+$(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef: $(TOP_RESULTS)/stamps/finish
+	$(call layout,flow/top/finish.tcl,$(TOP_RESULTS)/logs/final.log)
+
+# layout stream, merged with the tile's own layout
+# The merge reads the LEFs through a technology file whose paths count from the DEF's
+# folder. The load-buffer macro has no layout in the kit, so its cell is allowed empty.
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_KIT_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(TOP_KIT)/lef/fakeregfile_64x64.lef $(abspath $(LANE_LEF))
+TOP_LAYOUTS = $(foreach flavor,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	$(abspath $(BUILD)/fma_lane/final.gds)
+
+$(TOP_RESULTS)/klayout.lyt: $(TOP_KIT)/KLayout/asap7.lyt $(LANE_LEF)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TOP_KIT_LEFS) --reference-dir $(TOP_RESULTS)
+
+$(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/klayout.lyt $(BUILD)/fma_lane/final.gds
+	GDS_ALLOW_EMPTY=fakeregfile_64x64 klayout -zz -rd design_name=fma_pipe -rd in_def=$(TOP_RESULTS)/final.def \
+		-rd in_files="$(TOP_LAYOUTS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(TOP_RESULTS)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_RESULTS)/logs/gds.log 2>&1 || { tail -20 $(TOP_RESULTS)/logs/gds.log; exit 1; }
+	@grep -E 'ERROR|WARN' $(TOP_RESULTS)/logs/gds.log || true
 
 # Pictures are drawn by OpenROAD from the DEF, in its window mode without a display, which
 # the overflow markers and the heat map need.

@@ -23,8 +23,17 @@ export TOP_MESH_WIDTH_UM = 1.6
 # placement
 export TOP_PLACE_DENSITY = 0.6
 
+# clock tree and repair
+# Hold is repaired to 5 ps. Each input port needs about 50 ps of delay at FF, so a larger
+# margin costs a delay cell on most of the 2,400 inputs.
+export TOP_HOLD_MARGIN_PS = 5
+
 # global route
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export TOP_ROUTING_ADJUSTMENT = 0.25
+# M6 and M7 hold no cell, macro or tile pins in the strip, so the detailed router needs fewer
+# spare tracks there. At 0.25 the global route after the tree overflowed on 54 gcell edges,
+# 29 of them on M6 over macro 1 and along the back end's top edge, and at 0.15 on 2.
+export TOP_UPPER_ROUTING_ADJUSTMENT = 0.15

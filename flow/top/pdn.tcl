@@ -91,6 +91,46 @@ add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen
 
+# no M6 in the channels between tiles
+# The fill-bus wires cross the channels on M6 tracks beside the tiles' own straps, and a
+# strap stub there breaks the wide-metal spacing to them (the router left two such faults
+# between tiles 0 and 1). The channels hold no rows, so their M6 stubs and the vias on
+# them are removed over the height of the tile row.
+set channels {}
+dict for {lane inst} $lanes {
+  if {$lane < 7} {
+    lappend channels [list [expr {$tile_x($lane) + $tile_width}] $tile_x([expr {$lane + 1}])]
+  }
+}
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via == "NULL"} {
+          set via [$box getTechVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      if {"M6" ni $layers || [um [$box yMin]] < $strip_height} {
+        continue
+      }
+      foreach channel $channels {
+        lassign $channel west east
+        if {[um [$box xMin]] >= $west - 0.001 && [um [$box xMax]] <= $east + 0.001} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "power: $removed M6 shapes and vias removed from the channels between tiles"
+
 # feed points for the drop analysis
 # Each pad feeds the M9 straps of its own net that run under it, at four points along each.
 foreach net {VDD VSS} {
