@@ -28,6 +28,36 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 if {$kind eq "flat"} {
     read_verilog $::env(FLAT_LANE_NETLIST)
 }
+
+# tile clock entry
+# The views time each tile from its clock pin, driven with no slew, through the tile's own
+# wire to its first clock cells. Flat, that wire gets the same delay and slew, which the
+# tile alone gives here; the derates then scale the delay like any other wire's.
+set clock_ports {core_clk fabric_clk}
+set entry {}
+if {$kind eq "flat" && $::env(FLAT_TOP_CLOCK) eq "ideal"} {
+    link_design fma_lane
+    read_spef $::env(FLAT_LANE_SPEF)
+    set entry_ports [get_ports -quiet $clock_ports]
+    foreach port $entry_ports {
+        create_clock -name [get_name $port] -period 1000 -waveform {0 500} $port
+    }
+    set_propagated_clock [all_clocks]
+    foreach port $entry_ports {
+        foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            foreach edge {rise fall} time {0 500} {
+                foreach bound {min max} {
+                    dict set entry [get_full_name $pin] $edge $bound [list \
+                        [expr {[get_property $pin arrival_${bound}_$edge] - $time}] \
+                        [get_property $pin slew_${bound}_$edge]]
+                }
+            }
+        }
+    }
+}
 link_design fma_pipe
 
 # constraints
@@ -57,8 +87,10 @@ set_propagated_clock [all_clocks]
 if {$::env(FLAT_TOP_CLOCK) eq "ideal"} {
     # A placed top has no tree yet, so its clock nets reach the tile pins and its own
     # registers with no delay and no slew, and each tile's own tree times from there.
-    foreach port {core_clk fabric_clk} {
+    set lane_names [lmap lane $lanes {get_full_name $lane}]
+    foreach port $clock_ports {
         set loads {}
+        set tile_loads {}
         set nets [list [get_nets -of_objects [get_ports $port]]]
         while {[llength $nets]} {
             set nets [lassign $nets net]
@@ -66,8 +98,12 @@ if {$::env(FLAT_TOP_CLOCK) eq "ideal"} {
                 if {[get_property $pin direction] ne "input"} {
                     continue
                 }
+                set name [get_full_name $pin]
                 if {[get_property $pin is_hierarchical]} {
-                    lappend nets [get_nets [get_full_name $pin]]
+                    lappend nets [get_nets $name]
+                } elseif {$kind eq "flat" && [regexp {^([^/]+)/(.+)$} $name -> instance inner]
+                          && $instance in $lane_names} {
+                    lappend tile_loads $pin $inner
                 } else {
                     lappend loads $pin
                 }
@@ -75,6 +111,20 @@ if {$::env(FLAT_TOP_CLOCK) eq "ideal"} {
         }
         set_assigned_delay -net -from [get_ports $port] -to $loads 0
         set_assigned_transition 0 [concat [get_ports $port] $loads]
+        foreach {pin inner} $tile_loads {
+            if {![dict exists $entry $inner]} {
+                puts "flat: could not run, no clock entry from the tile alone for [get_full_name $pin]"
+                exit 1
+            }
+            dict for {edge bounds} [dict get $entry $inner] {
+                dict for {bound figures} $bounds {
+                    lassign $figures delay slew
+                    set_assigned_delay -net -$edge -$bound -from [get_ports $port] -to $pin $delay
+                    set_assigned_transition -$edge -$bound $slew $pin
+                }
+            }
+        }
+        puts "flat: $port ideal to [llength $loads] top pins and [expr {[llength $tile_loads] / 2}] tile clock entries"
     }
 }
 
