@@ -18,3 +18,7 @@ include tools/tools.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

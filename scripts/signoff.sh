@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Each level is built and signed off even when a check before it failed, so one run
+# shows every miss.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- pass $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- FAIL $name ($((SECONDS - start)) s)"
+    fi
+}
+
+# tile
+step lane-layout make lane-final
+step lane-signoff signoff run signoff/fma_lane.toml -j 6
+
+# top
+step top-layout make top-final
+step pipe-signoff signoff run signoff/fma_pipe.toml -j 6
+
+# own checks, each with the bad input that it must fail
+for check in floorplan scan xreset vt flat; do
+    step check-$check make check-$check
+    step check-$check-bad make check-$check-bad
+done
+step lane-clock make lane-clock
+step lane-clock-bad make lane-clock-bad
+step top-clock make top-clock
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
