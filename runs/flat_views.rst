@@ -69,9 +69,12 @@ tables of the 950 clock-to-output arcs after ``write_timing_model``: the early a
 with an ``sdf_cond``) by the early factor and the late arcs by the late one. It takes the
 factors from the tile's constraints and stops when cells and wires differ. Slew tables and
 the clock tree path arcs are kept as written, since the top's tree is balanced on nominal
-delays. With the derated views the worst difference fell to 5.2 ps, in the directions
-that a later clock in the views gives: pessimistic for setup and optimistic for hold
-through the outputs, and the reverse into the tiles.
+delays. The early rising arc of ``pp_data[0]`` at the least load, which the lane's route
+record gives as 228.1, 166.0 and 131.8 ps at SS, TT and FF, now reads 216.7, 157.7 and
+125.2 ps, and its late arc 256.3, 185.4 and 146.6 ps. With the derated views the worst
+difference fell to 5.2 ps, in the directions that a later clock in the views gives:
+pessimistic for setup and optimistic for hold through the outputs, and the reverse into
+the tiles.
 
 Clock entry in the flat check
 -----------------------------
