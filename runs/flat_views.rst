@@ -158,20 +158,32 @@ clock-to-output (about 14 to 17 ps at SS) and earlier by 5% of the early one. On
 top the worst setup slack at a tile pin, ``u_lane2/pp_data[0]`` at SS, reads -118.5 ps with
 the new views, against -105.3 ps with the old ones and -118.0 ps flat.
 
-A routed trial of the top (its ``final.v`` and ``final.spef`` of 01:38 in the top flow's
-scratch folder, not ``build/fma_pipe``) was also checked with ``FLAT_STAGE=final``
-(extracted top parasitics, propagated top clock). Its worst differences were -2.5 ps for
-setup and +1.6 ps for hold at SS in both modes, and -1.2 and -1.4 ps at FF, with +1.9 ps
-on the shift-mode setup of ``core_rst_sync_n`` at FF and no pin over the tolerance. Its
-hold slacks into ``fill_in`` read about -175 ps in both tables, because the check counts
-port budgets from the ideal clock edge. The check judges the difference, not the slack.
+The routed top in ``build/fma_pipe`` was then checked with ``make check-flat
+FLAT_STAGE=final`` (extracted top parasitics, propagated top clock, 58 s). Its ``final.v``
+and ``final.spef`` (written at 01:58) are the same files, byte for byte, as those of a
+routed trial of 01:38 in the top flow's scratch folder, which gave the same figures. The
+worst differences were -2.5 ps for setup and +1.6 ps for hold at SS in both modes, and
+-1.2 and -1.4 ps at FF, with +1.9 ps on the shift-mode setup of ``core_rst_sync_n`` at FF
+and no pin over the tolerance:
+
+::
+
+   func_ss.setup_out_of_tiles_worst_difference_ps -2.5 at u_lane0/pp_data[91] (flat 124.1, views 121.6; within 10): pass
+   func_ss.hold_out_of_tiles_worst_difference_ps +1.6 at u_lane0/out_data[52] (flat 191.4, views 193.0; within 10): pass
+   func_ff.hold_out_of_tiles_worst_difference_ps -1.4 at u_lane0/pp_data[59] (flat 127.2, views 125.9; within 10): pass
+   shift_ff.setup_into_tiles_worst_difference_ps +1.9 at u_lane1/core_rst_sync_n (flat 598.9, views 600.7; within 10): pass
+   flat: 4 corners and modes, 0 with misses
+
+Its hold slacks into lane 0's ``fill_in`` pins read about -175 ps in both tables, because
+the check counts port budgets from the ideal clock edge, while the tree clocks the
+register behind ``fill_in_data[41]`` 312 ps after it. The check judges the difference, not
+the slack.
 
 Not checked
 -----------
 
-``make check-flat FLAT_STAGE=final`` on ``build/fma_pipe`` was not run, as the top there
-is not yet routed. The TT view is scaled in the same way but not compared, since the check
-runs at SS and FF. Of the pin checks, 940 are untimed in both tables and not compared:
+The TT view is scaled in the same way but not compared, since the check runs at SS and
+FF. Of the pin checks, 940 are untimed in both tables and not compared:
 ``pp_data`` of lanes 4 to 7 and bits 112 and 113 of lane 3, which the top leaves unloaded,
 ``in_fp128`` on lanes 4 to 7, which is tied, and ``scan_en``, which both modes hold by case
 analysis. The clock tree path arcs remain nominal and no check reads them. The lane was not
