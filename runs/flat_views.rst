@@ -5,8 +5,8 @@ Tile views against flat timing
 with the routed tile's netlist and parasitics in each instance, against the top's timing
 with the tile views, at SS and FF in both modes. It ran on the placed top in
 ``build/fma_pipe`` (``3_place`` of 00:32, top parasitics estimated from the placement, top
-clock ideal) and the routed tile of the record *Lane tile clock tree, route and sign-off*, whose
-``final.odb``, ``final.def`` and ``final.spef`` this work left unchanged. The views were
+clock ideal) and the routed tile of the record *Lane tile clock tree, route and
+sign-off*, whose ``final.odb``, ``final.def`` and ``final.spef`` this work left unchanged. The views were
 rebuilt with ``make lane-views`` (8 s for three corners) and the check took 52 s before the
 change and 58 s after it. Each run used at most three cores.
 
@@ -151,7 +151,7 @@ largest figure:
    flat: 4 corners and modes, 0 with misses
 
 The top was placed again at 01:51 on the way to its route, and the placed-stage check on
-that placement gave the same worst figures, within 0.1 ps.
+that placement gave the same worst figures, within 0.2 ps.
 
 ``make check-flat-bad``, the SS view with every delay table scaled by 1.2, still fails with
 10,730 pin checks over the tolerance (-73.7 ps at ``u_lane1/out_data[7]``).
