@@ -6,9 +6,9 @@ with the routed tile's netlist and parasitics in each instance, against the top'
 with the tile views, at SS and FF in both modes. It ran on the placed top in
 ``build/fma_pipe`` (``3_place`` of 00:32, top parasitics estimated from the placement, top
 clock ideal) and the routed tile of the record *Lane tile clock tree, route and
-sign-off*, whose ``final.odb``, ``final.def`` and ``final.spef`` this work left unchanged. The views were
-rebuilt with ``make lane-views`` (8 s for three corners) and the check took 52 s before the
-change and 58 s after it. Each run used at most three cores.
+sign-off*, whose ``final.odb``, ``final.def`` and ``final.spef`` this work left unchanged.
+The views were rebuilt with ``make lane-views`` (8 s for three corners) and the check took
+52 s before the change and 58 s after it. Each run used at most three cores.
 
 On the current views the check read up to +19.4 ps at SS and +11.4 ps at FF, against the
 tolerance of 10 ps. The figures of +18.1 and +11.0 ps listed as pending came from views
