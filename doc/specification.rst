@@ -12,12 +12,13 @@ to the east. The pipe also carries the L2 fill bus from west to east, one
 register stage per lane.
 
 The pipe is built on ASAP7 for 1.06 GHz at the slow corner (SS, 0.63 V,
-100 °C), with about 220,000 cells. It is hardened as two levels. The lane tile
-``fma_lane`` is one hardened block placed eight times (``u_lane0`` to
-``u_lane7``) in a row along the north side. The top ``fma_pipe`` holds the
-operand feeders, the load-operand buffer with its eight SRAMs, the binary128
-back end, the result stage and the control registers, in a strip south of the
-row.
+100 °C). The requirements plan about 220,000 placed cells, and the design as
+placed has about 179,000 (see `Sizing`_). It is hardened as two levels. The
+lane tile ``fma_lane`` is one hardened block placed eight times
+(``u_lane0`` to ``u_lane7``) in a row along the north side. The top
+``fma_pipe`` holds the operand feeders, the load-operand buffer with its eight
+SRAMs, the binary128 back end, the result stage and the control registers, in
+a strip south of the row.
 
 The requirements are those of the document titled "Mantid-FMA partition
 hand-off". The binary128 product split and the two-path adder follow "Design
@@ -26,9 +27,14 @@ Device", sections 3.2, 3.3.1 and 3.3.2. Ports, encodings, register map and
 all behaviour seen at the ports are given in the Mantid-FMA pipe interface,
 and are not repeated here.
 
-This specification was written before the trial synthesis and placement. All
-sizes, delays and margins below are estimates derived from the cell counts in
-the requirements and from the PDK, unless a run record is named beside them.
+Measured figures name the run that gave them, by its name in the project's
+run table, by its testbench run or by its make target. The tile is routed and
+signed off. The top has been placed and globally routed in a trial, so its
+clock tree, hold, skew, insertion delay from the block port, fabric-clock
+timing, static IR drop and sign-off figures are pending. Timing through the
+SRAMs rests on their typical-only view and is an estimate. The derivations in
+`Plan derivation`_ and the clock plan are the plan's estimates, kept beside
+the measured figures that replace them.
 
 
 Targets
@@ -36,62 +42,76 @@ Targets
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 34 28 38
 
    * - Item
      - Target
      - Measured (run)
    * - Core clock at SS, 5% OCV
      - 943 ps (1.06 GHz)
-     - pending
+     - Tile setup +14.9 ps at sign-off (``lane_route``). Top setup -28.1 ps after
+       the trial global route, ideal clocks, no repair
+       (``top_trial_place``). Top sign-off pending.
    * - Fabric clock
      - 2.5 ns (400 MHz)
-     - pending
+     - pending (top sign-off)
    * - Setup uncertainty, core and fabric
      - 30 ps and 60 ps
      - (constraint)
    * - Hold uncertainty
      - 8 ps, met at SS and FF
-     - pending
+     - Tile hold +25.3 ps at SS and +7.9 ps at FF at sign-off
+       (``lane_route``). Top pending.
    * - Issue-to-result latency, binary64
      - at most 9 cycles
-     - pending (``test=workload``)
+     - 9 (``test=workload``)
    * - Issue-to-result latency, binary128
-     - at most 11 cycles (design: 9)
-     - pending (``test=workload``)
+     - at most 11 cycles (9 in the design)
+     - 9 (``test=workload``)
    * - Throughput
      - one vector op per cycle, any mix
-     - pending (``test=workload``)
+     - 1 op per cycle in binary64 and in binary128 (``test=workload``)
    * - Fill bus, west to east
      - exactly 8 cycles
-     - pending (``test=workload``)
+     - 8 (``test=workload``)
    * - Clock insertion delay
      - 350 ps in a tile, 595 ps from the block port
-     - pending
+     - Tile 164.8 ps at SS, late with derates (``make lane-clock`` in
+       ``lane_route``). From the block port pending.
    * - Clock skew across the block
      - 100 ps
-     - pending
+     - Tile 14.6 ps at SS (``lane_route``). Block pending.
    * - Tile utilization
      - 52%
-     - pending (``runs/lane_trial_place.rst``)
+     - 50.1% placed (``make check-floorplan`` in ``top_trial_place``)
    * - Strip utilization (top logic and SRAMs)
      - 54%
-     - pending (``runs/top_trial_place.rst``)
+     - 26.0%, listed miss (``make check-floorplan`` in ``top_trial_place``)
    * - SLVT share, tile and top
      - at most 35% of cells
-     - pending
+     - Tile 4.2% routed, top 11.8% placed (``make check-vt``)
    * - Static IR drop
      - 3% per rail in total (1% tile, 2% top)
-     - pending
+     - Tile 0.301% on VSS and 0.275% on VDD at sign-off (``lane_route``).
+       Top pending.
    * - Tile models against flat timing
      - within 10 ps on every path through a tile port
-     - pending (flat timing script)
+     - Within 2.5 ps at SS and FF in both modes on a routed trial of the top,
+       within 1.7 ps on the placed top (``make check-flat`` in
+       ``flat_views``)
    * - Fill-bus bits
      - leave on the layer and track on which they enter
-     - pending (pin check)
+     - 0 of 289 off track, tile and block (``make check-floorplan`` in
+       ``top_trial_place``)
+   * - Placed cells
+     - about 220,000
+     - about 179,000 (8 x 17,535 routed tile cells from ``lane_route`` and
+       39,001 top cells from ``top_trial_place``), short of the target
 
 Port budgets of the block are listed in the interface. The strip utilization
-is expected to miss its target for the reason given under `Floorplan`_.
+misses its target for the reason given under `Strip utilization`_, and the
+design review lists findings on the floorplan as built that are still open
+(see `Tile port budgets`_ and `Power`_).
 
 
 Function
@@ -359,12 +379,163 @@ clear wins.
 Floorplan
 =========
 
-Derivation
-----------
+The block is a rectangle of 609.984 x 117.720 um. The eight tiles, each
+71.388 x 71.550 um, sit in one row along the north edge in R0 and lane order
+from west to east, at a pitch of 75.456 um. The channels between tiles are
+4.068 um, within the specification's 10 um, and the margins of 5.184 um at
+the west end and 5.220 um at the east end hold the fill-bus port buffers. The
+south strip is 46.080 um high across the whole width. The tile row sits
+directly on the strip, with no channel between them. Tiles and macros are
+placed on a grid of 0.576 um in x and 0.192 um in y, so that every tile pin
+lands on a top-level track.
 
-The sizes follow from the cell counts in the requirements (25,000 cells per
-tile and 19,000 of the top's own) and from about 0.12 um\ :sup:`2` per placed
-ASAP7 cell.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Item
+     - As built
+     - Run
+   * - Block
+     - 609.984 x 117.720 um
+     - ``top_trial_place``
+   * - Tile
+     - 71.388 x 71.550 um, eight in R0, pitch 75.456 um
+     - ``top_trial_place``
+   * - Channels between tiles
+     - 4.068 um
+     - ``top_trial_place``
+   * - West and east margins
+     - 5.184 um and 5.220 um
+     - ``top_trial_place``
+   * - South strip
+     - 609.984 x 46.080 um, macros on the south edge, 18.080 um clear above
+       them
+     - ``top_trial_place``
+   * - Back-end region
+     - 96.0 to 211.9 um in x, 14.0 to 45.1 um in y, under lanes 1 and 2
+     - ``top_trial_place``
+   * - Write-register fences
+     - 6 um wide beside each macro's write pins, 6.4 to 26.5 um in y, 79
+       registers each
+     - ``top_trial_place``
+
+Arrangement
+-----------
+
+The strip is arranged by column. Under tile k lie SRAM k, the lane's slice of
+issue registers and feeders, and its slice of result registers, with the
+matching ``iss_src_*``, ``res_data`` and ``res_flags`` pins directly below on
+the south edge. Six macros sit just east of their tile's result pins in R0.
+SRAM 1 is placed at the west end of its column in MY and SRAM 2 at the east
+end of its column in R0, with their pin edges facing each other.
+
+The binary128 back end is bound to a region between SRAMs 1 and 2, under
+lanes 1 and 2, which holds its 2,906 registers and the 12,302 cells that only
+they feed or only they drive. Compacting it there avoids about 830 horizontal
+wires of its shifters across the macros. The region leaves a band of 14 um
+along the south edge for the issue, feeder and result slices of lanes 1 and
+2, and a column of 6 um beside each of the two macros.
+
+Each macro's 79 write registers (data, byte mask, entry and write enable) are
+fenced in a strip 6 um wide beside the part of its pin edge that the write
+pins take, because they feed the macro at the falling edge, half a cycle after
+they are loaded. The read-data pins below them stay open to their loads. The
+load-write register sits at the east end, and the control block and the
+clock and reset pins near the centre of the south edge.
+
+Pins
+----
+
+The tile's 390 south-edge pins are on M5, grouped as operands, controls,
+result, partial product, clock and test. The 289 fill-bus bits enter on the
+west edge and leave on the east edge on the same M6 track, between 14.67 um
+and 56.91 um from the tile's south edge, on every second free track clear of
+the M6 straps.
+
+All 3,481 signal ports of the block are placed by script. Each lane's
+``iss_src_*``, ``res_data``, ``res_flags`` and scan pins are on M5 under the
+tile's own matching pins. The control, clock, reset and test pins are at the
+centre of the south edge, with ``core_clk`` on M7 in the middle. The 583
+``ldw_`` pins are on M4 and M6 on the strip's part of the east edge, because
+tile 7 occupies the rest. Each ``fill_in_`` and ``fill_out_`` pin is on the
+layer and track of the same pin of tile 0 and tile 7, and the top joins
+neighbouring tiles with straight wires across the channels. The top adds no
+register on the bus. The floorplan check found no pin off its side and no
+fill-bus bit off its track (``make check-floorplan`` in ``top_trial_place``).
+
+Strip height
+------------
+
+The SRAM height and the horizontal routing past the SRAMs set the strip, not
+the utilization. A strip at 54% would be 12 um high, less than the 28 um of
+one macro, and the macros are placed in R0 or MY only, with their pin edge
+facing the column's logic, so they cannot be laid on their side. Over a macro,
+M1 to M4 are blocked and M5 and M7 run vertically, so M6 is the only
+horizontal layer free. The load-write bus alone needs 511 wires past SRAM 7
+(7 x (64 data + 8 mask) + 6 entry + 1 valid), and a 28 um macro offers
+about 437 M6 tracks before power straps and the router's capacity
+adjustment. The plan therefore added a band of 10 um clear of macros, for a
+strip of 38 um.
+
+The trial global route overflowed at 38 um. With the back end's region
+between SRAMs 1 and 2 at 71% use, about 600 wires from column 0 to the back
+end (its operands and lane 0's product, its results back to column 0, lane
+1's binary128 operand halves and the load-write bus to columns 0 and 1) had
+to pass SRAM 1 over M6 or through the band above it. The strip was raised in
+steps on the same RTL and tile views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Strip (um)
+     - Region use
+     - Overflow (gcell edges)
+     - WNS after global route (ps)
+   * - 38.016
+     - 71%
+     - 7,561
+     - -208.9
+   * - 42.048
+     - 67%
+     - 1,328
+     - -134.5
+   * - 46.080
+     - 59%
+     - 451
+     - -88.1
+
+At 46 um the write fences along the write pins, the 14 um band and the 6 um
+column beside each macro brought the overflow to 41 to 56 over three
+placement seeds. On the RTL of the record the layout tool's global route leaves 53
+gcell edges, all horizontal and none over by more than one track, and
+OpenROAD's global route of the same placement leaves none
+(``top_trial_place``). The block stays within the plan's 118 um height,
+because the tile came out 4.5 um lower than planned.
+
+The design review of the floorplan as built lists two findings here that are
+open. The tile and block outlines are still computed from the synthesized
+area, so they are not yet fixed figures (finding 11), and the nets that cross
+the strip past SRAM 1 lean on M2 in the band above the macro (finding 13).
+
+Strip utilization
+-----------------
+
+The strip's utilization is 26.0% (5,431.0 um\ :sup:`2` of cells and
+1,872.6 um\ :sup:`2` of macros in 28,108.0 um\ :sup:`2`), against the
+specification's 54% (``make check-floorplan`` in ``top_trial_place``). It is
+a listed miss. Its cause is the SRAM height plus the band of routing above
+the macros, which the top's cell area cannot fill, and the strip was raised
+from 38 to 46 um to route the back end's region.
+
+Plan derivation
+---------------
+
+The plan sized the floorplan from the cell counts in the requirements
+(25,000 cells per tile and 19,000 of the top's own) and from about
+0.12 um\ :sup:`2` per placed ASAP7 cell. These figures are estimates, and the
+table under `Measured figures`_ replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -404,84 +575,12 @@ ASAP7 cell.
      - 646 um x (76 + 4 channel + 38)
      - 646 x 118 um
 
-The channels between tiles are 4 um, within the specification's 10 um, and
-the 5 um margins at the west and east ends hold the fill-bus port buffers.
-The same 4 um channel separates the tile row from the strip. The block is a
-rectangle fixed at RTL freeze, from the trial figures below.
-
-The tile's pins fit its edges with room to spare. The 289 fill-bus pins per
-side, on alternate M6 tracks (128 nm), take about 37 um of the 76 um edge.
-The 390 south-edge pins (operands 192, results 68, partial product 114,
-controls 5, clock, reset and test 11) on alternate M5 tracks take about
-37 um of the 76 um south edge.
-
-Strip height
-------------
-
-The SRAM height and the horizontal routing past the SRAMs set the strip, not
-the utilization. A strip at 54% would be 12 um high, less than the 28 um of
-one macro, and the macros are placed in R0 or MY only, with their pin edge
-facing the column's feeder logic, so they cannot be laid on their side.
-
-Over a macro, M1 to M4 are blocked and M5 and M7 run vertically, so M6 is the
-only horizontal layer free. The load-write bus enters at the east end and
-must pass SRAM 7 to reach the seven other columns: 7 x (64 data + 8 mask)
-+ 6 entry + 1 valid = 511 wires. A 28 um macro offers 28 / 0.064 = 437 M6
-tracks, fewer than the bus alone, before power straps and the router's
-capacity adjustment (about 9%). The strip therefore needs a band clear of
-macros in which M4 and M6 both carry horizontal wires.
-
-With a clear band of height x, the capacity past SRAM 7 is about
-0.91 x ((28 + x) / 0.064 + x / 0.048) tracks. The bus and the other
-horizontal nets in column 7 (mainly the control and reset distribution along
-the row) need about 600, which gives x of about 6 um. The band is set at
-10 um to leave about 20% of the tracks spare for the column's logic,
-which makes the strip 38 um high with about 730 tracks past SRAM 7.
-
-The back end's shifters would add about 830 horizontal wires across SRAMs 1
-and 2. To avoid them, SRAM 1 is placed at the west end of its column and
-SRAM 2 at the east end of its column, and the back end is compacted between
-them, about 140 um wide. The macros' pins are on their west edge in R0, so
-SRAM 1 is placed MY and SRAM 2 R0, both facing the back end. The ``ldw_``
-pins use the strip's part of the east edge, because tile 7 occupies the rest,
-on M4 and M6. The 38 um give about 790 M4 and 590 M6 positions for the 583
-pins.
-
-Strip utilization
------------------
-
-At these sizes the strip's utilization is about 17%, short of the
-specification's 54%. The cause is the SRAM height plus the routing band,
-which the cell area cannot fill. The trial floorplan measures the figure with
-the project's own check, and it is listed as a miss with this cause unless a
-better-founded arrangement is found.
-
-Arrangement
------------
-
-The strip is arranged by column. Under tile k lie SRAM k, the lane's slice of
-issue registers and feeders, and its slice of result registers, with the
-matching ``iss_src_*``, ``res_data`` and ``res_flags`` pins directly below on
-the south edge. The back end lies under lanes 0 to 3 as described above. The
-load-write register sits at the east end. The control block and the clock and
-reset pins sit near the centre of the south edge.
-
-The fill-bus pins are on M6 (or M4) at the middle of the tile's height, on
-the same track at the west and east edges. The top joins neighbouring tiles
-with straight wires across the channels and places the block's ``fill_in_``
-and ``fill_out_`` pins on the same tracks, with the port buffers in the
-margins, so that each bit leaves on the layer and track on which it entered.
-The top adds no register on the bus. The tile's south-edge pins are on M5,
-grouped as operands, controls, result, partial product, clock and test.
-
 Measured figures
 ----------------
 
-This table is filled from the trial runs and replaces the estimates above.
-
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 20 24 22
 
    * - Item
      - Estimate
@@ -489,40 +588,58 @@ This table is filled from the trial runs and replaces the estimates above.
      - Run
    * - Lane cells, synthesized
      - 25,000
-     - pending
-     - ``runs/lane_trial_place.rst``
+     - 15,156 (first RTL), 15,045 (signed-off RTL)
+     - ``lane_trial_place``, ``lane_route``
    * - Lane cells, placed
      - 27,000
-     - pending
-     - ``runs/lane_trial_place.rst``
+     - 16,893
+     - ``lane_trial_place``
    * - Growth from synthesis to placement
      - 8%
-     - pending
-     - ``runs/lane_trial_place.rst``
+     - 11.5%
+     - ``lane_trial_place``
+   * - Lane cells, routed
+     -
+     - 17,535
+     - ``lane_route``
    * - Tile size
      - 76 x 76 um
-     - pending
-     - ``runs/lane_trial_place.rst``
+     - 71.388 x 71.550 um
+     - ``top_trial_place``
    * - Tile utilization
      - 52%
-     - pending
-     - ``runs/lane_trial_place.rst``
+     - 50.3% placed, 51.8% after tree and hold buffers (7% allowance),
+       50.1% on the placed tile in the floorplan check
+     - ``lane_trial_place``, ``top_trial_place``
+   * - Top cells, synthesized
+     - 19,000
+     - 25,076
+     - ``top_trial_place``
    * - Top cells, placed
      - 19,000
-     - pending
-     - ``runs/top_trial_place.rst``
+     - 39,001
+     - ``top_trial_place``
+   * - Strip height
+     - 38 um
+     - 46.080 um
+     - ``top_trial_place``
    * - Strip utilization
      - 17%
-     - pending
-     - ``runs/top_trial_place.rst``
-   * - Global-route overflow past SRAMs 1, 2 and 7
+     - 26.0% (listed miss)
+     - ``top_trial_place``
+   * - Global-route overflow
      - none
-     - pending
-     - ``runs/top_trial_place.rst``
+     - 53 gcell edges in the layout tool's route, none in OpenROAD's
+     - ``top_trial_place``
    * - Block size
      - 646 x 118 um
-     - pending
-     - ``runs/top_trial_place.rst``
+     - 609.984 x 117.720 um
+     - ``top_trial_place``
+
+The top has about twice the plan's 19,000 cells. Placement added about
+10,800 buffers and sized cells on the long feeder, result and load-write nets,
+then 2,982 port buffers and 112 repair buffers, and the back end alone takes
+about 2,500 um\ :sup:`2` after placement.
 
 
 Clocking
@@ -537,35 +654,46 @@ tile tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 14 14 40
 
    * - Segment
      - Plan
      - Target
-     - Margin
+     - Measured (run)
    * - Block port to tile clock pin (trunk)
      - 230 ps
      -
-     -
+     - pending
    * - Tile clock pin to tile registers
      - 300 ps
      - 350 ps
-     - 50 ps
+     - 164.8 ps late with derates, 149.3 ps mean, at SS (``lane_route``)
    * - Block port to any register
      - 530 ps
      - 595 ps
-     - 65 ps
+     - pending
+   * - Skew inside a tile
+     -
+     -
+     - 14.6 ps at SS without derates, 29.6 ps with them (``lane_route``)
    * - Skew across the block
      -
      - 100 ps
-     -
+     - pending
    * - Tile clock pins against each other
      - 20 ps
      -
-     -
+     - pending
+
+The tile's tree has 96 SLVT buffers and is built below the clock gate and on
+the ungated branch together, with a skew limit of 20 ps. Its figures come from
+``make lane-clock`` on the extracted tile. At TT the tile's insertion is
+124.1 ps late and 109.1 ps mean, and at FF 102.8 ps late and 87.5 ps mean.
+The fill-bus registers are the latest at every corner, about 5 to 9 ps behind
+the mean. The figures of the top's tree are pending its routed run.
 
 The top registers are balanced to the same arrival as the tile registers,
-about 530 ps, so the port budgets of the block and of the tiles count from
+about 530 ps in the plan, so the port budgets of the block and of the tiles count from
 one clock arrival. The SRAM clocks hang on the register tree at the same
 arrival.
 
@@ -628,74 +756,122 @@ synchronous. A chain holds one clock domain and at most about 1,000 flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 26 30
+   :widths: 28 12 20 20 20
 
    * - Level
      - Chains
-     - Flops (estimate)
-     - Per chain (estimate)
+     - Flops (plan)
+     - Per chain (measured)
+     - Run
    * - Lane tile, ``core_clk``
      - 4
-     - 3,800 (15% of cells)
-     - 950
+     - 3,800
+     - 543 or 544
+     - ``top_trial_place``
    * - Top, ``core_clk``
      - 8
      - 6,500
-     - 810
+     - 811 or 812
+     - ``top_trial_place``
    * - Top, ``fabric_clk``
      - 1
      - 100
-     - 100
+     - 70
+     - ``top_trial_place``
 
-The top's core registers are mostly the issue register (1,566 bits), the two
-load-write registers (about 1,200 bits), the result register (552 bits) and
-the back end's pipeline. Each tile has four chain ports, connected to
-the block's ``scan_in`` and ``scan_out`` as the interface lists.
+The chain lengths come from the floorplan check on the placed top and on the
+tile's placed database, which found no scan flop outside a chain and no
+synchronizer stage in one. The top's core registers are mostly the issue
+register (1,566 bits), the two load-write registers (about 1,200 bits), the
+result register (552 bits) and the back end's pipeline. Each tile has four
+chain ports, connected to the block's ``scan_in`` and ``scan_out`` as the
+interface lists.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``clk_gate``, with the
 test enable driven by ``scan_en``, so that the gated registers shift. The
 platform's default do-not-use list bars the ``SDF*`` and ``ICG*`` cells, and
 the flow lifts that bar for the cells it needs. In mode ``shift`` both clocks
 run at 200 MHz (5 ns) with ``scan_en`` and ``test_mode`` held at 1 by case
-analysis, and the scan ports have a budget of 2.0 ns each way.
+analysis, and the scan ports have a budget of 2.0 ns each way. In mode
+``func`` both are held at 0 at the tile and the top. Stuck-at capture runs at
+the shift clock, so ``scan_en`` is timed in the shift mode alone. Its
+transition before a capture cycle therefore reaches no timing check, which
+the design review lists as open (finding 14).
 
 
 Power
 =====
 
 Tile signals use M1 to M6, and top signals M1 to M7. M8 and M9 carry power.
-Each tile has M1 and M2 rails with M5 and M6 straps and its power pins on M6.
-The top has an M8 and M9 mesh, with M7 vias down to the tile power pins and
-to the M5 and M6 straps in the strip. The SRAMs connect through their M4
-supply pins to the strip's straps.
+Each tile has M1 and M2 rails with M5 and M6 straps and its power pins on M6
+(13 straps of each net). The top has M1 and M2 rails, M5 straps, M6 straps at
+the pitch and phase of the tile's own M6 straps, M7 straps, and an M8 and M9
+mesh. The tiles connect from M7 to their M6 power pins, and the SRAMs from M5
+to their M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - Width
+     - Pitch
+   * - M5 (top)
+     - 0.12 um
+     - 2.7 um
+   * - M6 (top)
+     - 0.288 um
+     - 5.4 um
+   * - M7 (top)
+     - 0.544 um
+     - 10.8 um
+   * - M8 and M9 (top)
+     - 1.6 um
+     - one pair every 20 um
 
 The static IR drop of the tile and of the top grid add, so the 3% limit is
 shared out: 1.0% inside a tile and 2.0% in the top grid (7 mV and 14 mV at
 the nominal 0.7 V). Each SRAM is taken at 3 mW, 24 mW for the eight.
 
-The top grid is fed at an assumed bump pattern on M9, not over all straps.
-The pattern below is a placeholder, to be filled from the top flow's power
-grid script before the first IR run.
+The top grid is fed from a pattern of bumps on M9, not over all straps. The
+floorplan writes the feed points as the power sources of the top's drop
+analysis (``top_trial_place``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 46 20
 
    * - Item
      - Value
-     - Source
-   * - Bump layer
-     - M9
-     - plan
-   * - Bump pitch and count
+     - Run
+   * - Bump pattern
+     - 15 x 3 bumps on a 40 um grid, VDD and VSS alternating as on a
+       checkerboard (VDD where row plus column is even)
+     - ``top_trial_place``
+   * - Pads
+     - 16 um square, the first at (24.992, 18.860) um
+     - ``top_trial_place``
+   * - Feed points
+     - each pad feeds its own net's M9 strap at four points, 92 for VDD and
+       88 for VSS
+     - ``top_trial_place``
+   * - Tile power at TT on the workload
+     - 10.06 mW, of which 1.20 mW clock and 0.014 mW leakage
+     - ``lane_route``
+   * - Static IR drop, tile
+     - 0.275% on VDD and 0.301% on VSS, against the 1.0% share
+     - ``lane_route``
+   * - Static IR drop, top
      - pending
-     - top flow
-   * - Bump positions (x, y)
-     - pending
-     - top flow
-   * - IR drop, tile and top
-     - pending
-     - sign-off run
+     - top sign-off
+
+The tile's power comes from the testbench's workload run (``test=workload``)
+on the routed netlist of all eight lanes, counted on ``u_lane0`` over 1,048
+cycles. The drop analysis of the top is pending. An estimate from the placed
+top's own supply wires, with the tile's power, 3 mW per SRAM and about 22 mW
+of top logic, gave 2.03% on VDD and 2.41% on VSS at the south edge, over the
+top's 2% share, because the lowest M8 straps lie 13.9 and 23.9 um above that
+edge. The design review lists this as open (finding 12).
 
 
 Tile timing views
@@ -708,115 +884,188 @@ clock-to-output. The SDC for the view has no ``set_driving_cell``, because the
 model writer counts the clock port's driving cell into every arc (about 25 ps
 on ASAP7).
 
+The model writer counts the derates in the setup, hold, pulse width and
+period arcs but leaves them out of the clock-to-output arcs. After each view
+is written, the flow therefore scales the delay tables of its 950
+clock-to-output arcs by the tile constraints' factors, the early arcs by 0.95
+and the late arcs by 1.05, and stops if cells and wires carry different
+factors. Slew tables and the clock tree path arcs are kept as written. The
+early rising arc of ``pp_data[0]`` at the least load reads 216.7, 157.7 and
+125.2 ps at SS, TT and FF, and its late arc 256.3, 185.4 and 146.6 ps
+(``flat_views``).
+
 Because the views already contain the derates, the top gives the tile
 instances a unit derate, with the reason written under ``depth_derates`` in
 the top's sign-off configuration, so that the derates are counted once. The
 project's flat timing script reads both levels' final netlists and
 parasitics, times each path through a tile port flat, and compares it
-against the top's timing with the views, with a tolerance of 10 ps.
+against the top's timing with the views, with a tolerance of 10 ps. In the
+flat design the ideal top clock ends at each tile's clock pin, and the tile's
+own wire from that pin to its clock gate and ungated root buffer keeps the
+delay and slew that the tile alone gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top database (``make check-flat``)
+     - Worst difference
+     - Run
+   * - Placed, estimated parasitics, ideal clock
+     - 1.7 ps
+     - ``flat_views``
+   * - Routed trial, extracted parasitics, propagated clock
+     - 2.5 ps
+     - ``flat_views``
+
+Both hold at SS and FF in both modes, with no pin over the tolerance. Before
+the fix the views were up to 19.4 ps optimistic at SS. The TT view is scaled
+in the same way but not compared, since the check runs at SS and FF.
 
 
 Tile port budgets
 =================
 
 The tile's port budgets split each path that crosses a tile pin between the
-top and the tile. The figures below are planned values, derived from the
-pipeline and the floorplan. The constraints of the tile and the top carry the
-binding figures, and this table is updated from them.
-
-A register-to-register path has 913 ps (943 ps less 30 ps setup
-uncertainty). The top's registers are balanced to the tile registers' clock
-arrival, so the outside part of a path is counted from the same arrival on
-both sides. For an input, the outside part is the input delay and the inside
-part runs from the pin to the register's setup. For an output, the inside
-part runs from the clock to the pin and the outside part is the output delay.
+top and the tile. The table gives the figures of the tile's constraints, as
+the tile was built and signed off. A register-to-register path has 913 ps
+(943 ps less 30 ps setup uncertainty). Port delays count from the mean clock
+arrival at the tile's registers, to which the top's registers are balanced.
+For an input, the outside part is the input delay and the inside part runs
+from the pin to the register's setup. For an output, the inside part runs
+from the clock to the pin and the outside part is the output delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 12 12 28
+   :widths: 22 24 11 11 32
 
    * - Ports
      - Other end
-     - Outside (planned)
-     - Inside (planned)
+     - Outside
+     - Inside
      - Reason
-   * - ``in_a``, ``in_b``, ``in_c``
+   * - ``in_a``, ``in_b``, ``in_c``, ``in_fp128``, ``in_rm``,
+       ``in_add_off``
      - SRAM read at E1 or issue register, through the feeders
-     - 560 ps
-     - 353 ps
-     - SRAM clock-to-output 218 ps (240 ps with the 10% typical-view derate),
-       feeder selection and sign flips about 120 ps, route from the strip
-       about 60 ps, plus margin
-   * - ``in_valid``, ``in_fp128``, ``in_rm``, ``in_add_off``,
-       ``core_rst_sync_n``
+     - 750 ps
+     - 163 ps
+     - The lane registers its operands just behind the pins, so the tile
+       needs only the input buffer and its hold delay cells. The rest goes
+       to the SRAM's clock-to-output, the feeders and the route from the
+       strip.
+   * - ``in_valid``, ``core_rst_sync_n``
      - Issue register and reset synchronizer, spread along the row
-     - 400 ps
-     - 513 ps
-     - ``in_valid`` and the reset also enable the clock gate, whose check
-       comes earlier than the registers by the gated tree (about 250 ps)
-   * - ``fill_in_*``
-     - Fill register of tile k-1, or the block's ``fill_in_`` port for tile 0
-     - 560 ps
-     - 353 ps
-     - Block budget 520 ps plus the west port buffer
+     - 300 ps
+     - 613 ps
+     - Both also open the lane's clock gate, whose enable is checked at the
+       gate's own clock pin, ahead of the registers, so the top must deliver
+       them early.
    * - ``out_data``, ``out_flags``
-     - Result register at E9, through the mask and format select
-     - 600 ps
-     - 313 ps
-     - Route of up to 80 um to the strip and two gate levels, about 150 ps.
-       The tile needs little, since the E8 register drives the pin.
+     - Result register and sticky flags at E9, through the mask and format
+       select
+     - 450 ps
+     - 463 ps
+     - The route to the strip and the selection into the result register.
+       The tile's E8 register drives the pins.
    * - ``pp_data``
      - Back end's E6 logic (4:2 merge, 49-bit segment adders, anticipation
        string)
-     - 760 ps
-     - 153 ps
-     - E6 is the top's critical stage: route from lanes 0 and 3 about 100 ps,
-       4:2 merge about 90 ps, 49-bit adder about 200 ps. The E5 register
-       sits at the south edge and drives the pin directly.
+     - 750 ps
+     - 163 ps
+     - E6 is the top's critical stage. The tile keeps only the
+       clock-to-output, the inverter behind a QN-only flop and the port
+       buffer.
+   * - ``fill_in_*``
+     - Fill register of tile k-1, or the block's ``fill_in_`` port for tile 0
+     - 550 ps
+     - 363 ps
+     - The block's budget of 520 ps plus the port buffer and the margin wire
    * - ``fill_out_*``
      - Fill register of tile k+1, or the block's ``fill_out_`` port for tile 7
-     - 460 ps
-     - 453 ps
-     - Block budget 425 ps plus the east port buffer
-   * - ``scan_in``, ``scan_out`` (mode ``shift``)
+     - 455 ps
+     - 458 ps
+     - The block's budget of 425 ps plus the port buffer and the margin wire
+   * - ``scan_in``, ``scan_out``
      - Block scan ports
-     - 2.2 ns
-     - 2.77 ns
-     - Block budget 2.0 ns plus the route to the tile, of 4.97 ns
+     - 580 ps (``func``), 2,200 ps (``shift``)
+     - 333 ps, 2,770 ps
+     - The block's budget plus a buffered run from the south port to the
+       farthest tile
+   * - ``scan_en``
+     - Block scan enable
+     - held by case analysis
+     -
+     - 0 in ``func`` and 1 in ``shift`` at both levels, because stuck-at
+       capture runs at the shift clock
 
 Because the eight tiles are one macro, the fill-bus budgets are set by the
-ends of the row. Between two tiles the path takes 453 ps in the first tile,
-the channel wire and 353 ps in the second, about 810 ps of the 913 ps.
-``scan_en`` and ``test_mode`` are held by case analysis in both modes and
-have no budget.
+ends of the row. Between two tiles the path takes 458 ps in the first tile
+and 363 ps in the second, 821 ps of the 913 ps, which leaves 92 ps for the
+wire across the channel.
 
-For hold, inputs driven by top logic have a minimum input delay of 0, and the
-top fixes any hold violation on its side. The fill bus is the exception,
-because both ends are tile registers. Its minimum input delay is the tile's
-fast-corner clock-to-output on ``fill_out`` less the 20 ps tile pin match,
-taken from the first routed tile.
+Every input has a minimum input delay of 0, counted from the reference
+register. The tile's hold repair therefore delays its fill-bus and operand
+inputs, with 385 and 332 of its 728 hold buffers (``lane_route``). Hold
+between the fill-bus registers of neighbouring tiles is timed at the top
+through the views.
+
+The review of the floorplan as built found the top's arrivals at some tile
+pins later than these budgets, and this finding is open (design review,
+finding 10). After the top's trial global route, ``in_valid`` reached lane 0
+at 450.7 ps and ``core_rst_sync_n`` at 491.5 ps, against 300 ps. Lane 3's
+``in_b[5]`` from SRAM 0 arrived at 799 ps against 750 ps, and ``out_flags``
+of lanes 6 and 7 took 498 ps to the sticky flags against 450 ps. The tile
+passes with 215 ps to spare on ``in_valid`` and the reset, so their budget
+can be raised, while the binary128 operand halves must be shortened on the
+top side.
 
 
 Sizing
 ======
 
-Lane count moves the size most. The total is about 19,000 + n x L placed
-cells for n lanes of L placed cells each, against 220,000. The count stays at
-8 while 8 lanes come nearer to 220,000 than 4 do:
+Lane count moves the size most. The total is about T + n x L placed cells
+for a top of T placed cells and n lanes of L placed cells each, against
+220,000. The count stays at 8 while 8 lanes come nearer to 220,000 than 4 do:
 
 .. math::
 
-   19{,}000 + 8L - 220{,}000 < 220{,}000 - (19{,}000 + 4L)
-   \quad\Longrightarrow\quad L < 33{,}500
+   T + 8L - 220{,}000 < 220{,}000 - (T + 4L)
+   \quad\Longrightarrow\quad L < \frac{440{,}000 - 2T}{12}
 
-The step holds for L between 25,125 and 50,250, where 8 lanes lie above the
-target and 4 below it. The threshold counts placed cells, so the first synthesized count is scaled
-by the growth from synthesis to placement that the trial lane shows (port
-buffers, hold buffers and the clock tree). The estimate is 8%, which puts the
-threshold at about 31,000 synthesized cells. A lane synthesized at 32,000
-cells places at about 34,500, so 8 lanes give about 295,000 cells and 4 lanes
-about 157,000, and 4 is the nearer choice. The measured growth from
-``runs/lane_trial_place.rst`` replaces the 8%.
+With the plan's top of 19,000 cells the threshold is about 33,500 placed cells
+per lane, and with the measured top of 39,001 cells about 30,000. The
+threshold counts placed cells, so a synthesized count is scaled by the growth
+from synthesis to placement. The plan estimated that growth at 8%, and the
+trial lane measured 11.5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Cells
+     - Run
+   * - Lane, synthesized
+     - 15,045 to 15,156
+     - ``lane_route``, ``lane_trial_place``
+   * - Lane, placed in the trial
+     - 16,893 (11.5% growth)
+     - ``lane_trial_place``
+   * - Lane, routed
+     - 17,535
+     - ``lane_route``
+   * - Top, synthesized
+     - 25,076
+     - ``top_trial_place``
+   * - Top, placed
+     - 39,001
+     - ``top_trial_place``
+
+A placed lane of 17,535 cells is far below either threshold, so the design
+keeps 8 lanes. Eight lanes give 8 x 17,535 + 39,001, about 179,000 placed
+cells, against about 109,000 with 4. The total falls short of the
+requirements' 220,000 by about 41,000 cells. No logic is added to reach a
+size, so this shortfall stands.
 
 A 4-lane variant would halve the binary64 throughput and take two passes for
 a binary64 vector op, 10 cycles against the bound of 9. Its fill bus would
