@@ -438,7 +438,7 @@ along the south edge for the issue, feeder and result slices of lanes 1 and
 2, and a column of 6 um beside each of the two macros.
 
 Each macro's 79 write registers (data, byte mask, entry and write enable) are
-fenced in a strip 6 um wide beside the part of its pin edge that the write
+fenced in an area 6 um wide beside the part of its pin edge that the write
 pins take, because they feed the macro at the falling edge, half a cycle after
 they are loaded. The read-data pins below them stay open to their loads. The
 load-write register sits at the east end, and the control block and the
@@ -449,9 +449,9 @@ Pins
 
 The tile's 390 south-edge pins are on M5, grouped as operands, controls,
 result, partial product, clock and test. The 289 fill-bus bits enter on the
-west edge and leave on the east edge on the same M6 track, between 14.67 um
-and 56.91 um from the tile's south edge, on every second free track clear of
-the M6 straps.
+west edge and leave on the east edge on the same M6 track, at y from
+14.67 um to 56.91 um, on every second free track clear of the M6 straps
+(``lane_trial_place``).
 
 All 3,481 signal ports of the block are placed by script. Each lane's
 ``iss_src_*``, ``res_data``, ``res_flags`` and scan pins are on M5 under the
