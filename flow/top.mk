@@ -14,7 +14,7 @@ TOP_COMMON := $(wildcard flow/common/*.tcl) flow/top/read.tcl flow/top/config.mk
 
 export TOP_RESULTS TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB LANE_VIEWS THREADS
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-images
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-images top-picture
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -24,6 +24,7 @@ top-route: $(TOP_RESULTS)/6_route.odb
 top-eco: $(TOP_RESULTS)/7_eco.odb
 top-final: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.gds
 top-images: $(TOP_RESULTS)/images/top_layout.png
+top-picture: $(TOP_RESULTS)/images/top_final.png
 
 # synthesis, with the lane as a black box
 $(TOP)/stamps/synth: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl FORCE
@@ -125,7 +126,38 @@ $(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/klayout.lyt $(
 
 # Pictures are drawn by OpenROAD from the DEF, in its window mode without a display, which
 # the overflow markers and the heat map need.
-$(TOP_RESULTS)/images/top_layout.png: $(TOP_RESULTS)/4_groute.odb flow/top/images.tcl
+$(TOP_RESULTS)/images/top_layout.png: $(TOP_RESULTS)/5_groute.odb flow/top/images.tcl
 	@mkdir -p $(TOP_RESULTS)/images $(TOP_RESULTS)/logs
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/top/images.tcl \
 		> $(TOP_RESULTS)/logs/images.log 2>&1 || { tail -20 $(TOP_RESULTS)/logs/images.log; exit 1; }
+
+$(TOP_RESULTS)/images/top_final.png: $(TOP_RESULTS)/final.def flow/top/picture.tcl
+	@mkdir -p $(TOP_RESULTS)/images $(TOP_RESULTS)/logs
+	$(call picture,flow/top/picture.tcl,$(TOP_RESULTS)/logs/picture.log)
+
+# clock insertion and skew of the routed block at every corner, flat with the routed tile's
+# netlist and parasitics in all eight instances, against the specification's 595 ps from the
+# block port to any register and 100 ps of skew across the block
+TOP_CLOCK_CORNERS := ss tt ff
+TOP_CLOCK_REPORTS = $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_RESULTS)/reports/clock_$(corner).txt)
+TOP_CLOCK_SPEF = $(TOP_RESULTS)/final.spef \
+	$(foreach lane,0 1 2 3 4 5 6 7,$(BUILD)/fma_lane/final.spef@u_lane$(lane))
+
+.PHONY: top-clock
+top-clock: $(TOP_CLOCK_REPORTS)
+	@grep -h -A4 '^clock core_clk' $^
+	@grep -h 'tile pins' $(TOP_RESULTS)/reports/final_clock_pins.txt
+
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_CORNER = $(shell echo $* | tr a-z A-Z)
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_DESIGN = $(TOP_RESULTS)/final.v $(BUILD)/fma_lane/final.v
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_SPEF = $(TOP_CLOCK_SPEF)
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_TOP = fma_pipe
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_SDC = $(TOP_SDC)
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_NAME = core_clk
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_LIMIT_PS = 595
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_SKEW_LIMIT_PS = 100
+$(TOP_RESULTS)/reports/clock_%.txt: $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef $(BUILD)/fma_lane/final.v \
+		$(BUILD)/fma_lane/final.spef $(TOP_SDC) scripts/clock_insertion.tcl
+	$(call layout,scripts/clock_insertion.tcl,$@.log)
+	@mv $@.log $@

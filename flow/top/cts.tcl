@@ -36,7 +36,8 @@ proc clock_net {name} {
 }
 
 # A clock cell inside a fence joins the fence's group, so that legalization keeps it
-# where the trunk needs it.
+# where the trunk needs it. Cells and nets take different names, since a netlist reader
+# refuses a cell named as a wire.
 proc clock_cell {name master_name x y input output} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -185,7 +186,7 @@ set tap_cell BUFx12f_ASAP7_75t_SL
 set trunk_nets {}
 
 set root_net [clock_net clock_trunk]
-clock_cell clock_root $trunk_cell $port_x $trunk_y $clock_net $root_net
+clock_cell clock_root_buffer $trunk_cell $port_x $trunk_y $clock_net $root_net
 lappend trunk_nets clock_trunk
 
 proc mean_x {lanes} {
@@ -202,18 +203,18 @@ set column_taps {}
 foreach half {0 1} {
   set half_lanes [list [expr {4 * $half}] [expr {4 * $half + 1}] [expr {4 * $half + 2}] [expr {4 * $half + 3}]]
   set half_net [clock_net clock_half_$half]
-  clock_cell clock_half_$half $trunk_cell [mean_x $half_lanes] $trunk_y $root_net $half_net
+  clock_cell clock_half_buffer_$half $trunk_cell [mean_x $half_lanes] $trunk_y $root_net $half_net
   lappend trunk_nets clock_half_$half
   foreach pair {0 1} {
     set index [expr {2 * $half + $pair}]
     set pair_lanes [lrange $half_lanes [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     set pair_net [clock_net clock_pair_$index]
-    clock_cell clock_pair_$index $trunk_cell [mean_x $pair_lanes] $trunk_y $half_net $pair_net
+    clock_cell clock_pair_buffer_$index $trunk_cell [mean_x $pair_lanes] $trunk_y $half_net $pair_net
     lappend trunk_nets clock_pair_$index
     foreach lane $pair_lanes {
       lassign [dict get $tile_pins $lane] x y
       set tile_net [clock_net clock_tile_$lane]
-      dict set tile_drivers $lane [clock_cell clock_tile_$lane $tile_cell $x $tile_driver_y $pair_net $tile_net]
+      dict set tile_drivers $lane [clock_cell clock_tile_buffer_$lane $tile_cell $x $tile_driver_y $pair_net $tile_net]
       [[dict get $tiles $lane] findITerm core_clk] connect $tile_net
 
       # register tap at the centre of the column's registers
@@ -226,7 +227,7 @@ foreach half {0 1} {
       }
       set count [llength [dict get $column_sinks $lane]]
       set column_net [clock_net clock_column_$lane]
-      dict set column_taps $lane [clock_cell clock_column_$lane $tap_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+      dict set column_taps $lane [clock_cell clock_column_buffer_$lane $tap_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
         $pair_net $column_net]
       foreach iterm [dict get $column_sinks $lane] {
         $iterm disconnect
@@ -235,7 +236,7 @@ foreach half {0 1} {
     }
   }
 }
-foreach name {clock_root clock_half_0 clock_half_1 clock_pair_0 clock_pair_1 clock_pair_2 clock_pair_3} {
+foreach name {clock_root_buffer clock_half_buffer_0 clock_half_buffer_1 clock_pair_buffer_0 clock_pair_buffer_1 clock_pair_buffer_2 clock_pair_buffer_3} {
   set_dont_touch $name
 }
 dict for {lane driver} $tile_drivers {
@@ -262,10 +263,12 @@ estimate_parasitics -placement
 set tree_nets [concat [lmap lane [dict keys $column_taps] {string cat clock_column_ $lane}] fabric_clk]
 build_clock_subtrees $tree_nets {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} 15
 report_cts -out_file $reports/cts.txt
+join_fences
 
 # load-buffer clocks on the register tree
-# Each macro's read clock joins the leaf net of the nearest register in its column, and
-# its write clock comes from an inverter of its own beside the macro on the same net.
+# Each macro gets a clock buffer of its own beside its clock pins, on the leaf net of the
+# nearest register in its column. It drives the read clock and an inverter for the write
+# clock, so that the leaf keeps the load and slew that the tree builder gave it.
 foreach sram $srams {
   lassign [box_centre [[$sram findITerm rclk] getBBox]] pin_x pin_y
   set column [column_of $pin_x]
@@ -280,11 +283,13 @@ foreach sram $srams {
     }
   }
   set leaf [$nearest getNet]
-  [$sram findITerm rclk] connect $leaf
-  lassign [box_centre [[$sram findITerm wclk] getBBox]] pin_x pin_y
   set offset [expr {[$sram getOrient] eq "MY" ? 1.5 : -1.5}]
+  set read_net [clock_net read_clock_$column]
+  clock_cell read_clock_buffer_$column BUFx4_ASAP7_75t_SL [expr {$pin_x + $offset}] $pin_y $leaf $read_net
+  [$sram findITerm rclk] connect $read_net
+  lassign [box_centre [[$sram findITerm wclk] getBBox]] pin_x pin_y
   set write_net [clock_net write_clock_$column]
-  clock_cell write_clock_inverter_$column INVx4_ASAP7_75t_SL [expr {$pin_x + $offset}] $pin_y $leaf $write_net
+  clock_cell write_clock_inverter_$column INVx4_ASAP7_75t_SL [expr {$pin_x + $offset}] $pin_y $read_net $write_net
   [$sram findITerm wclk] connect $write_net
   puts [format "cts: macro %s on leaf net %s, %.1f um from its register" [$sram getName] [$leaf getName] $best]
 }
@@ -316,9 +321,9 @@ for {set round 0} {$round < 12} {incr round} {
     dict set balance $lane [list $target $arrival]
     if {$need > 8.0} {
       set input [[$tap findITerm A] getNet]
-      set delay_net [clock_net clock_column_${lane}_delay_$round]
+      set delay_net [clock_net clock_column_delay_${lane}_$round]
       lassign [box_centre [$tap getBBox]] x y
-      set delay [clock_cell clock_column_${lane}_delay_$round BUFx4_ASAP7_75t_SL [expr {$x - 1.0}] $y $input $delay_net]
+      set delay [clock_cell clock_column_delay_buffer_${lane}_$round BUFx4_ASAP7_75t_SL [expr {$x - 1.0}] $y $input $delay_net]
       [$tap findITerm A] disconnect
       [$tap findITerm A] connect $delay_net
       set_dont_touch [$delay getName]
@@ -349,6 +354,7 @@ repair_design
 repair_timing -setup
 
 repair_hold_with_delay_cells $::env(TOP_HOLD_MARGIN_PS)
+join_fences
 detailed_placement
 check_placement -verbose
 

@@ -155,3 +155,65 @@ proc repair_hold_with_delay_cells {margin args} {
   set_dont_use {HB*_ASAP7*}
   unset_dont_touch $buffers
 }
+
+# The tree builder and the repairs add cells that join no fence, and the legalizer pushes
+# those that serve a fenced group to the fence's edge, where their wires crowd: the back
+# end's first clock buffers all stood on the bottom edge of its region. An unfenced cell
+# within 3 um of a fence joins its group when its nets reach that group's cells, at least
+# as many of them as unfenced cells, and no other group's. Cells farther off, such as the
+# repeaters along the load-write bus, stay free.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getGroup] != "NULL" || [$master isBlock] || [physical_only $master]} {
+        continue
+      }
+      set groups {}
+      set free 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        incr free [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour == $inst} {
+            continue
+          }
+          set group [$neighbour getGroup]
+          if {$group == "NULL"} {
+            incr free
+          } else {
+            dict incr groups [$group getName]
+          }
+        }
+      }
+      if {[dict size $groups] != 1 || [lindex $groups 1] < $free} {
+        continue
+      }
+      set group [$block findGroup [lindex $groups 0]]
+      lassign [$inst getLocation] x y
+      set near 0
+      foreach box [[$group getRegion] getBoundaries] {
+        set reach [ord::microns_to_dbu 3.0]
+        if {$x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+          set near 1
+        }
+      }
+      if {$near} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+    incr total $joined
+    if {$joined == 0} {
+      break
+    }
+  }
+  puts "fences: $total added cells joined the fence of the cells they serve"
+}

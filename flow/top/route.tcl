@@ -26,3 +26,10 @@ puts "route: $antennas antenna violations"
 
 write_db $::env(TOP_RESULTS)/6_route.odb
 write_def $::env(TOP_RESULTS)/6_route.def
+
+set report [open $reports/route_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+if {$violations > 0} {
+  error "route: $violations router violations left, see $reports/route_drc.rpt"
+}
