@@ -260,6 +260,145 @@ class Corners:
         self.add(a, b, self.signaling_nan, ops=(FMUL,))
         self.add(a, b, self.infinity | self.sign, ops=(FMUL,))
 
+    def random_bits(self, length, single=False):
+        if single:
+            return 1 << (length - 1)
+        choice = self.random.randrange(4)
+        if choice == 0:
+            value = (1 << length) - 1
+        elif choice == 1:
+            value = 1 << (length - 1) | 1
+        else:
+            value = self.random.getrandbits(length)
+        return value | 1 << (length - 1)
+
+    def subtracting(self, op, a, b):
+        # sign of c that makes the op subtract c from the product, after its sign flips
+        product_sign = ((a ^ b) >> (self.fmt.width - 1)) ^ (op in (FNMADD, FNMSUB))
+        return product_sign ^ (op in (FMSUB, FNMSUB)) ^ 1
+
+    def split_cancellation(self, length, negative, scale, single=False):
+        # (T + u) * (T +- v) = H +- u*v, where T = 2**(p-1) and H is exact in the format, so
+        # a * b - H leaves +-u*v with a leading digit at any depth below the product's top;
+        # single-bit u and v leave a power of two
+        fmt = self.fmt
+        p = fmt.precision
+        top = 1 << (p - 1)
+        while True:
+            first = self.random.randint(1, min(p - 2, length))
+            second = length + (1 if single else self.random.randrange(2)) - first
+            if second < 1 or second > p - 2:
+                continue
+            u = self.random_bits(first, single)
+            v = self.random_bits(second, single)
+            if (u * v).bit_length() == length:
+                break
+        big_a = top + u
+        big_b = top - v if negative else top + v
+        high = big_a * big_b + (u * v if negative else -u * v)
+        half = self.random.randint(-2, 2)
+        exponent_a = scale // 2 + half - (p - 1)
+        exponent_b = scale - scale // 2 - half - (p - 1)
+        op = self.random.choice((FMADD, FMSUB, FNMADD, FNMSUB))
+        a = self.exact(big_a, exponent_a, self.random.randrange(2))
+        b = self.exact(big_b, exponent_b, self.random.randrange(2))
+        c = self.exact(high, exponent_a + exponent_b, self.subtracting(op, a, b))
+        return op, a, b, c
+
+    def deep_cancellation(self):
+        # every depth of cancellation, for either sign of the remainder, in every mode
+        fmt = self.fmt
+        p = fmt.precision
+        for length in range(1, 2 * p - 3):
+            # a power of two needs two bits fewer than the longest remainder
+            kinds = (False, True) if length <= 2 * p - 5 else (False,)
+            for negative in (False, True):
+                for single in kinds:
+                    for rm in ROUNDING_MODES:
+                        op, a, b, c = self.split_cancellation(length, negative, 0, single)
+                        self.vectors.append((op, rm, a, b, c))
+
+    def subnormal_limit(self):
+        # results below the smallest normal number with the product at every distance from it
+        fmt = self.fmt
+        p = fmt.precision
+        for distance in range(-p - 2, 2 * p - 3):
+            for rm in ROUNDING_MODES:
+                if distance < 0:
+                    exponent = fmt.emin + distance
+                    a = self.random_normal(exponent // 2)
+                    b = self.random_normal(exponent - exponent // 2)
+                    op = self.random.choice((FMUL, FMADD, FMSUB))
+                    c = 0
+                    if op != FMUL and self.random.randrange(2):
+                        c = self.random.getrandbits(fmt.fraction_bits) | self.sign * self.random.randrange(2)
+                    self.vectors.append((op, rm, a ^ self.sign * self.random.randrange(2), b, c))
+                else:
+                    length = self.random.randint(1, min(2 * p - 4, 2 * p - 2 - distance))
+                    op, a, b, c = self.split_cancellation(length, self.random.randrange(2) == 1, fmt.emin + distance)
+                    self.vectors.append((op, rm, a, b, c))
+
+    def alignment_sweep(self):
+        # the addend at every distance from the product's leading digit, added and subtracted
+        fmt = self.fmt
+        p = fmt.precision
+        for distance in range(-(2 * p + 12), p + 9):
+            for subtract in (False, True):
+                a = self.random_normal(self.random.randint(-2, 2))
+                b = self.random_normal(self.random.randint(-2, 2))
+                product_exponent = fmt.fields(a)[1] + fmt.fields(b)[1] - 2 * fmt.bias
+                c = self.random_normal(product_exponent + distance)
+                op = self.random.choice((FMADD, FMSUB, FNMADD, FNMSUB))
+                sign = self.subtracting(op, a, b) ^ (0 if subtract else 1)
+                self.vectors.append((op, self.random.randrange(4), a, b, c | self.sign * sign))
+
+    def extreme_exponents(self):
+        # products far above the largest and far below the smallest number, and zero or
+        # extreme operands beside a small addend
+        fmt = self.fmt
+        p = fmt.precision
+        huge = self.random_normal(fmt.emax - 1)
+        tiny = self.random_normal(fmt.emin + 1)
+        smallest = self.minimum_subnormal
+        for a, b in ((self.maximum, self.maximum), (huge, huge), (huge, self.two),
+                     (self.exact(1, fmt.emax // 2 + 3), self.exact(3, fmt.emax // 2)),
+                     (tiny, tiny), (smallest, smallest), (smallest, tiny), (self.maximum_subnormal, self.half),
+                     (huge, tiny), (self.maximum, smallest), (0, huge), (0, smallest), (self.sign, self.maximum)):
+            for c in (0, self.sign, self.one, smallest, self.maximum_subnormal, self.minimum_normal,
+                      self.maximum, self.random_normal(fmt.emin + 3), self.random_normal(fmt.emax - 3)):
+                self.add(a, b, c, ops=(FMADD, FMSUB, FNMADD, FNMSUB, FMUL))
+        for exponent in range(fmt.emin - p - 4, fmt.emax + 4, max(1, (fmt.emax - fmt.emin) // 61)):
+            for rm in ROUNDING_MODES:
+                a = self.random_normal(self.random.randint(fmt.emin, fmt.emax))
+                b = self.random_normal(min(fmt.emax, max(fmt.emin, exponent - (fmt.fields(a)[1] - fmt.bias))))
+                c = self.random_normal(self.random.randint(fmt.emin, fmt.emax))
+                self.vectors.append((self.random.choice((FMADD, FMSUB, FMUL)), rm, a, b, c))
+
+    def small_addend(self):
+        # a zero or negligible product beside an addend at the bottom of the exponent range
+        fmt = self.fmt
+        for exponent in range(6):
+            for _ in range(2):
+                c = (exponent << fmt.fraction_bits) | self.random.getrandbits(fmt.fraction_bits)
+                for a, b in ((0, self.random_normal(fmt.emax - 2)), (self.sign, self.one),
+                             (self.minimum_subnormal, self.minimum_subnormal),
+                             (self.minimum_subnormal, self.random_normal(-3))):
+                    sign_a = self.sign * self.random.randrange(2)
+                    sign_c = self.sign * self.random.randrange(2)
+                    self.add(a ^ sign_a, b, c ^ sign_c, ops=(FMADD, FNMSUB))
+
+    def carry_out(self):
+        # an all-ones significand that rounds up into the next binade, up to the largest exponent
+        fmt = self.fmt
+        p = fmt.precision
+        ones = (1 << p) - 1
+        for exponent in (fmt.emin, fmt.emin + 1, -1, 0, fmt.emax - 1, fmt.emax):
+            value = self.exact(ones, exponent - (p - 1))
+            for magnitude, below in ((1, p), (3, p + 2), (1, 2 * p)):
+                if exponent - below >= fmt.emin - (p - 1):
+                    self.signed(value, self.one, self.exact(magnitude, exponent - below))
+            self.signed(value, self.exact(ones, -(p - 1)), 0, ops=(FMUL,))
+
     def build(self):
         self.overflow()
         self.subnormals()
@@ -269,6 +408,12 @@ class Corners:
         self.cancellation()
         self.alignment()
         self.reserved_and_ignored()
+        self.deep_cancellation()
+        self.subnormal_limit()
+        self.alignment_sweep()
+        self.extreme_exponents()
+        self.small_addend()
+        self.carry_out()
         return self.vectors
 
 
