@@ -24,6 +24,154 @@ lef = "build/fma_lane/views/fma_lane.lef"
 gds = "build/fma_lane/final.gds"
 lib = { slow = "build/fma_lane/views/fma_lane_ss.lib", typical = "build/fma_lane/views/fma_lane_tt.lib", fast = "build/fma_lane/views/fma_lane_ff.lib" }
 
+# clock-domain crossings
+# Synthesis builds the test_mode bypass behind the core reset synchronizer as an OR-AND gate
+# with a consensus term (core_rst_n or stage2), so the port reaches the loads of the
+# synchronized reset through a wire that the case analysis on test_mode leaves open. With
+# test_mode at 0 the gate's output equals stage2 and the port has no effect on them.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane*.core_rst_sync_n", "u_ctrl_core.*", "u_lbuf.*", "u_result.*", "u_issue.*"]
+modes = ["func"]
+reason = "consensus term of the reset bypass gate: with test_mode at 0 the gate's output equals the synchronizer's second stage, whatever core_rst_n does"
+
+# Each reset is asserted asynchronously at its synchronizer and released through its two
+# registers in its own domain.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+modes = ["func"]
+reason = "the core reset port, released through the two registers of its synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_rst_sync.stage1", "u_fabric_rst_sync.stage2"]
+modes = ["func"]
+reason = "the fabric reset port, released through the two registers of its synchronizer on fabric_clk"
+
+# in shift mode test_mode bypasses both synchronizers
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes each reset port straight to its registers in shift mode, so that the tester controls every register's reset during scan"
+
+# each reset taken as data in the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_rst_fabric_sync.stage1"]
+reason = "the core reset clears the fabric side of the register handshake through two registers on fabric_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fabric_rst_n"]
+to = ["u_fabric_rst_core_sync.stage1"]
+reason = "the fabric reset clears the core side of the register handshake through two registers on core_clk"
+
+# register handshake between the AHB-Lite slave and the core-domain registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_ahb.state[1]"]
+to = ["u_ctrl_core.u_request_sync.stage1"]
+reason = "request of the four-phase handshake, a state bit held until the acknowledge arrives"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_core.acknowledge"]
+to = ["u_ctrl_ahb.u_acknowledge_sync.stage1"]
+reason = "acknowledge of the four-phase handshake, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_ahb.request_select", "u_ctrl_ahb.request_write", "u_ctrl_ahb.request_data"]
+to = ["u_ctrl_core.acknowledge_data", "u_ctrl_core.flags", "u_ctrl_core.lane_disable", "u_ctrl_core.status"]
+gated_by = ["u_ctrl_core.u_request_sync.stage2"]
+reason = "address, direction and write data are held while the request is high, and the core side uses them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_core.acknowledge_data"]
+to = ["u_ctrl_ahb.ahb_hrdata"]
+gated_by = ["u_ctrl_ahb.u_acknowledge_sync.stage2"]
+reason = "read data are held from the acknowledge until the next request, and the slave samples them only after the synchronized acknowledge"
+
+# The fabric chain ends at scan_out[40], which the constraints time against core_clk. In
+# functional mode it carries the last read-data register and nothing reads it.
+[[crossing]]
+scheme = "other"
+from = ["u_ctrl_ahb.ahb_hrdata[31]"]
+to = ["scan_out[40]"]
+modes = ["func"]
+reason = "scan output of the fabric chain, unused in functional mode"
+
+# inputs that the register map does not decode
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
+  "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+  "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+  "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_hmastlock",
+]
+reason = "the register map decodes address bits 7 to 0 only and accepts every transfer size, burst, protection and lock as a single access, so these AHB-Lite inputs are not read"
+
+# Bump feed points, written by flow/top/pdn.tcl to build/fma_pipe/bump_sources.toml: each
+# pad of the 40 um bump pattern feeds the M9 strap of its own net under it at four points.
+[power]
+sources.VDD = [
+  ["M9", 19.992, 12.860], ["M9", 19.992, 16.860], ["M9", 19.992, 20.860], ["M9", 19.992, 24.860],
+  ["M9", 99.992, 12.860], ["M9", 99.992, 16.860], ["M9", 99.992, 20.860], ["M9", 99.992, 24.860],
+  ["M9", 179.992, 12.860], ["M9", 179.992, 16.860], ["M9", 179.992, 20.860], ["M9", 179.992, 24.860],
+  ["M9", 259.992, 12.860], ["M9", 259.992, 16.860], ["M9", 259.992, 20.860], ["M9", 259.992, 24.860],
+  ["M9", 339.992, 12.860], ["M9", 339.992, 16.860], ["M9", 339.992, 20.860], ["M9", 339.992, 24.860],
+  ["M9", 419.992, 12.860], ["M9", 419.992, 16.860], ["M9", 419.992, 20.860], ["M9", 419.992, 24.860],
+  ["M9", 499.992, 12.860], ["M9", 499.992, 16.860], ["M9", 499.992, 20.860], ["M9", 499.992, 24.860],
+  ["M9", 579.992, 12.860], ["M9", 579.992, 16.860], ["M9", 579.992, 20.860], ["M9", 579.992, 24.860],
+  ["M9", 59.992, 52.860], ["M9", 59.992, 56.860], ["M9", 59.992, 60.860], ["M9", 59.992, 64.860],
+  ["M9", 139.992, 52.860], ["M9", 139.992, 56.860], ["M9", 139.992, 60.860], ["M9", 139.992, 64.860],
+  ["M9", 219.992, 52.860], ["M9", 219.992, 56.860], ["M9", 219.992, 60.860], ["M9", 219.992, 64.860],
+  ["M9", 299.992, 52.860], ["M9", 299.992, 56.860], ["M9", 299.992, 60.860], ["M9", 299.992, 64.860],
+  ["M9", 379.992, 52.860], ["M9", 379.992, 56.860], ["M9", 379.992, 60.860], ["M9", 379.992, 64.860],
+  ["M9", 459.992, 52.860], ["M9", 459.992, 56.860], ["M9", 459.992, 60.860], ["M9", 459.992, 64.860],
+  ["M9", 539.992, 52.860], ["M9", 539.992, 56.860], ["M9", 539.992, 60.860], ["M9", 539.992, 64.860],
+  ["M9", 19.992, 92.860], ["M9", 19.992, 96.860], ["M9", 19.992, 100.860], ["M9", 19.992, 104.860],
+  ["M9", 99.992, 92.860], ["M9", 99.992, 96.860], ["M9", 99.992, 100.860], ["M9", 99.992, 104.860],
+  ["M9", 179.992, 92.860], ["M9", 179.992, 96.860], ["M9", 179.992, 100.860], ["M9", 179.992, 104.860],
+  ["M9", 259.992, 92.860], ["M9", 259.992, 96.860], ["M9", 259.992, 100.860], ["M9", 259.992, 104.860],
+  ["M9", 339.992, 92.860], ["M9", 339.992, 96.860], ["M9", 339.992, 100.860], ["M9", 339.992, 104.860],
+  ["M9", 419.992, 92.860], ["M9", 419.992, 96.860], ["M9", 419.992, 100.860], ["M9", 419.992, 104.860],
+  ["M9", 499.992, 92.860], ["M9", 499.992, 96.860], ["M9", 499.992, 100.860], ["M9", 499.992, 104.860],
+  ["M9", 579.992, 92.860], ["M9", 579.992, 96.860], ["M9", 579.992, 100.860], ["M9", 579.992, 104.860],
+]
+sources.VSS = [
+  ["M9", 69.992, 12.860], ["M9", 69.992, 16.860], ["M9", 69.992, 20.860], ["M9", 69.992, 24.860],
+  ["M9", 149.992, 12.860], ["M9", 149.992, 16.860], ["M9", 149.992, 20.860], ["M9", 149.992, 24.860],
+  ["M9", 229.992, 12.860], ["M9", 229.992, 16.860], ["M9", 229.992, 20.860], ["M9", 229.992, 24.860],
+  ["M9", 309.992, 12.860], ["M9", 309.992, 16.860], ["M9", 309.992, 20.860], ["M9", 309.992, 24.860],
+  ["M9", 389.992, 12.860], ["M9", 389.992, 16.860], ["M9", 389.992, 20.860], ["M9", 389.992, 24.860],
+  ["M9", 469.992, 12.860], ["M9", 469.992, 16.860], ["M9", 469.992, 20.860], ["M9", 469.992, 24.860],
+  ["M9", 549.992, 12.860], ["M9", 549.992, 16.860], ["M9", 549.992, 20.860], ["M9", 549.992, 24.860],
+  ["M9", 29.992, 52.860], ["M9", 29.992, 56.860], ["M9", 29.992, 60.860], ["M9", 29.992, 64.860],
+  ["M9", 109.992, 52.860], ["M9", 109.992, 56.860], ["M9", 109.992, 60.860], ["M9", 109.992, 64.860],
+  ["M9", 189.992, 52.860], ["M9", 189.992, 56.860], ["M9", 189.992, 60.860], ["M9", 189.992, 64.860],
+  ["M9", 269.992, 52.860], ["M9", 269.992, 56.860], ["M9", 269.992, 60.860], ["M9", 269.992, 64.860],
+  ["M9", 349.992, 52.860], ["M9", 349.992, 56.860], ["M9", 349.992, 60.860], ["M9", 349.992, 64.860],
+  ["M9", 429.992, 52.860], ["M9", 429.992, 56.860], ["M9", 429.992, 60.860], ["M9", 429.992, 64.860],
+  ["M9", 509.992, 52.860], ["M9", 509.992, 56.860], ["M9", 509.992, 60.860], ["M9", 509.992, 64.860],
+  ["M9", 589.992, 52.860], ["M9", 589.992, 56.860], ["M9", 589.992, 60.860], ["M9", 589.992, 64.860],
+  ["M9", 69.992, 92.860], ["M9", 69.992, 96.860], ["M9", 69.992, 100.860], ["M9", 69.992, 104.860],
+  ["M9", 149.992, 92.860], ["M9", 149.992, 96.860], ["M9", 149.992, 100.860], ["M9", 149.992, 104.860],
+  ["M9", 229.992, 92.860], ["M9", 229.992, 96.860], ["M9", 229.992, 100.860], ["M9", 229.992, 104.860],
+  ["M9", 309.992, 92.860], ["M9", 309.992, 96.860], ["M9", 309.992, 100.860], ["M9", 309.992, 104.860],
+  ["M9", 389.992, 92.860], ["M9", 389.992, 96.860], ["M9", 389.992, 100.860], ["M9", 389.992, 104.860],
+  ["M9", 469.992, 92.860], ["M9", 469.992, 96.860], ["M9", 469.992, 100.860], ["M9", 469.992, 104.860],
+  ["M9", 549.992, 92.860], ["M9", 549.992, 96.860], ["M9", 549.992, 100.860], ["M9", 549.992, 104.860],
+]
+
 [timing]
 depth_derates = "the tile views are written from the extracted tile with the 5% derates in force, so the top gives the tile instances a unit derate to count them once"
 
