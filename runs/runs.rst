@@ -100,3 +100,13 @@ the stage does not give.
      - 0
      - 2,549.7
      - 17,535
+   * - `top_signoff_first <top_signoff_first.rst>`_ (sign-off FAIL)
+     - fma_pipe
+     - sign-off
+     - +58.0
+     - -
+     - +31.7 (SS)
+     - -
+     - 0
+     - -
+     - -
