@@ -18,7 +18,8 @@ export TAP_DISTANCE_UM = 25
 # power grid
 export TOP_BUMP_PITCH_UM = 40
 export TOP_BUMP_PAD_UM = 16
-export TOP_MESH_WIDTH_UM = 1.6
+# M8 and M9 straps at the widest that the technology allows
+export TOP_MESH_WIDTH_UM = 2.0
 
 # placement
 export TOP_PLACE_DENSITY = 0.6

@@ -42,7 +42,9 @@ puts [format "power: M6 straps %.3f um wide at %.3f um pitch from the tile abstr
 # bump pattern
 # The grid is fed from bumps on a square grid, VDD and VSS alternating as on a checkerboard, with
 # square pads centred on the die. Under every pad one VDD and one VSS strap of M9 run a quarter of
-# the bump pitch apart, and M8 repeats the same pattern across them.
+# the bump pitch apart. M8 crosses them with a pair at every quarter pitch, twice as dense as M9,
+# since with one pair every half pitch the strip's bottom row lay 24 um from the nearest VSS
+# strap of M8 and the drop analysis read 41 mV there.
 set bump_pitch $::env(TOP_BUMP_PITCH_UM)
 set bump_pad $::env(TOP_BUMP_PAD_UM)
 set mesh_width $::env(TOP_MESH_WIDTH_UM)
@@ -51,7 +53,7 @@ set bump_rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set m9_first [expr {fmod($bump_x0 - $bump_pitch / 8 - $strap_end, $bump_pitch / 2)}]
-set m8_first [expr {fmod($bump_y0 - $bump_pitch / 8, $bump_pitch / 2)}]
+set m8_first [expr {fmod($bump_y0 - $bump_pitch / 8, $bump_pitch / 4)}]
 puts [format "power: %d x %d bumps at %.1f um pitch, %.1f um pads, first at %.3f %.3f" \
   $bump_columns $bump_rows $bump_pitch $bump_pad $bump_x0 $bump_y0]
 
@@ -65,8 +67,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset \
   -starts_with $m6_first_net
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_pitch / 4 - $mesh_width}] \
-  -pitch [expr {$bump_pitch / 2}] -offset $m8_first
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_pitch / 8 - $mesh_width}] \
+  -pitch [expr {$bump_pitch / 4}] -offset $m8_first
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 4 - $mesh_width}] \
   -pitch [expr {$bump_pitch / 2}] -offset $m9_first
 
