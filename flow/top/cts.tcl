@@ -266,9 +266,11 @@ report_cts -out_file $reports/cts.txt
 join_fences
 
 # load-buffer clocks on the register tree
-# Each macro gets a clock buffer of its own beside its clock pins, on the leaf net of the
-# nearest register in its column. It drives the read clock and an inverter for the write
-# clock, so that the leaf keeps the load and slew that the tree builder gave it.
+# Each macro gets a clock buffer of its own beside its clock pins, which drives the read
+# clock and an inverter for the write clock, so that no leaf of the tree takes on the
+# macro's load. The buffer hangs one level above the leaf of the nearest register in the
+# column, which it stands in for: hung on the leaf itself, the read clocks came 65 to 95 ps
+# after the registers at SS.
 foreach sram $srams {
   lassign [box_centre [[$sram findITerm rclk] getBBox]] pin_x pin_y
   set column [column_of $pin_x]
@@ -283,6 +285,11 @@ foreach sram $srams {
     }
   }
   set leaf [$nearest getNet]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
   set offset [expr {[$sram getOrient] eq "MY" ? 1.5 : -1.5}]
   set read_net [clock_net read_clock_$column]
   clock_cell read_clock_buffer_$column BUFx4_ASAP7_75t_SL [expr {$pin_x + $offset}] $pin_y $leaf $read_net
@@ -291,7 +298,7 @@ foreach sram $srams {
   set write_net [clock_net write_clock_$column]
   clock_cell write_clock_inverter_$column INVx4_ASAP7_75t_SL [expr {$pin_x + $offset}] $pin_y $read_net $write_net
   [$sram findITerm wclk] connect $write_net
-  puts [format "cts: macro %s on leaf net %s, %.1f um from its register" [$sram getName] [$leaf getName] $best]
+  puts [format "cts: macro %s on clock net %s, %.1f um from its register" [$sram getName] [$leaf getName] $best]
 }
 detailed_placement
 
