@@ -110,3 +110,13 @@ the stage does not give.
      - 0
      - -
      - -
+   * - `top_route <top_route.rst>`_ (sign-off FAIL, shift-mode scan ports and drop pending; func setup at SS, hold at FF)
+     - fma_pipe
+     - sign-off
+     - +46.6
+     - 0
+     - +8.6
+     - 9
+     - 0
+     - 5,224.9
+     - 38,769
