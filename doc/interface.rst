@@ -379,6 +379,13 @@ Clocks, resets and test
      - async
      - south
      - Fabric-domain reset, active low, asserted asynchronously.
+   * - ``core_ready``
+     - out
+     - 1
+     - core
+     - south
+     - 1 while the issue, load-write and fill inputs are accepted. See
+       `Core reset`_.
    * - ``test_mode``
      - in
      - 1
@@ -441,6 +448,10 @@ the clock at the block's port registers. The signal ports are specified with a
      - ``func``
      -
      - 425 ps
+   * - ``core_ready``
+     - ``func``
+     -
+     - 380 ps
    * - ``ahb_*``
      - ``func``
      - 1.25 ns
@@ -745,7 +756,13 @@ to the three registers below are performed as 32-bit word accesses whatever
      - OKAY with no wait state. A read returns 0 and a write is ignored.
    * - Any access while the fabric domain is in reset
      - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. The transfer has no
-       effect and read data carries no meaning.
+       effect and read data carries no meaning. A master drives
+       ``ahb_htrans`` IDLE while ``fabric_rst_n`` is low, as AHB-Lite asks
+       of it during reset.
+   * - Address phase sampled after ``fabric_rst_n`` rises and before the
+       fabric side is released (see `Fabric reset`_)
+     - Held: wait states until the release, then served as if its address
+       phase had been sampled then.
 
 The number of wait states depends on the phase between the two clocks and on
 whether the previous register access has finished its handshake. At the
@@ -849,6 +866,26 @@ including R+1, and accepted from R+2 on. An op issued in the cycle that ends
 at edge R+2 is the first one accepted, and its result is presented in the
 cycle that starts at R+10.
 
+Since R depends on where the asynchronous rise of ``core_rst_n`` falls
+between two edges, the block tells its senders when it accepts inputs on the
+output ``core_ready``, a register on ``core_clk``:
+
+* ``core_ready`` is 0 from the first ``core_clk`` edge after ``core_rst_n``
+  falls, and rises at edge R+2, with the first accepted input. It is 0 after
+  the first edge at which the power-on reset is applied.
+* An issue, load write or fill beat presented in a cycle in which
+  ``core_ready`` is 1, and ``core_rst_n`` has not fallen, is accepted. Its
+  result or its fill beat comes as for any other, and a load write is applied.
+* An input presented in a cycle in which ``core_ready`` is 0 may be ignored:
+  those presented in the cycle that ends at R+2, the one before
+  ``core_ready`` rises, are accepted, and all earlier ones since the reset
+  are not.
+
+A sender that is released by the same reset holds its issue, load-write and
+fill traffic until it sees ``core_ready`` at 1. A scheduler that wakes
+dependent ops by the fixed latency counts only ops issued with ``core_ready``
+at 1, or at R+2.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -897,9 +934,17 @@ is cleared by the fabric reset, synchronized into the core domain, so that no
 stale request is served later.
 
 Let F be the first rising edge of ``fabric_clk`` at which ``fabric_rst_n`` is
-sampled high by its synchronizer. Address phases sampled up to and including
-F+1 are ignored in the same way, and transfers from F+2 on are served
-normally.
+sampled high by its synchronizer. The slave's registers are released at F+1
+and act from F+2 on. A master that is released by the same reset may start a
+transfer whose address phase is sampled at F or F+1 (or, where the rise fell
+close to an edge, at the edge before F). Such an address phase is not lost:
+its data phase is held with ``ahb_hreadyout`` at 0 until F+2, and from there
+on it is served as if its address phase had been sampled at F+1. A write to
+LANE_DISABLE in the first transfer after the reset therefore takes effect,
+and a read returns the register's value. While ``fabric_rst_n`` is low,
+``ahb_htrans`` must be IDLE. An address phase that is nevertheless sampled
+while ``fabric_rst_n`` is low has no effect, and may hold ``ahb_hreadyout`` at
+0 for up to two cycles.
 
 Both resets
 -----------

@@ -727,11 +727,24 @@ ignored, ops and fill beats in flight are dropped, ``res_valid`` and
 clock gates are held open so that the lanes' control registers clear. The
 load buffer keeps its content and lane disable keeps its value. The fabric
 side stays in operation and answers accesses to the core-domain registers
-with an ERROR response.
+with an ERROR response. Since the release edge depends on where the
+asynchronous rise of ``core_rst_n`` falls, the output ``core_ready``, a
+register on ``core_clk`` reset like the others, shows the senders when the
+inputs are accepted. It is 0 from the first edge after ``core_rst_n`` falls
+and rises with the first edge that accepts inputs (R+2 in the interface
+document's terms).
 
 A fabric reset alone leaves the pipe running with its registers intact. An
 AHB access in progress is abandoned, and the slave shows ready and OKAY while
-the fabric side is in reset.
+the fabric side is in reset. A master released by the same reset may sample
+its first address phase up to two ``fabric_clk`` edges before the slave's
+registers act. That address phase is captured by two registers without reset,
+which load the address-phase decode at every edge while the slave is held in
+reset and pass it to the slave at its release, and its data phase is held
+with wait states until then, so that the first transfer after a fabric reset
+is served and not answered OKAY with no effect. They need no reset because an
+AHB-Lite master drives IDLE during reset, so they hold 0 after the first two
+edges of any reset; they are the only control registers without one.
 
 Each side of the control handshake is also cleared by the other side's reset,
 synchronized into the receiving clock, so that a reset of one side alone cannot
