@@ -759,10 +759,10 @@ to the three registers below are performed as 32-bit word accesses whatever
        effect and read data carries no meaning. A master drives
        ``ahb_htrans`` IDLE while ``fabric_rst_n`` is low, as AHB-Lite asks
        of it during reset.
-   * - Address phase sampled after ``fabric_rst_n`` rises and before the
-       fabric side is released (see `Fabric reset`_)
-     - Held: wait states until the release, then served as if its address
-       phase had been sampled then.
+   * - Address phase sampled at one of the two edges before the fabric side
+       acts after a reset (F and F+1, see `Fabric reset`_)
+     - Held: wait states up to edge F+2, then served as if its address phase
+       had been sampled there.
 
 The number of wait states depends on the phase between the two clocks and on
 whether the previous register access has finished its handshake. At the
@@ -928,7 +928,8 @@ A fabric reset alone leaves the pipe running. Ops, load writes and the fill
 bus continue undisturbed, and LANE_DISABLE, FLAGS and STATUS keep their
 values, with FLAGS and STATUS still collecting events. During the reset
 ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, and transfers have no
-effect. An access in progress when the reset is asserted is abandoned, and a
+effect, except for the wait states described below after an address phase
+that a master presents against the rule. An access in progress when the reset is asserted is abandoned, and a
 write then may or may not have taken effect. The core side of the handshake
 is cleared by the fabric reset, synchronized into the core domain, so that no
 stale request is served later.
@@ -936,15 +937,20 @@ stale request is served later.
 Let F be the first rising edge of ``fabric_clk`` at which ``fabric_rst_n`` is
 sampled high by its synchronizer. The slave's registers are released at F+1
 and act from F+2 on. A master that is released by the same reset may start a
-transfer whose address phase is sampled at F or F+1 (or, where the rise fell
-close to an edge, at the edge before F). Such an address phase is not lost:
-its data phase is held with ``ahb_hreadyout`` at 0 until F+2, and from there
-on it is served as if its address phase had been sampled at F+1. A write to
-LANE_DISABLE in the first transfer after the reset therefore takes effect,
-and a read returns the register's value. While ``fabric_rst_n`` is low,
-``ahb_htrans`` must be IDLE. An address phase that is nevertheless sampled
-while ``fabric_rst_n`` is low has no effect, and may hold ``ahb_hreadyout`` at
-0 for up to two cycles.
+transfer whose address phase is sampled at F or F+1. Such an address phase is
+not lost: its data phase is held with ``ahb_hreadyout`` at 0 up to edge F+2,
+at which the slave takes it as if its address phase had been sampled there. A
+write to LANE_DISABLE in the first transfer after the reset therefore takes
+effect, and a read returns the register's value.
+
+While ``fabric_rst_n`` is low, ``ahb_htrans`` must be IDLE. An address phase
+that is nevertheless sampled before F has no effect, and may hold
+``ahb_hreadyout`` at 0 in the two cycles that follow the edge at which it is
+sampled. This includes an address phase
+sampled at the first edge after ``fabric_rst_n`` rises, where the rise falls
+so close to that edge that the synchronizer still samples it low and F is the
+next edge. A master must therefore not have its first address phase sampled
+before the second ``fabric_clk`` edge after ``fabric_rst_n`` rises.
 
 Both resets
 -----------
@@ -952,7 +958,10 @@ Both resets
 When both resets are asserted together, the core and fabric domains reset as
 above and LANE_DISABLE is also cleared to 0. This is the power-on reset. The
 two resets must overlap for at least four ``fabric_clk`` cycles (10 ns), with
-both clocks running.
+both clocks running. The two registers that hold an address phase over the
+release of the fabric reset have no reset and power up unknown, so
+``ahb_hreadyout`` may be 0 until the second ``fabric_clk`` edge of the
+power-on reset.
 
 
 Concurrent requests
@@ -1005,8 +1014,8 @@ Concurrent requests
    * - Op, load write and fill beat in the same cycle
      - No conflict. Each has separate paths and registers.
    * - AHB access in the first ``fabric_clk`` cycle after a reset ends
-     - After a core reset, ERROR with no effect. After a fabric reset, OKAY
-       with no effect (see `Resets`_).
+     - After a core reset, ERROR with no effect. After a fabric reset, held
+       with wait states up to edge F+2 and then served (see `Fabric reset`_).
 
 
 Scan and test

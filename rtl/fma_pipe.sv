@@ -3,6 +3,7 @@ module fma_pipe (
   input  logic         core_rst_n,
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
+  output logic         core_ready,
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [40:0]  scan_in,
@@ -471,7 +472,8 @@ module fma_pipe (
     .acknowledge_data  (acknowledge_data),
     .flag_set          (flag_set),
     .status_set        (status_set),
-    .lane_disable      (lane_disable)
+    .lane_disable      (lane_disable),
+    .core_ready        (core_ready)
   );
 
   // top core and fabric chains are stitched after synthesis

@@ -19,7 +19,7 @@ module pipe_ctrl_ahb (
   input  logic [31:0] acknowledge_data
 );
 
-  // state bits drive the outputs directly: bit 0 holds hreadyout low, bit 1 is the request
+  // state bits drive the outputs: bit 0 holds hreadyout low, bit 1 is the request
   // to the core side and bit 2 the error response
   localparam logic [2:0] READY = 3'b000;
   localparam logic [2:0] START = 3'b001;
@@ -33,6 +33,10 @@ module pipe_ctrl_ahb (
   logic       core_in_reset;
   logic       transfer;
   logic       register_hit;
+  logic [1:0] early;
+  logic       early_hit;
+  logic       held;
+  logic       start;
   logic       complete;
 
   cdc_sync u_acknowledge_sync (
@@ -46,6 +50,17 @@ module pipe_ctrl_ahb (
   // address phase
   assign transfer = ahb_hsel & ahb_hready & ahb_htrans_active;
   assign register_hit = (ahb_haddr == 8'h00) || (ahb_haddr == 8'h04) || (ahb_haddr == 8'h08);
+
+  // address phase held over the fabric reset release
+  // These registers have no reset, since they must load while the slave is held in reset. They
+  // clear within two edges of any reset because the master drives IDLE then.
+  always_ff @(posedge fabric_clk) begin
+    early[0] <= transfer & ~fabric_rst_sync_n;
+    early[1] <= early[0] & ~fabric_rst_sync_n;
+  end
+
+  assign held = early[0] | early[1];
+  assign start = (transfer & register_hit) | (held & early_hit);
 
   always_comb begin
     case (state)
@@ -69,7 +84,7 @@ module pipe_ctrl_ahb (
       end
       ERROR_FIRST: state_next = ERROR_LAST;
       default: begin
-        if (transfer && register_hit) begin
+        if (start) begin
           state_next = core_in_reset ? ERROR_FIRST : START;
         end else begin
           state_next = READY;
@@ -86,11 +101,12 @@ module pipe_ctrl_ahb (
     end
   end
 
-  // held request fields
+  // held request fields, loaded in reset as well
   always_ff @(posedge fabric_clk) begin
     if (!state[0] && transfer) begin
       request_select <= ahb_haddr[3:2];
       request_write <= ahb_hwrite;
+      early_hit <= register_hit;
     end
   end
 
@@ -112,7 +128,7 @@ module pipe_ctrl_ahb (
   end
 
   assign request = state[1];
-  assign ahb_hreadyout = ~state[0];
+  assign ahb_hreadyout = ~state[0] & ~held;
   assign ahb_hresp = state[2];
 
 endmodule

@@ -10,7 +10,8 @@ module pipe_ctrl_core (
   output logic [31:0] acknowledge_data,
   input  logic [31:0] flag_set,
   input  logic        status_set,
-  output logic [7:0]  lane_disable
+  output logic [7:0]  lane_disable,
+  output logic        core_ready
 );
 
   localparam logic [1:0] SELECT_LANE_DISABLE = 2'd0;
@@ -84,6 +85,15 @@ module pipe_ctrl_core (
     end else begin
       flags <= (flags & ~flag_clear) | flag_set;
       status <= (status & ~status_clear) | status_set;
+    end
+  end
+
+  // inputs accepted
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
     end
   end
 

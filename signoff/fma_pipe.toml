@@ -228,3 +228,8 @@ output_ns = [0.0, 0.380]
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "core_ready"
+modes = ["func"]
+output_ns = [0.0, 0.380]

@@ -216,7 +216,7 @@ for {set chain 32} {$chain <= 40} {incr chain} {
   lappend centre_names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set clock_index [llength $centre_names]
-lappend centre_names core_rst_n
+lappend centre_names core_rst_n core_ready
 foreach pattern {iss_valid iss_op* iss_fmt iss_rm* iss_lane_mask* iss_tag* iss_mem_sel* iss_mem_entry* res_valid res_tag*} {
   foreach port [lsort -dictionary [get_ports $pattern]] {
     lappend centre_names [get_name $port]
