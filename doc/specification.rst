@@ -1117,11 +1117,19 @@ are selected by ``+test=``:
      - Lane disable written over AHB during back-to-back ops of both formats,
        each result checked against the disable value at its issue.
    * - ``test=core_reset``
-     - A core reset alone in mid-traffic with a lane disabled, the first op
-       and the first AHB access after the release.
+     - Core resets alone in mid-traffic with a lane disabled, released at
+       several phases of the core clock. ``core_ready`` is checked at every
+       edge, and a sender released by the same reset uses every input from
+       the first cycle after the release. An op issued in the first cycle
+       with ``core_ready`` at 1 must complete, and the first AHB access after
+       the release is checked.
    * - ``test=fabric_reset``
-     - A fabric reset alone in mid-traffic, the first AHB access after the
-       release.
+     - Fabric resets alone in mid-traffic, released at several phases of the
+       fabric clock. A master released by the same reset reads or writes
+       LANE_DISABLE in its first transfer, sampled at F or F+1, which must
+       be served. The same with the core domain also in reset (ERROR) and
+       after a power-on reset. ``ahb_hreadyout`` is high and ``ahb_htrans``
+       IDLE while the fabric reset is asserted.
    * - ``test=workload``
      - Sustained traffic that measures throughput, both latencies and the
        fill latency, and gives the activity for power.

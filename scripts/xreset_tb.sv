@@ -28,6 +28,7 @@ module xreset_tb;
   logic [31:0]  ahb_hwdata = '0;
   logic [40:0]  scan_out;
   logic         res_valid;
+  logic         core_ready;
   logic         fill_out_valid;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
@@ -41,6 +42,7 @@ module xreset_tb;
     .core_rst_n     (core_rst_n),
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_rst_n),
+    .core_ready     (core_ready),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
     .scan_in        ('0),
@@ -111,6 +113,7 @@ module xreset_tb;
     string names[$];
     samples += checking;
     if ($isunknown(res_valid)) names.push_back("res_valid");
+    if ($isunknown(core_ready)) names.push_back("core_ready");
     if ($isunknown(fill_out_valid)) names.push_back("fill_out_valid");
     if ($isunknown(ahb_hreadyout)) names.push_back("ahb_hreadyout");
     if ($isunknown(ahb_hresp)) names.push_back("ahb_hresp");
