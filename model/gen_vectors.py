@@ -399,6 +399,23 @@ class Corners:
                     self.signed(value, self.one, self.exact(magnitude, exponent - below))
             self.signed(value, self.exact(ones, -(p - 1)), 0, ops=(FMUL,))
 
+    def subnormal_factor(self):
+        # the smallest subnormal times a power of two, so that the product's last bit is the
+        # result's last place, beside an addend that lies wholly below that place
+        fmt = self.fmt
+        p = fmt.precision
+        fractions = ((1, 4), (3, 4), (1, 2), (1, 8), (3, 8), (5, 8), (7, 8), (9, 16), (1, 1 << 59), (129, 512))
+        for k in (p, p + 7, p + 30, p + 90):
+            factor = self.exact(1, k)
+            place = k - p + 1
+            for numerator, denominator in fractions:
+                # addends finer than the smallest subnormal do not exist
+                if (numerator << place) % denominator:
+                    continue
+                c = self.exact((numerator << place) // denominator, fmt.emin - (p - 1))
+                self.add(self.minimum_subnormal, factor, c, ops=(FMADD, FMSUB, FNMADD, FNMSUB))
+                self.add(factor, self.minimum_subnormal, c, ops=(FMADD, FMSUB, FNMADD, FNMSUB))
+
     def build(self):
         self.overflow()
         self.subnormals()
@@ -414,6 +431,7 @@ class Corners:
         self.extreme_exponents()
         self.small_addend()
         self.carry_out()
+        self.subnormal_factor()
         return self.vectors
 
 
