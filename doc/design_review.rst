@@ -190,6 +190,63 @@ results are kept in ``runs/`` and in the sign-off reports.
      - Open. A capture mode with ``test_mode`` at 1, 5 ns clocks and
        ``scan_en`` free.
      - The sign-off timing in that mode.
+   * - 15
+     - Subnormal factor with the product's last bit at the rounding position
+     - binary128, a the smallest subnormal (not normalized by the feeders), b
+       = 2^120: the significand product is 2^112 and its bit 0 is the result's
+       last place u. With c = u/4 the result must round down and with c =
+       3u/4 up, so a datapath that keeps no addend bit below the product and
+       folds both addends into one sticky bit rounds one of them wrongly. The
+       same holds for a binary64 lane whose aligner ends at the product's last
+       bit.
+     - high
+     - Already handled. Both datapaths place the product's bit 0 at bit 2
+       of the addend window (the binary128 back end's 342-bit window and the
+       lane's carry-save sum), so two addend bits below it and the sticky bit
+       under them reach the normalizer and the rounder, and both cases round
+       correctly in every mode and op. Directed vectors for both formats (b =
+       2^k with k from p to p + 90, a and b swapped, c from u x 2^-59 to 7u/8,
+       FMADD, FMSUB, FNMADD and FNMSUB in all four rounding modes) stand among
+       the corner vectors.
+     - Bench run ``test=corners``. With one expected result changed to the
+       wrongly rounded value, the run fails.
+   * - 16
+     - One timing view a corner for setup and hold at tile outputs
+     - A Liberty arc holds one value. From the tile clock pin to a fill-bus
+       output there are about 160 ps of clock tree and 100 ps of register and
+       wire at SS, so with 5% derates the late and early delays differ by
+       about 26 ps. A view that stores the late value checks hold into the next
+       tile 26 ps optimistically, and one that stores the early value checks
+       setup as much too optimistically.
+     - high
+     - Already handled. The layout tool's timing model holds two arcs for
+       every clock-to-output path, one for early times (marked by an
+       ``sdf_cond``) and one for late. The view script scales the early arcs by
+       the early derate and the late arcs by the late one, and the top gives
+       the tile instances a unit derate, so the timer takes the late arc for
+       setup and the early arc for hold.
+     - ``make check-flat``, which compares setup and hold at every tile port
+       between flat timing and the top's timing on the views, at SS and FF in
+       both modes, within 10 ps.
+   * - 17
+     - Inputs lost after a reset without a sign of readiness
+     - ``core_rst_n`` rises and an issuer released by the same reset sends an
+       op in the next cycle. The block accepts inputs only from the second
+       edge after its synchronizer samples the rise, which is one of two edges
+       depending on where the rise fell, and the issue port had no ready
+       signal, so the op was dropped while the scheduler woke its dependants
+       nine cycles later. On the fabric side an address phase sampled before
+       the slave's release was answered OKAY with no effect, so a write to
+       LANE_DISABLE was lost.
+     - high
+     - Fixed. The output ``core_ready`` rises with the first edge that
+       accepts issue, load-write and fill inputs. The AHB-Lite slave holds an
+       address phase sampled at F or F+1 in two registers without reset and
+       serves it at F+2 with wait states in between.
+     - Bench runs ``test=core_reset``, ``test=fabric_reset`` and
+       ``test=poweron`` at three fabric clock periods, with releases at
+       several phases of each clock; ``make check-xreset`` samples
+       ``core_ready``.
 
 Findings 9 to 14 come from a review of the floorplan as built after the trial
 placement, against the same requirements. Later changes to the architecture
