@@ -120,56 +120,102 @@ names = [
 reason = "the register map decodes address bits 7 to 0 only and accepts every transfer size, burst, protection and lock as a single access, so these AHB-Lite inputs are not read"
 
 # Bump feed points, written by flow/top/pdn.tcl to build/fma_pipe/bump_sources.toml: each
-# pad of the 40 um bump pattern feeds the M9 strap of its own net under it at four points.
+# pad of the 40 um bump pattern covers two M9 straps of its own net and feeds each at four
+# points.
 [power]
 sources.VDD = [
-  ["M9", 19.992, 12.860], ["M9", 19.992, 16.860], ["M9", 19.992, 20.860], ["M9", 19.992, 24.860],
-  ["M9", 99.992, 12.860], ["M9", 99.992, 16.860], ["M9", 99.992, 20.860], ["M9", 99.992, 24.860],
-  ["M9", 179.992, 12.860], ["M9", 179.992, 16.860], ["M9", 179.992, 20.860], ["M9", 179.992, 24.860],
-  ["M9", 259.992, 12.860], ["M9", 259.992, 16.860], ["M9", 259.992, 20.860], ["M9", 259.992, 24.860],
-  ["M9", 339.992, 12.860], ["M9", 339.992, 16.860], ["M9", 339.992, 20.860], ["M9", 339.992, 24.860],
-  ["M9", 419.992, 12.860], ["M9", 419.992, 16.860], ["M9", 419.992, 20.860], ["M9", 419.992, 24.860],
-  ["M9", 499.992, 12.860], ["M9", 499.992, 16.860], ["M9", 499.992, 20.860], ["M9", 499.992, 24.860],
-  ["M9", 579.992, 12.860], ["M9", 579.992, 16.860], ["M9", 579.992, 20.860], ["M9", 579.992, 24.860],
-  ["M9", 59.992, 52.860], ["M9", 59.992, 56.860], ["M9", 59.992, 60.860], ["M9", 59.992, 64.860],
-  ["M9", 139.992, 52.860], ["M9", 139.992, 56.860], ["M9", 139.992, 60.860], ["M9", 139.992, 64.860],
-  ["M9", 219.992, 52.860], ["M9", 219.992, 56.860], ["M9", 219.992, 60.860], ["M9", 219.992, 64.860],
-  ["M9", 299.992, 52.860], ["M9", 299.992, 56.860], ["M9", 299.992, 60.860], ["M9", 299.992, 64.860],
-  ["M9", 379.992, 52.860], ["M9", 379.992, 56.860], ["M9", 379.992, 60.860], ["M9", 379.992, 64.860],
-  ["M9", 459.992, 52.860], ["M9", 459.992, 56.860], ["M9", 459.992, 60.860], ["M9", 459.992, 64.860],
-  ["M9", 539.992, 52.860], ["M9", 539.992, 56.860], ["M9", 539.992, 60.860], ["M9", 539.992, 64.860],
-  ["M9", 19.992, 92.860], ["M9", 19.992, 96.860], ["M9", 19.992, 100.860], ["M9", 19.992, 104.860],
-  ["M9", 99.992, 92.860], ["M9", 99.992, 96.860], ["M9", 99.992, 100.860], ["M9", 99.992, 104.860],
-  ["M9", 179.992, 92.860], ["M9", 179.992, 96.860], ["M9", 179.992, 100.860], ["M9", 179.992, 104.860],
-  ["M9", 259.992, 92.860], ["M9", 259.992, 96.860], ["M9", 259.992, 100.860], ["M9", 259.992, 104.860],
-  ["M9", 339.992, 92.860], ["M9", 339.992, 96.860], ["M9", 339.992, 100.860], ["M9", 339.992, 104.860],
-  ["M9", 419.992, 92.860], ["M9", 419.992, 96.860], ["M9", 419.992, 100.860], ["M9", 419.992, 104.860],
-  ["M9", 499.992, 92.860], ["M9", 499.992, 96.860], ["M9", 499.992, 100.860], ["M9", 499.992, 104.860],
-  ["M9", 579.992, 92.860], ["M9", 579.992, 96.860], ["M9", 579.992, 100.860], ["M9", 579.992, 104.860],
+  ["M9", 30.992, 12.860], ["M9", 30.992, 16.860], ["M9", 30.992, 20.860], ["M9", 30.992, 24.860],
+  ["M9", 22.992, 12.860], ["M9", 22.992, 16.860], ["M9", 22.992, 20.860], ["M9", 22.992, 24.860],
+  ["M9", 110.992, 12.860], ["M9", 110.992, 16.860], ["M9", 110.992, 20.860], ["M9", 110.992, 24.860],
+  ["M9", 102.992, 12.860], ["M9", 102.992, 16.860], ["M9", 102.992, 20.860], ["M9", 102.992, 24.860],
+  ["M9", 190.992, 12.860], ["M9", 190.992, 16.860], ["M9", 190.992, 20.860], ["M9", 190.992, 24.860],
+  ["M9", 182.992, 12.860], ["M9", 182.992, 16.860], ["M9", 182.992, 20.860], ["M9", 182.992, 24.860],
+  ["M9", 270.992, 12.860], ["M9", 270.992, 16.860], ["M9", 270.992, 20.860], ["M9", 270.992, 24.860],
+  ["M9", 262.992, 12.860], ["M9", 262.992, 16.860], ["M9", 262.992, 20.860], ["M9", 262.992, 24.860],
+  ["M9", 350.992, 12.860], ["M9", 350.992, 16.860], ["M9", 350.992, 20.860], ["M9", 350.992, 24.860],
+  ["M9", 342.992, 12.860], ["M9", 342.992, 16.860], ["M9", 342.992, 20.860], ["M9", 342.992, 24.860],
+  ["M9", 430.992, 12.860], ["M9", 430.992, 16.860], ["M9", 430.992, 20.860], ["M9", 430.992, 24.860],
+  ["M9", 422.992, 12.860], ["M9", 422.992, 16.860], ["M9", 422.992, 20.860], ["M9", 422.992, 24.860],
+  ["M9", 510.992, 12.860], ["M9", 510.992, 16.860], ["M9", 510.992, 20.860], ["M9", 510.992, 24.860],
+  ["M9", 502.992, 12.860], ["M9", 502.992, 16.860], ["M9", 502.992, 20.860], ["M9", 502.992, 24.860],
+  ["M9", 590.992, 12.860], ["M9", 590.992, 16.860], ["M9", 590.992, 20.860], ["M9", 590.992, 24.860],
+  ["M9", 582.992, 12.860], ["M9", 582.992, 16.860], ["M9", 582.992, 20.860], ["M9", 582.992, 24.860],
+  ["M9", 70.992, 52.860], ["M9", 70.992, 56.860], ["M9", 70.992, 60.860], ["M9", 70.992, 64.860],
+  ["M9", 62.992, 52.860], ["M9", 62.992, 56.860], ["M9", 62.992, 60.860], ["M9", 62.992, 64.860],
+  ["M9", 150.992, 52.860], ["M9", 150.992, 56.860], ["M9", 150.992, 60.860], ["M9", 150.992, 64.860],
+  ["M9", 142.992, 52.860], ["M9", 142.992, 56.860], ["M9", 142.992, 60.860], ["M9", 142.992, 64.860],
+  ["M9", 230.992, 52.860], ["M9", 230.992, 56.860], ["M9", 230.992, 60.860], ["M9", 230.992, 64.860],
+  ["M9", 222.992, 52.860], ["M9", 222.992, 56.860], ["M9", 222.992, 60.860], ["M9", 222.992, 64.860],
+  ["M9", 310.992, 52.860], ["M9", 310.992, 56.860], ["M9", 310.992, 60.860], ["M9", 310.992, 64.860],
+  ["M9", 302.992, 52.860], ["M9", 302.992, 56.860], ["M9", 302.992, 60.860], ["M9", 302.992, 64.860],
+  ["M9", 390.992, 52.860], ["M9", 390.992, 56.860], ["M9", 390.992, 60.860], ["M9", 390.992, 64.860],
+  ["M9", 382.992, 52.860], ["M9", 382.992, 56.860], ["M9", 382.992, 60.860], ["M9", 382.992, 64.860],
+  ["M9", 470.992, 52.860], ["M9", 470.992, 56.860], ["M9", 470.992, 60.860], ["M9", 470.992, 64.860],
+  ["M9", 462.992, 52.860], ["M9", 462.992, 56.860], ["M9", 462.992, 60.860], ["M9", 462.992, 64.860],
+  ["M9", 550.992, 52.860], ["M9", 550.992, 56.860], ["M9", 550.992, 60.860], ["M9", 550.992, 64.860],
+  ["M9", 542.992, 52.860], ["M9", 542.992, 56.860], ["M9", 542.992, 60.860], ["M9", 542.992, 64.860],
+  ["M9", 30.992, 92.860], ["M9", 30.992, 96.860], ["M9", 30.992, 100.860], ["M9", 30.992, 104.860],
+  ["M9", 22.992, 92.860], ["M9", 22.992, 96.860], ["M9", 22.992, 100.860], ["M9", 22.992, 104.860],
+  ["M9", 110.992, 92.860], ["M9", 110.992, 96.860], ["M9", 110.992, 100.860], ["M9", 110.992, 104.860],
+  ["M9", 102.992, 92.860], ["M9", 102.992, 96.860], ["M9", 102.992, 100.860], ["M9", 102.992, 104.860],
+  ["M9", 190.992, 92.860], ["M9", 190.992, 96.860], ["M9", 190.992, 100.860], ["M9", 190.992, 104.860],
+  ["M9", 182.992, 92.860], ["M9", 182.992, 96.860], ["M9", 182.992, 100.860], ["M9", 182.992, 104.860],
+  ["M9", 270.992, 92.860], ["M9", 270.992, 96.860], ["M9", 270.992, 100.860], ["M9", 270.992, 104.860],
+  ["M9", 262.992, 92.860], ["M9", 262.992, 96.860], ["M9", 262.992, 100.860], ["M9", 262.992, 104.860],
+  ["M9", 350.992, 92.860], ["M9", 350.992, 96.860], ["M9", 350.992, 100.860], ["M9", 350.992, 104.860],
+  ["M9", 342.992, 92.860], ["M9", 342.992, 96.860], ["M9", 342.992, 100.860], ["M9", 342.992, 104.860],
+  ["M9", 430.992, 92.860], ["M9", 430.992, 96.860], ["M9", 430.992, 100.860], ["M9", 430.992, 104.860],
+  ["M9", 422.992, 92.860], ["M9", 422.992, 96.860], ["M9", 422.992, 100.860], ["M9", 422.992, 104.860],
+  ["M9", 510.992, 92.860], ["M9", 510.992, 96.860], ["M9", 510.992, 100.860], ["M9", 510.992, 104.860],
+  ["M9", 502.992, 92.860], ["M9", 502.992, 96.860], ["M9", 502.992, 100.860], ["M9", 502.992, 104.860],
+  ["M9", 590.992, 92.860], ["M9", 590.992, 96.860], ["M9", 590.992, 100.860], ["M9", 590.992, 104.860],
+  ["M9", 582.992, 92.860], ["M9", 582.992, 96.860], ["M9", 582.992, 100.860], ["M9", 582.992, 104.860],
 ]
 sources.VSS = [
-  ["M9", 69.992, 12.860], ["M9", 69.992, 16.860], ["M9", 69.992, 20.860], ["M9", 69.992, 24.860],
-  ["M9", 149.992, 12.860], ["M9", 149.992, 16.860], ["M9", 149.992, 20.860], ["M9", 149.992, 24.860],
-  ["M9", 229.992, 12.860], ["M9", 229.992, 16.860], ["M9", 229.992, 20.860], ["M9", 229.992, 24.860],
-  ["M9", 309.992, 12.860], ["M9", 309.992, 16.860], ["M9", 309.992, 20.860], ["M9", 309.992, 24.860],
-  ["M9", 389.992, 12.860], ["M9", 389.992, 16.860], ["M9", 389.992, 20.860], ["M9", 389.992, 24.860],
-  ["M9", 469.992, 12.860], ["M9", 469.992, 16.860], ["M9", 469.992, 20.860], ["M9", 469.992, 24.860],
-  ["M9", 549.992, 12.860], ["M9", 549.992, 16.860], ["M9", 549.992, 20.860], ["M9", 549.992, 24.860],
-  ["M9", 29.992, 52.860], ["M9", 29.992, 56.860], ["M9", 29.992, 60.860], ["M9", 29.992, 64.860],
-  ["M9", 109.992, 52.860], ["M9", 109.992, 56.860], ["M9", 109.992, 60.860], ["M9", 109.992, 64.860],
-  ["M9", 189.992, 52.860], ["M9", 189.992, 56.860], ["M9", 189.992, 60.860], ["M9", 189.992, 64.860],
-  ["M9", 269.992, 52.860], ["M9", 269.992, 56.860], ["M9", 269.992, 60.860], ["M9", 269.992, 64.860],
-  ["M9", 349.992, 52.860], ["M9", 349.992, 56.860], ["M9", 349.992, 60.860], ["M9", 349.992, 64.860],
-  ["M9", 429.992, 52.860], ["M9", 429.992, 56.860], ["M9", 429.992, 60.860], ["M9", 429.992, 64.860],
-  ["M9", 509.992, 52.860], ["M9", 509.992, 56.860], ["M9", 509.992, 60.860], ["M9", 509.992, 64.860],
-  ["M9", 589.992, 52.860], ["M9", 589.992, 56.860], ["M9", 589.992, 60.860], ["M9", 589.992, 64.860],
-  ["M9", 69.992, 92.860], ["M9", 69.992, 96.860], ["M9", 69.992, 100.860], ["M9", 69.992, 104.860],
-  ["M9", 149.992, 92.860], ["M9", 149.992, 96.860], ["M9", 149.992, 100.860], ["M9", 149.992, 104.860],
-  ["M9", 229.992, 92.860], ["M9", 229.992, 96.860], ["M9", 229.992, 100.860], ["M9", 229.992, 104.860],
-  ["M9", 309.992, 92.860], ["M9", 309.992, 96.860], ["M9", 309.992, 100.860], ["M9", 309.992, 104.860],
-  ["M9", 389.992, 92.860], ["M9", 389.992, 96.860], ["M9", 389.992, 100.860], ["M9", 389.992, 104.860],
-  ["M9", 469.992, 92.860], ["M9", 469.992, 96.860], ["M9", 469.992, 100.860], ["M9", 469.992, 104.860],
-  ["M9", 549.992, 92.860], ["M9", 549.992, 96.860], ["M9", 549.992, 100.860], ["M9", 549.992, 104.860],
+  ["M9", 66.992, 12.860], ["M9", 66.992, 16.860], ["M9", 66.992, 20.860], ["M9", 66.992, 24.860],
+  ["M9", 58.992, 12.860], ["M9", 58.992, 16.860], ["M9", 58.992, 20.860], ["M9", 58.992, 24.860],
+  ["M9", 146.992, 12.860], ["M9", 146.992, 16.860], ["M9", 146.992, 20.860], ["M9", 146.992, 24.860],
+  ["M9", 138.992, 12.860], ["M9", 138.992, 16.860], ["M9", 138.992, 20.860], ["M9", 138.992, 24.860],
+  ["M9", 226.992, 12.860], ["M9", 226.992, 16.860], ["M9", 226.992, 20.860], ["M9", 226.992, 24.860],
+  ["M9", 218.992, 12.860], ["M9", 218.992, 16.860], ["M9", 218.992, 20.860], ["M9", 218.992, 24.860],
+  ["M9", 306.992, 12.860], ["M9", 306.992, 16.860], ["M9", 306.992, 20.860], ["M9", 306.992, 24.860],
+  ["M9", 298.992, 12.860], ["M9", 298.992, 16.860], ["M9", 298.992, 20.860], ["M9", 298.992, 24.860],
+  ["M9", 386.992, 12.860], ["M9", 386.992, 16.860], ["M9", 386.992, 20.860], ["M9", 386.992, 24.860],
+  ["M9", 378.992, 12.860], ["M9", 378.992, 16.860], ["M9", 378.992, 20.860], ["M9", 378.992, 24.860],
+  ["M9", 466.992, 12.860], ["M9", 466.992, 16.860], ["M9", 466.992, 20.860], ["M9", 466.992, 24.860],
+  ["M9", 458.992, 12.860], ["M9", 458.992, 16.860], ["M9", 458.992, 20.860], ["M9", 458.992, 24.860],
+  ["M9", 546.992, 12.860], ["M9", 546.992, 16.860], ["M9", 546.992, 20.860], ["M9", 546.992, 24.860],
+  ["M9", 538.992, 12.860], ["M9", 538.992, 16.860], ["M9", 538.992, 20.860], ["M9", 538.992, 24.860],
+  ["M9", 26.992, 52.860], ["M9", 26.992, 56.860], ["M9", 26.992, 60.860], ["M9", 26.992, 64.860],
+  ["M9", 18.992, 52.860], ["M9", 18.992, 56.860], ["M9", 18.992, 60.860], ["M9", 18.992, 64.860],
+  ["M9", 106.992, 52.860], ["M9", 106.992, 56.860], ["M9", 106.992, 60.860], ["M9", 106.992, 64.860],
+  ["M9", 98.992, 52.860], ["M9", 98.992, 56.860], ["M9", 98.992, 60.860], ["M9", 98.992, 64.860],
+  ["M9", 186.992, 52.860], ["M9", 186.992, 56.860], ["M9", 186.992, 60.860], ["M9", 186.992, 64.860],
+  ["M9", 178.992, 52.860], ["M9", 178.992, 56.860], ["M9", 178.992, 60.860], ["M9", 178.992, 64.860],
+  ["M9", 266.992, 52.860], ["M9", 266.992, 56.860], ["M9", 266.992, 60.860], ["M9", 266.992, 64.860],
+  ["M9", 258.992, 52.860], ["M9", 258.992, 56.860], ["M9", 258.992, 60.860], ["M9", 258.992, 64.860],
+  ["M9", 346.992, 52.860], ["M9", 346.992, 56.860], ["M9", 346.992, 60.860], ["M9", 346.992, 64.860],
+  ["M9", 338.992, 52.860], ["M9", 338.992, 56.860], ["M9", 338.992, 60.860], ["M9", 338.992, 64.860],
+  ["M9", 426.992, 52.860], ["M9", 426.992, 56.860], ["M9", 426.992, 60.860], ["M9", 426.992, 64.860],
+  ["M9", 418.992, 52.860], ["M9", 418.992, 56.860], ["M9", 418.992, 60.860], ["M9", 418.992, 64.860],
+  ["M9", 506.992, 52.860], ["M9", 506.992, 56.860], ["M9", 506.992, 60.860], ["M9", 506.992, 64.860],
+  ["M9", 498.992, 52.860], ["M9", 498.992, 56.860], ["M9", 498.992, 60.860], ["M9", 498.992, 64.860],
+  ["M9", 586.992, 52.860], ["M9", 586.992, 56.860], ["M9", 586.992, 60.860], ["M9", 586.992, 64.860],
+  ["M9", 578.992, 52.860], ["M9", 578.992, 56.860], ["M9", 578.992, 60.860], ["M9", 578.992, 64.860],
+  ["M9", 66.992, 92.860], ["M9", 66.992, 96.860], ["M9", 66.992, 100.860], ["M9", 66.992, 104.860],
+  ["M9", 58.992, 92.860], ["M9", 58.992, 96.860], ["M9", 58.992, 100.860], ["M9", 58.992, 104.860],
+  ["M9", 146.992, 92.860], ["M9", 146.992, 96.860], ["M9", 146.992, 100.860], ["M9", 146.992, 104.860],
+  ["M9", 138.992, 92.860], ["M9", 138.992, 96.860], ["M9", 138.992, 100.860], ["M9", 138.992, 104.860],
+  ["M9", 226.992, 92.860], ["M9", 226.992, 96.860], ["M9", 226.992, 100.860], ["M9", 226.992, 104.860],
+  ["M9", 218.992, 92.860], ["M9", 218.992, 96.860], ["M9", 218.992, 100.860], ["M9", 218.992, 104.860],
+  ["M9", 306.992, 92.860], ["M9", 306.992, 96.860], ["M9", 306.992, 100.860], ["M9", 306.992, 104.860],
+  ["M9", 298.992, 92.860], ["M9", 298.992, 96.860], ["M9", 298.992, 100.860], ["M9", 298.992, 104.860],
+  ["M9", 386.992, 92.860], ["M9", 386.992, 96.860], ["M9", 386.992, 100.860], ["M9", 386.992, 104.860],
+  ["M9", 378.992, 92.860], ["M9", 378.992, 96.860], ["M9", 378.992, 100.860], ["M9", 378.992, 104.860],
+  ["M9", 466.992, 92.860], ["M9", 466.992, 96.860], ["M9", 466.992, 100.860], ["M9", 466.992, 104.860],
+  ["M9", 458.992, 92.860], ["M9", 458.992, 96.860], ["M9", 458.992, 100.860], ["M9", 458.992, 104.860],
+  ["M9", 546.992, 92.860], ["M9", 546.992, 96.860], ["M9", 546.992, 100.860], ["M9", 546.992, 104.860],
+  ["M9", 538.992, 92.860], ["M9", 538.992, 96.860], ["M9", 538.992, 100.860], ["M9", 538.992, 104.860],
 ]
 
 [timing]
