@@ -41,15 +41,17 @@ set_input_delay {*}$core -max 750 $operands
 set_input_delay {*}$core -min 0 $operands
 
 # controls
-# in_valid and the reset also open the lane clock gate, whose enable is checked at the
-# gate's own clock pin, ahead of the registers, so the top must deliver them early.
+# The budget lies at least 50 ps above the routed top's latest arrival at SS. in_valid and
+# the reset also open the lane clock gate, whose enable is checked at the gate's own clock
+# pin, ahead of the registers, so their budget stays well below the operands'.
 set controls [get_ports {in_valid core_rst_sync_n}]
-set_input_delay {*}$core -max 300 $controls
+set_input_delay {*}$core -max 475 $controls
 set_input_delay {*}$core -min 0 $controls
 
 # result
+# at least 50 ps above what the routed top needs at SS, for lane 7's flags to the sticky flags
 set result [get_ports {out_data[*] out_flags[*]}]
-set_output_delay {*}$core -max 450 $result
+set_output_delay {*}$core -max 580 $result
 set_output_delay {*}$core -min 0 $result
 
 # partial product
@@ -59,13 +61,14 @@ set_output_delay {*}$core -max 750 [get_ports {pp_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {pp_data[*]}]
 
 # fill bus
-# The block's west and east budgets plus the port buffer and the margin wire at each end.
-# Between neighbouring tiles both budgets together still leave room in one period.
+# The block's west and east budgets plus the port buffer and the wire at each end of the
+# row, as the routed top gives them at SS, and at least 50 ps more. Between neighbouring
+# tiles both budgets together still leave room in one period.
 set fill_in [get_ports {fill_in_valid fill_in_data[*] fill_in_ecc[*]}]
-set_input_delay {*}$core -max 550 $fill_in
+set_input_delay {*}$core -max 630 $fill_in
 set_input_delay {*}$core -min 0 $fill_in
 set fill_out [get_ports {fill_out_valid fill_out_data[*] fill_out_ecc[*]}]
-set_output_delay {*}$core -max 455 $fill_out
+set_output_delay {*}$core -max 560 $fill_out
 set_output_delay {*}$core -min 0 $fill_out
 
 # test

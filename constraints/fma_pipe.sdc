@@ -61,6 +61,8 @@ set_input_delay {*}$core -max 380 [get_ports iss_*]
 set_input_delay {*}$core -min 0 [get_ports iss_*]
 set_output_delay {*}$core -max 380 [get_ports res_*]
 set_output_delay {*}$core -min 0 [get_ports res_*]
+set_output_delay {*}$core -max 380 [get_ports core_ready]
+set_output_delay {*}$core -min 0 [get_ports core_ready]
 
 # load write, east edge
 set_input_delay {*}$core -max 470 [get_ports ldw_*]
@@ -81,12 +83,27 @@ set_output_delay {*}$fabric -max 1250 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
 # test
-# in functional mode the scan ports sit beside the issue ports and get their budget
+# In functional mode the scan ports sit beside the issue ports and get their budget against
+# core_clk. In shift mode chains 0 to 39 shift on core_clk and chain 40 on fabric_clk.
 set scan_delay [expr {$mode eq "func" ? 380 : 2000}]
-set_input_delay {*}$core -max $scan_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max $scan_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 40} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$core -max $scan_delay $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $scan_delay $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set fabric_chain [expr {$mode eq "func" ? $core : $fabric}]
+set_input_delay {*}$fabric_chain -max $scan_delay [get_ports {scan_in[40]}]
+set_input_delay {*}$fabric_chain -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$fabric_chain -max $scan_delay [get_ports {scan_out[40]}]
+set_output_delay {*}$fabric_chain -min 0 [get_ports {scan_out[40]}]
+
 set_input_delay {*}$core -max 380 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 

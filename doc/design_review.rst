@@ -146,11 +146,20 @@ results are kept in ``runs/`` and in the sign-off reports.
        ``out_flags`` of lanes 6 and 7 took 498 ps to the sticky flags against
        450 ps.
      - medium
-     - Open. The tile passes with 215 ps to spare on ``in_valid`` and the
-       reset, so their budget can be raised, and the binary128 operand halves
-       must be shortened on the top side.
-     - The top's sign-off timing through the tile views, and the flat timing
-       script.
+     - Partly fixed. The tile's budgets lie at least 50 ps above the latest
+       figures at SS of two routes of the top's current flow (trial routes
+       before the frozen RTL's final layout): 475 ps for ``in_valid`` and
+       ``core_rst_sync_n`` (422.1 ps, lane 0's ``in_valid``), 580 ps for
+       ``out_data`` and ``out_flags`` (525.5 ps needed by lane 7's
+       ``out_flags[1]``), 630 ps for ``fill_in_*`` (579.9 ps into lane 0) and
+       560 ps for ``fill_out_*`` (509.5 ps out of lane 7). The operands keep
+       750 ps, above the latest at 678.5 ps (lane 3's ``in_a[55]``). Open:
+       ``pp_data`` needs up to 748.5 ps against its 750 ps, and the tile meets
+       750 ps with 12 ps to spare, so the margin has to come from the back
+       end's E6 logic at the top.
+     - The lane flow with these budgets, setup +12.3 ps at SS (controls +87.1
+       ps, results +132.0 ps, fill bus +70.7 and +133.3 ps), the tile's
+       sign-off timing in mode ``func``, and the flat timing script.
    * - 11
      - Block outline not fixed
      - The tile's die is computed from its synthesized area, so the same RTL
@@ -187,9 +196,22 @@ results are kept in ``runs/`` and in the sign-off reports.
        the enable's transition before a capture cycle reaches no timing
        check.
      - low
-     - Open. A capture mode with ``test_mode`` at 1, 5 ns clocks and
-       ``scan_en`` free.
-     - The sign-off timing in that mode.
+     - Open. A trial left ``scan_en`` free in mode ``shift``, with its budget
+       against ``core_clk`` (380 ps at the top, 580 ps in the tile), so that
+       its paths to the scan flops' selects and the clock gates' test enables
+       were timed at the 5 ns test clock. It showed what closing them takes:
+       the flows repair in mode ``func`` alone, where the enable is held, so
+       its nets were never repaired. At the top it reached the 72 registers
+       of the fabric chain up to 555 ps after the 943 ps bound of the
+       core-to-fabric crossing at SS and had no port buffer, and in the tile
+       two loads on its port net missed hold by 36.8 ps at SS. The tile views
+       are written from the functional constraints and carry no arcs on
+       ``scan_en``, so at the top its paths ended untimed at the tile pins.
+       Timing it against ``fabric_clk`` as well, with the launches across
+       the two clocks excepted, failed sign-off's rule that every crossing
+       keeps a bound. The constraints hold the enable at 1 in mode ``shift``
+       again until the flows repair and buffer it and the views carry it.
+     - The sign-off timing in mode ``shift`` at the top and in the tile.
    * - 15
      - Subnormal factor with the product's last bit at the rounding position
      - binary128, a the smallest subnormal (not normalized by the feeders), b

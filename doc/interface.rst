@@ -416,50 +416,108 @@ Clocks, resets and test
 Port timing
 -----------
 
-The budgets below are the outside delays that the block meets, counted from
-the clock at the block's port registers. The signal ports are specified with a
-``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+The budgets below are the outside delays that the block meets at its ports.
+Each counts from the reference edge of the clock in the table, which is
+described after the table. The signal ports are specified with a
+``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 30 14 16 20 20
 
    * - Ports
      - Mode
+     - Clock
      - Input delay
      - Output delay
    * - ``iss_*``
-     - ``func``
+     - both
+     - ``core_clk``
      - 380 ps
      -
    * - ``res_*``
-     - ``func``
+     - both
+     - ``core_clk``
      -
      - 380 ps
    * - ``ldw_*``
-     - ``func``
+     - both
+     - ``core_clk``
      - 470 ps
      -
    * - ``fill_in_*``
-     - ``func``
+     - both
+     - ``core_clk``
      - 520 ps
      -
    * - ``fill_out_*``
-     - ``func``
+     - both
+     - ``core_clk``
      -
      - 425 ps
    * - ``core_ready``
-     - ``func``
+     - both
+     - ``core_clk``
      -
      - 380 ps
    * - ``ahb_*``
-     - ``func``
+     - both
+     - ``fabric_clk``
      - 1.25 ns
      - 1.25 ns
    * - ``scan_in``, ``scan_out``
+     - ``func``
+     - ``core_clk``
+     - 380 ps
+     - 380 ps
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - ``shift``
+     - ``core_clk``
      - 2.0 ns
      - 2.0 ns
+   * - ``scan_in[40]``, ``scan_out[40]``
+     - ``shift``
+     - ``fabric_clk``
+     - 2.0 ns
+     - 2.0 ns
+
+``scan_en`` and ``test_mode`` are static: the constraints hold ``scan_en`` at
+0 in mode ``func`` and at 1 in mode ``shift``, so its own paths are timed in
+neither mode (see the design review, finding 14).
+
+The reference edge is the edge of an external clock with the period of the
+block's clock, which follows the edge at the block's clock port by a fixed
+latency. That latency is the mean late arrival of the clock at the block's
+registers, with the 5% derates, at each corner. The constraints count the
+budgets from the register nearest that mean, which is the same point.
+Minimum delays count from the reference edge as well, so an input may change
+from that edge on, not from the edge at the clock port. The latencies and
+their tolerance are kept in ``constraints/port_clock_latency.csv``, which is
+shown below and which ``make top-clock`` reads:
+
+.. csv-table:: Latency of the reference edge after the clock port
+   :file: ../constraints/port_clock_latency.csv
+   :header-rows: 1
+
+The ``core_clk`` figures are the mean late arrival at the top registers in
+the run record "Top clock tree, route and sign-off" (Clock tree). That record
+gives none for ``fabric_clk``, whose figures are the mean late arrival at its
+registers as ``make top-clock`` reports it on a later route of the same flow.
+
+A neighbouring block must count its own budgets for the same paths from the
+reference edge, and clock its registers at the other end within the tolerance
+of the latency at each corner. The tolerance is the window in which sign-off
+holds the block's own port registers around their mean arrival (30 ps for
+ASAP7), so the registers on both sides of a port lie within 60 ps of each
+other. ``make top-clock`` measures the mean late arrival at the block's port
+registers at every corner and fails if it lies outside the window.
+
+A neighbour that counts its budgets from another edge, such as the clock at
+its own registers where they lie outside the window, loses the difference.
+An edge d ps after the reference edge takes d ps from the setup side of the
+paths into the block and from the hold side of the paths out of it. An edge
+d ps before it takes d ps from the hold side of the paths into the block and
+from the setup side of the paths out of it.
 
 Each fill-bus bit leaves the east edge on the layer and track on which it
 enters the west edge, so that neighbouring blocks on the bus can abut with

@@ -161,5 +161,5 @@ lane-clock-bad: $(LANE)/final.def $(LANE)/final.spef
 	@mkdir -p $(LANE)/reports
 	@if $(PNR) -exit -no_init -no_splash scripts/clock_insertion.tcl > $(LANE)/reports/clock_bad.txt 2>&1; then \
 		echo "clock check passed a limit of 100 ps"; exit 1; fi
-	@grep -q '^clock: MISS at SS: insertion' $(LANE)/reports/clock_bad.txt || { tail -5 $(LANE)/reports/clock_bad.txt; exit 1; }
+	@grep -q '^clock: MISS at SS: core_clk insertion' $(LANE)/reports/clock_bad.txt || { tail -5 $(LANE)/reports/clock_bad.txt; exit 1; }
 	@grep '^clock: MISS' $(LANE)/reports/clock_bad.txt

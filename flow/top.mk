@@ -137,27 +137,54 @@ $(TOP_RESULTS)/images/top_final.png: $(TOP_RESULTS)/final.def flow/top/picture.t
 
 # clock insertion and skew of the routed block at every corner, flat with the routed tile's
 # netlist and parasitics in all eight instances, against the specification's 595 ps from the
-# block port to any register and 100 ps of skew across the block
+# block port to any register and 100 ps of skew across the block, and the mean arrival at the
+# port registers against the latency from which the port budgets count
 TOP_CLOCK_CORNERS := ss tt ff
 TOP_CLOCK_REPORTS = $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_RESULTS)/reports/clock_$(corner).txt)
 TOP_CLOCK_SPEF = $(TOP_RESULTS)/final.spef \
 	$(foreach lane,0 1 2 3 4 5 6 7,$(BUILD)/fma_lane/final.spef@u_lane$(lane))
+TOP_CLOCK_WINDOW := constraints/port_clock_latency.csv
+TOP_CLOCK_INPUTS = $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef $(BUILD)/fma_lane/final.v \
+	$(BUILD)/fma_lane/final.spef $(TOP_SDC) scripts/clock_insertion.tcl
 
-.PHONY: top-clock
+.PHONY: top-clock top-clock-bad
 top-clock: $(TOP_CLOCK_REPORTS)
-	@grep -h -A4 '^clock core_clk' $^
+	@sed -s -n '/^clock [a-z_]* at/,$$p' $^
 	@grep -h 'tile pins' $(TOP_RESULTS)/reports/final_clock_pins.txt
 
-$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_CORNER = $(shell echo $* | tr a-z A-Z)
 $(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_DESIGN = $(TOP_RESULTS)/final.v $(BUILD)/fma_lane/final.v
 $(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_SPEF = $(TOP_CLOCK_SPEF)
 $(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 $(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_TOP = fma_pipe
 $(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_SDC = $(TOP_SDC)
-$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_NAME = core_clk
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_NAME = core_clk fabric_clk
 $(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_LIMIT_PS = 595
 $(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_SKEW_LIMIT_PS = 100
-$(TOP_RESULTS)/reports/clock_%.txt: $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef $(BUILD)/fma_lane/final.v \
-		$(BUILD)/fma_lane/final.spef $(TOP_SDC) scripts/clock_insertion.tcl
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_CORNER = $(shell echo $* | tr a-z A-Z)
+$(TOP_RESULTS)/reports/clock_%.txt: export CLOCK_WINDOW = $(TOP_CLOCK_WINDOW)
+$(TOP_RESULTS)/reports/clock_%.txt: $(TOP_CLOCK_INPUTS) $(TOP_CLOCK_WINDOW)
 	$(call layout,scripts/clock_insertion.tcl,$@.log)
 	@mv $@.log $@
+
+# The same block against the stated latencies moved 60 ps later, twice the tolerance, which
+# the port registers of both clocks must miss.
+top-clock-bad: export CLOCK_CORNER = SS
+top-clock-bad: export CLOCK_DESIGN = $(TOP_RESULTS)/final.v $(BUILD)/fma_lane/final.v
+top-clock-bad: export CLOCK_SPEF = $(TOP_CLOCK_SPEF)
+top-clock-bad: export CLOCK_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+top-clock-bad: export CLOCK_TOP = fma_pipe
+top-clock-bad: export CLOCK_SDC = $(TOP_SDC)
+top-clock-bad: export CLOCK_NAME = core_clk fabric_clk
+top-clock-bad: export CLOCK_LIMIT_PS = 595
+top-clock-bad: export CLOCK_SKEW_LIMIT_PS = 100
+top-clock-bad: export CLOCK_WINDOW = $(TOP_RESULTS)/reports/port_clock_latency_bad.csv
+top-clock-bad: $(TOP_CLOCK_INPUTS) $(TOP_CLOCK_WINDOW)
+	@mkdir -p $(TOP_RESULTS)/reports
+	@awk -F, -v OFS=, 'NR > 1 { $$3 += 60 } { print }' $(TOP_CLOCK_WINDOW) > $(CLOCK_WINDOW)
+	@if $(PNR) -exit -no_init -no_splash scripts/clock_insertion.tcl > $(TOP_RESULTS)/reports/clock_bad.txt 2>&1; then \
+		echo "clock check passed latencies moved by 60 ps"; exit 1; fi
+	@for clock in core_clk fabric_clk; do \
+		grep -q "^clock: MISS at SS: .*$$clock port registers' mean" $(TOP_RESULTS)/reports/clock_bad.txt || \
+			{ tail -5 $(TOP_RESULTS)/reports/clock_bad.txt; echo "clock check let $$clock pass"; exit 1; }; \
+	done
+	@grep '^clock: MISS' $(TOP_RESULTS)/reports/clock_bad.txt

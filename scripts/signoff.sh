@@ -39,6 +39,7 @@ done
 step lane-clock make lane-clock
 step lane-clock-bad make lane-clock-bad
 step top-clock make top-clock
+step top-clock-bad make top-clock-bad
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

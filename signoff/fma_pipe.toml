@@ -277,5 +277,5 @@ input_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = "core_ready"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.380]
