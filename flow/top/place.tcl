@@ -33,6 +33,18 @@ report_cell_count global $reports/global_cells.txt
 # electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# fabric chain input
+# The fabric clock's tree is a few buffers deep, so in mode shift its registers are clocked
+# about 35 ps after the port at FF, and an input that changes at the reference edge missed
+# hold by 10 ps through a plain port buffer. The flow repairs in mode func, where the scan
+# path is held off, so the chain's input buffer is made a delay cell here.
+set fabric_scan_loads [get_pins -of_objects [get_nets {scan_in[40]}] -filter "direction == input"]
+if {[llength $fabric_scan_loads] != 1} {
+  error "place: scan_in\[40\] drives [llength $fabric_scan_loads] pins, expected its port buffer alone"
+}
+replace_cell [get_cells -of_objects $fabric_scan_loads] HB4xp67_ASAP7_75t_R
+
 repair_design
 detailed_placement
 check_placement -verbose
