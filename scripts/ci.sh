@@ -23,8 +23,8 @@ step() {
 }
 
 step model make model-test
-step lane-function signoff run signoff/fma_lane.toml --only lock,design,bench,mutants -j 6 --out build/ci/lane-function
-step pipe-function signoff run signoff/fma_pipe.toml --only lock,design,bench,mutants -j 6 --out build/ci/pipe-function
+step lane-function signoff run signoff/fma_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/lane-function
+step pipe-function signoff run signoff/fma_pipe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/pipe-function
 step lane-flow make lane-ci lane-views
 step lane-early signoff run signoff/fma_lane.toml --early build/fma_lane/place.def --out build/ci/lane-early
 step top-flow make top-place
