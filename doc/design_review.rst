@@ -167,9 +167,11 @@ results are kept in ``runs/`` and in the sign-off reports.
        blocks of 609.930 x 117.720 and 614.574 x 118.260 um. A flow setting
        alone moved the block past 118 um.
      - medium
-     - Open. The tile and block dies become fixed figures at RTL freeze, the
-       floorplan stops if the tile does not fit, and the floorplan check
-       compares the outline with them.
+     - Fixed at RTL freeze. The tile's floorplan takes a fixed die of 71.388
+       x 71.550 um and stops if the netlist no longer fits it at the sizing
+       rule, the block follows from the tile at 609.984 x 117.720 um, and the
+       floorplan check compares both outlines with these figures (the bad
+       input's outlines fail it).
      - ``make check-floorplan``.
    * - 12
      - Static drop at the strip's south edge

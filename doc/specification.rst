@@ -514,10 +514,11 @@ OpenROAD's global route of the same placement leaves none
 (``top_trial_place``). The block stays within the plan's 118 um height,
 because the tile came out 4.5 um lower than planned.
 
-The design review of the floorplan as built lists two findings here that are
-open. The tile and block outlines are still computed from the synthesized
-area, so they are not yet fixed figures (finding 11), and the nets that cross
-the strip past SRAM 1 lean on M2 in the band above the macro (finding 13).
+The tile and block outlines are fixed figures since RTL freeze: the tile's
+floorplan takes a die of 71.388 x 71.550 um and stops if the netlist no
+longer fits it, the block of 609.984 x 117.720 um follows from the tile, and
+``make check-floorplan`` compares both with these figures (design review,
+finding 11).
 
 Strip utilization
 -----------------

@@ -50,12 +50,14 @@ def is_filler(master):
     return re.match(r"(FILLER|DECAP)", master.getName()) is not None
 
 
-# The outline is fixed at RTL freeze as a rectangle; its size is reported for the record.
-def report_outline(report, level, block):
+# outline, fixed at RTL freeze
+def report_outline(report, level, block, targets):
     die = block.getDieArea()
     rectangle = block.getDieAreaPolygon().isRect()
+    width, height = targets["outline_um"]
     size = f"{um(block, die.dx()):.3f} x {um(block, die.dy()):.3f}"
-    report.figure(f"{level}.outline_um", size, "a rectangle", rectangle)
+    report.figure(f"{level}.outline_um", size, f"a rectangle of {width:.3f} x {height:.3f}",
+                  rectangle and size == f"{width:.3f} x {height:.3f}")
 
 
 def layer_level(tech, name):
@@ -265,7 +267,7 @@ def check_chains(report, level, block, chains, max_length):
 def check_tile(report, targets, tile_def, lefs, settings):
     db, block = load(lefs, tile_def)
     tech = db.getTech()
-    report_outline(report, "tile", block)
+    report_outline(report, "tile", block, targets)
     core = block.getCoreArea()
     area = sum(um(block, inst.getMaster().getWidth()) * um(block, inst.getMaster().getHeight())
                for inst in block.getInsts() if not is_filler(inst.getMaster()))
@@ -315,7 +317,7 @@ def check_tile(report, targets, tile_def, lefs, settings):
 def check_top(report, targets, top_def, lefs, settings):
     db, block = load(lefs, top_def)
     tech = db.getTech()
-    report_outline(report, "top", block)
+    report_outline(report, "top", block, targets)
     die = block.getDieArea()
     halo = round(float(settings_value(settings, "TOP_MACRO_HALO_UM")) * block.getDbUnitsPerMicron())
 

@@ -6,7 +6,7 @@ FLOORPLAN_CHECK = openroad -python scripts/check_floorplan.py --targets scripts/
 FLOORPLAN_BAD = tests/cases/floorplan_bad
 
 # The bad input breaks these targets on purpose; each must come out as a miss.
-FLOORPLAN_BAD_MISSES = tile.outline_um tile.fill_pins_off_track tile.routing_top_layer top.orientation.u_lane3 \
+FLOORPLAN_BAD_MISSES = tile.outline_um top.outline_um tile.fill_pins_off_track tile.routing_top_layer top.orientation.u_lane3 \
 	top.sram_orientations_off top.keepout_intrusions top.pins_off_side \
 	top.operand_result_pins_off_column top.ldw_pins_off_strip_m4_m6 top.fill_pins_off_track \
 	top.routing_top_layer

@@ -15,8 +15,6 @@ kit_wire_rc
 # after this step, so the core is sized for the netlist with them at the specification's
 # 52%. The last group took 6.5% of the scan netlist's area on the trial placement.
 set block [ord::get_db_block]
-set site_width 0.054
-set row_height 0.27
 set netlist_area [cell_area [$block getInsts]]
 set scan_growth [scan_swap_growth [$block getInsts]]
 set port_count [llength [$block getBTerms]]
@@ -24,11 +22,18 @@ set port_buffers [expr {$port_count * [master_area BUFx2_ASAP7_75t_R]}]
 set later_share 0.07
 set utilization 0.52
 set core_area [expr {($netlist_area + $scan_growth + $port_buffers) * (1 + $later_share) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# The outline has been fixed since RTL freeze, at the size that this sizing gave then. The
+# floorplan stops if the netlist no longer fits it.
+set die_width 71.388
+set die_height 71.550
 set margin 0.54
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+if {$core_area > $core_width * $core_height} {
+    error [format "floorplan: the netlist needs a core of %.1f um2, the fixed outline holds %.1f" \
+        $core_area [expr {$core_width * $core_height}]]
+}
 puts [format "floorplan: netlist %.1f um2, scan growth %.1f, port buffers %.1f, %.0f%% for placement, tree, hold and repair buffers" \
     $netlist_area $scan_growth $port_buffers [expr {100 * $later_share}]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
