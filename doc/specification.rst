@@ -1155,3 +1155,13 @@ scripts cover the rest:
 
 The plan was reviewed before design work. The failing cases found and their
 fixes are listed in the Mantid-FMA pipe design review.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bdcc4a1``, whose last changes added
+``core_ready`` and the held AHB address phase after a fabric reset. Both
+levels' layouts, views and sign-off runs since then are built from it, and
+the tile and block outlines are fixed at the figures under `Floorplan`_. A
+later change to ``rtl/`` names in its commit the report, design review
+finding or failing test that calls for it.
