@@ -43,7 +43,10 @@ set fabric_scan_loads [get_pins -of_objects [get_nets {scan_in[40]}] -filter "di
 if {[llength $fabric_scan_loads] != 1} {
   error "place: scan_in\[40\] drives [llength $fabric_scan_loads] pins, expected its port buffer alone"
 }
-replace_cell [get_cells -of_objects $fabric_scan_loads] HB4xp67_ASAP7_75t_R
+set fabric_scan_buffer [get_cells -of_objects $fabric_scan_loads]
+replace_cell $fabric_scan_buffer HB4xp67_ASAP7_75t_R
+# later repairs would size it back to a buffer, as they did on the first try
+set_dont_touch $fabric_scan_buffer
 
 repair_design
 detailed_placement
