@@ -11,6 +11,15 @@ strict_read_sdc $::env(TOP_SDC)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# scan enable
+# Both modes hold scan_en by case analysis, so the repairs saw no slew on its tree, and an
+# INVx1 that drove ten inverters read 361 ps at SS against 320 in sign-off, which judges
+# the tree as a switching net. Here the enable is freed and left out of timing, so that the
+# limit repair on the routed block covers its tree.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 top_wire_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
