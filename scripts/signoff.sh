@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Each level is built and signed off even when a check before it failed, so one run
-# shows every miss.
+# shows every miss. The sign-off runs write their figures to runs/signoff.csv, which a
+# commit then keeps as the record.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,11 +26,11 @@ step() {
 
 # tile
 step lane-layout make lane-final
-step lane-signoff signoff run signoff/fma_lane.toml -j 6
+step lane-signoff signoff run signoff/fma_lane.toml -j 6 --record
 
 # top
 step top-layout make top-final
-step pipe-signoff signoff run signoff/fma_pipe.toml -j 6
+step pipe-signoff signoff run signoff/fma_pipe.toml -j 6 --record
 
 # own checks, each with the bad input that it must fail
 for check in floorplan scan xreset vt flat; do
