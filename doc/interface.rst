@@ -487,29 +487,29 @@ neither mode (see the design review, finding 14).
 
 The reference edge is the edge of an external clock with the period of the
 block's clock, which follows the edge at the block's clock port by a fixed
-latency. That latency is the mean late arrival of the clock at the block's
-registers, with the 5% derates, at each corner. The constraints count the
-budgets from the register nearest that mean, which is the same point.
-Minimum delays count from the reference edge as well, so an input may change
-from that edge on, not from the edge at the clock port. The latencies and
-their tolerance are kept in ``constraints/port_clock_latency.csv``, which is
-shown below and which ``make top-clock`` reads:
+latency. That latency is the mean arrival of the clock at the block's port
+registers at each corner, each register counted midway between its early and
+late arrival with the 5% derates. The constraints count the budgets from the
+register nearest that mean, which is the same point. Minimum delays count
+from the reference edge as well, so an input may change from that edge on,
+not from the edge at the clock port. The latencies and their tolerance are
+kept in ``constraints/port_clock_latency.csv``, which is shown below and
+which ``make top-clock`` reads:
 
 .. csv-table:: Latency of the reference edge after the clock port
    :file: ../constraints/port_clock_latency.csv
    :header-rows: 1
 
-The ``core_clk`` figures are the mean late arrival at the top registers in
-the run record "Top clock tree, route and sign-off" (Clock tree). That record
-gives none for ``fabric_clk``, whose figures are the mean late arrival at its
-registers as ``make top-clock`` reports it on a later route of the same flow.
+The figures are the mean arrivals that the sign-off command gives for the
+port registers in the run record "Frozen RTL: both levels rebuilt and signed
+off from a clean checkout".
 
 A neighbouring block must count its own budgets for the same paths from the
 reference edge, and clock its registers at the other end within the tolerance
 of the latency at each corner. The tolerance is the window in which sign-off
 holds the block's own port registers around their mean arrival (30 ps for
 ASAP7), so the registers on both sides of a port lie within 60 ps of each
-other. ``make top-clock`` measures the mean late arrival at the block's port
+other. ``make top-clock`` measures the mean arrival at the block's port
 registers at every corner and fails if it lies outside the window.
 
 A neighbour that counts its budgets from another edge, such as the clock at

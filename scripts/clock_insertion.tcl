@@ -198,19 +198,21 @@ foreach clock_name $clock_names {
         lappend misses [format "%s skew %.1f ps over %.0f ps" $clock_name $skew $skew_limit]
     }
 
-    # port registers against the stated latency, late arrivals with derates
+    # port registers against the stated latency
+    # Each register counts midway between its early and late arrival with derates, as the
+    # constraints' reference register is chosen.
     if {$check_ports} {
         if {![dict exists $windows $clock_name $corner]} {
             error "clock: could not run, no latency for $clock_name at $corner in $::env(CLOCK_WINDOW)"
         }
         lassign [dict get $windows $clock_name $corner] latency tolerance
         lassign [dict get $ports $clock_name] without_macros port_arrivals
-        set all_lates [lmap entry $without_macros {lindex $entry 2}]
-        set lates [lmap entry $port_arrivals {lindex $entry 2}]
-        set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
-        puts [format "  port registers %d, %.1f ps mean late with derates (all registers %.1f ps), %.1f to %.1f ps" \
-            [llength $lates] $mean [expr {[tcl::mathop::+ {*}$all_lates] / [llength $all_lates]}] \
-            [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
+        set all_mids [lmap entry $without_macros {expr {([lindex $entry 1] + [lindex $entry 2]) / 2}}]
+        set mids [lmap entry $port_arrivals {expr {([lindex $entry 1] + [lindex $entry 2]) / 2}}]
+        set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+        puts [format "  port registers %d, %.1f ps mean midway arrival with derates (all registers %.1f ps), %.1f to %.1f ps" \
+            [llength $mids] $mean [expr {[tcl::mathop::+ {*}$all_mids] / [llength $all_mids]}] \
+            [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids]]
         puts [format "  stated latency %.1f +/- %.0f ps" $latency $tolerance]
         if {abs($mean - $latency) > $tolerance} {
             lappend misses [format "%s port registers' mean %.1f ps outside %.1f +/- %.0f ps" \
