@@ -34,8 +34,8 @@ step pipe-signoff signoff run signoff/fma_pipe.toml -j 6 --record
 
 # own checks, each with the bad input that it must fail
 for check in floorplan scan xreset vt flat; do
-    step check-$check make check-$check
-    step check-$check-bad make check-$check-bad
+    step check-$check make check-$check FLAT_STAGE=final
+    step check-$check-bad make check-$check-bad FLAT_STAGE=final
 done
 step lane-clock make lane-clock
 step lane-clock-bad make lane-clock-bad
