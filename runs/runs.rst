@@ -120,3 +120,23 @@ the stage does not give.
      - 0
      - 5,224.9
      - 38,769
+   * - `frozen_signoff <frozen_signoff.rst>`_ (RTL bdcc4a1, make signoff on a clean checkout, SIGNOFF PASS; hold at FF)
+     - fma_lane
+     - sign-off
+     - +14.5
+     - 0
+     - +6.1
+     - 1
+     - 0
+     - 2,541.8
+     - 17,513
+   * - `frozen_signoff <frozen_signoff.rst>`_ (SIGNOFF PASS; func setup at SS, hold at FF)
+     - fma_pipe
+     - sign-off
+     - +49.0
+     - 0
+     - +9.2
+     - 15
+     - 0
+     - 5,114.7
+     - 37,788
