@@ -181,17 +181,24 @@ results are kept in ``runs/`` and in the sign-off reports.
        because the lowest M8 straps lie 13.9 and 23.9 um above the south
        edge.
      - medium
-     - Open. Both nets' M8 straps start within about 4 um of the south edge,
-       and the bump feed points go into the top's sign-off configuration.
-     - The top's sign-off drop analysis.
+     - Fixed. The routed top read 3.16% and 4.00%, largest at the SRAMs'
+       supply pins and along the strip's bottom row. Each SRAM got a grid of
+       its own (M5 at 1.08 um, M7 at 2.16 um, vias to M8), and M8 and M9
+       pairs at a sixth and a fifth of the bump pitch, so that every pad
+       feeds two M9 straps of its net. Sign-off reads 1.64% on VDD and 1.92%
+       on VSS.
+     - The top's sign-off drop analysis with the bump feed points
+       (``frozen_signoff``).
    * - 13
      - Tracks past SRAM 1
      - At least 743 nets cross the strip at x = 84.8 um, against about 738
        tracks on M6 and M4 after the global-route adjustment, so the crossing
        leans on M2 in the band above the macro.
      - low
-     - Open. SRAM 1 west of column 0's logic, or M6 kept free over it.
-     - The top's global route.
+     - Closed by the route, with no floorplan change. The global route after
+       the tree and repair leaves 15 gcell edges one track over, none by more,
+       and the detailed route closes with zero violations.
+     - The top's global and detailed route (``frozen_signoff``).
    * - 14
      - Scan enable timed in no mode
      - The functional mode holds ``scan_en`` at 0 and the shift mode at 1, so
@@ -271,7 +278,28 @@ results are kept in ``runs/`` and in the sign-off reports.
        ``test=poweron`` at three fabric clock periods, with releases at
        several phases of each clock; ``make check-xreset`` samples
        ``core_ready``.
+   * - 18
+     - Port budgets without a stated clock reference
+     - The port registers are clocked about 530 ps after the clock port in the
+       plan. Counted from the port, ``res_`` would need 940 of 943 ps and
+       ``fill_out_`` would fail outright, and about 2,400 inputs that may
+       change at 0 ps would need over 530 ps of hold delay. The budgets hold
+       only if the neighbours' registers are clocked at the same latency,
+       which the plan did not say.
+     - high
+     - Fixed. The interface states the budgets against a reference edge
+       whose latency after the clock port is the mean arrival at the port
+       registers, given for each clock and corner with a tolerance of 30 ps,
+       as a requirement on the neighbouring blocks, with the side that loses
+       the difference when a neighbour is clocked elsewhere. The constraints
+       count from the register nearest that mean.
+     - ``make top-clock``, which measures the mean arrival at the port
+       registers at every corner against the stated latency, and
+       ``make top-clock-bad``, which moves the latency by 60 ps and must
+       fail.
 
 Findings 9 to 14 come from a review of the floorplan as built after the trial
 placement, against the same requirements. Later changes to the architecture
 are reviewed in the same way, and their findings are added to this table.
+Findings 15 to 18 come from a second review of the plan, each checked by the
+directed test, bench run or check named in its row.

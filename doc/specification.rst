@@ -28,11 +28,9 @@ all behaviour seen at the ports are given in the Mantid-FMA pipe interface,
 and are not repeated here.
 
 Measured figures name the run that gave them, by its name in the project's
-run table, by its testbench run or by its make target. The tile is routed and
-signed off. The top has been placed and globally routed in a trial, so its
-clock tree, hold, skew, insertion delay from the block port, fabric-clock
-timing, static IR drop and sign-off figures are pending. Timing through the
-SRAMs rests on their typical-only view and is an estimate. The derivations in
+run table, by its testbench run or by its make target. Both levels are
+routed and signed off on the frozen RTL (``frozen_signoff``). Timing through
+the SRAMs rests on their typical-only view and is an estimate. The derivations in
 `Plan derivation`_ and the clock plan are the plan's estimates, kept beside
 the measured figures that replace them.
 
@@ -49,19 +47,18 @@ Targets
      - Measured (run)
    * - Core clock at SS, 5% OCV
      - 943 ps (1.06 GHz)
-     - Tile setup +14.9 ps at sign-off (``lane_route``). Top setup -28.1 ps after
-       the trial global route, ideal clocks, no repair
-       (``top_trial_place``). Top sign-off pending.
+     - Tile setup +14.5 ps and top setup +49.0 ps at sign-off
+       (``frozen_signoff``).
    * - Fabric clock
      - 2.5 ns (400 MHz)
-     - pending (top sign-off)
+     - Met at sign-off in every corner (``frozen_signoff``)
    * - Setup uncertainty, core and fabric
      - 30 ps and 60 ps
      - (constraint)
    * - Hold uncertainty
      - 8 ps, met at SS and FF
-     - Tile hold +25.3 ps at SS and +7.9 ps at FF at sign-off
-       (``lane_route``). Top pending.
+     - Tile hold +19.5 ps at SS and +6.1 ps at FF, top +26.8 ps at SS and
+       +9.2 ps at FF, at sign-off (``frozen_signoff``)
    * - Issue-to-result latency, binary64
      - at most 9 cycles
      - 9 (``test=workload``)
@@ -76,11 +73,11 @@ Targets
      - 8 (``test=workload``)
    * - Clock insertion delay
      - 350 ps in a tile, 595 ps from the block port
-     - Tile 164.8 ps at SS, late with derates (``make lane-clock`` in
-       ``lane_route``). From the block port pending.
+     - Tile 154.6 ps and block 332.1 ps at SS, late with derates
+       (``make lane-clock`` and ``make top-clock`` in ``frozen_signoff``)
    * - Clock skew across the block
      - 100 ps
-     - Tile 14.6 ps at SS (``lane_route``). Block pending.
+     - Tile 16.8 ps and block 55.3 ps at SS (``frozen_signoff``)
    * - Tile utilization
      - 52%
      - 50.1% placed (``make check-floorplan`` in ``top_trial_place``)
@@ -89,16 +86,16 @@ Targets
      - 26.0%, listed miss (``make check-floorplan`` in ``top_trial_place``)
    * - SLVT share, tile and top
      - at most 35% of cells
-     - Tile 4.2% routed, top 11.8% placed (``make check-vt``)
+     - Tile 5.1% routed, top 11.8% placed (``make check-vt`` in
+       ``frozen_signoff``)
    * - Static IR drop
      - 3% per rail in total (1% tile, 2% top)
-     - Tile 0.301% on VSS and 0.275% on VDD at sign-off (``lane_route``).
-       Top pending.
+     - Tile 0.31% and top 1.92% on VSS, the worse rail, at sign-off
+       (``frozen_signoff``)
    * - Tile models against flat timing
      - within 10 ps on every path through a tile port
-     - Within 2.5 ps at SS and FF in both modes on a routed trial of the top,
-       within 1.7 ps on the placed top (``make check-flat`` in
-       ``flat_views``)
+     - Within 3.1 ps at SS and FF in both modes on the final top
+       (``make check-flat FLAT_STAGE=final``, ``frozen_signoff``)
    * - Fill-bus bits
      - leave on the layer and track on which they enter
      - 0 of 289 off track, tile and block (``make check-floorplan`` in
@@ -664,38 +661,40 @@ tile tree.
    * - Block port to tile clock pin (trunk)
      - 230 ps
      -
-     - pending
+     - 161.2 to 170.1 ps late at SS (``frozen_signoff``)
    * - Tile clock pin to tile registers
      - 300 ps
      - 350 ps
-     - 164.8 ps late with derates, 149.3 ps mean, at SS (``lane_route``)
+     - 154.6 ps late with derates, 139.2 ps mean, at SS (``frozen_signoff``)
    * - Block port to any register
      - 530 ps
      - 595 ps
-     - pending
+     - 332.1 ps late with derates at SS, at the read clock of SRAM 3
+       (``frozen_signoff``)
    * - Skew inside a tile
      -
      -
-     - 14.6 ps at SS without derates, 29.6 ps with them (``lane_route``)
+     - 16.8 ps at SS without derates, 30.7 ps with them (``frozen_signoff``)
    * - Skew across the block
      -
      - 100 ps
-     - pending
+     - 55.3 ps at SS without derates (``frozen_signoff``)
    * - Tile clock pins against each other
      - 20 ps
      -
-     - pending
+     - 8.8 ps at SS (``frozen_signoff``)
 
 The tile's tree has 96 SLVT buffers and is built below the clock gate and on
 the ungated branch together, with a skew limit of 20 ps. Its figures come from
 ``make lane-clock`` on the extracted tile. At TT the tile's insertion is
-124.1 ps late and 109.1 ps mean, and at FF 102.8 ps late and 87.5 ps mean.
-The fill-bus registers are the latest at every corner, about 5 to 9 ps behind
-the mean. The figures of the top's tree are pending its routed run.
+114.2 ps late and 101.5 ps mean, and at FF 93.6 ps late and 81.5 ps mean
+(``frozen_signoff``). The top's figures come from ``make top-clock``, flat
+with the routed tile in all eight instances.
 
 The top registers are balanced to the same arrival as the tile registers,
-about 530 ps in the plan, so the port budgets of the block and of the tiles count from
-one clock arrival. The SRAM clocks hang on the register tree at the same
+about 530 ps in the plan and about 284 ps at SS as built, so the port budgets of
+the block and of the tiles count from one clock arrival. The interface states
+that arrival at each corner as the reference edge of the port budgets. The SRAM clocks hang on the register tree at the same
 arrival.
 
 The tile clock pins are matched within 20 ps because of the fill bus. The
@@ -820,8 +819,10 @@ Tile signals use M1 to M6, and top signals M1 to M7. M8 and M9 carry power.
 Each tile has M1 and M2 rails with M5 and M6 straps and its power pins on M6
 (13 straps of each net). The top has M1 and M2 rails, M5 straps, M6 straps at
 the pitch and phase of the tile's own M6 straps, M7 straps, and an M8 and M9
-mesh. The tiles connect from M7 to their M6 power pins, and the SRAMs from M5
-to their M4 supply pins.
+mesh. The tiles connect from M7 to their M6 power pins. Each SRAM has a grid
+of its own over it, with M5 straps that meet its M4 supply pins and M7 straps
+joined to M8, because each macro draws about thirty times the strip's power
+density.
 
 .. list-table::
    :header-rows: 1
@@ -833,15 +834,24 @@ to their M4 supply pins.
    * - M5 (top)
      - 0.12 um
      - 2.7 um
+   * - M5 over the SRAMs
+     - 0.12 um
+     - 1.08 um
    * - M6 (top)
      - 0.288 um
      - 5.4 um
    * - M7 (top)
      - 0.544 um
      - 10.8 um
-   * - M8 and M9 (top)
-     - 1.6 um
-     - one pair every 20 um
+   * - M7 over the SRAMs
+     - 0.544 um
+     - 2.16 um
+   * - M8 (top)
+     - 2.0 um
+     - one pair every 6.67 um (a sixth of the bump pitch)
+   * - M9 (top)
+     - 2.0 um
+     - one pair every 8 um (a fifth of the bump pitch)
 
 The static IR drop of the tile and of the top grid add, so the 3% limit is
 shared out: 1.0% inside a tile and 2.0% in the top grid (7 mV and 14 mV at
@@ -866,26 +876,29 @@ analysis (``top_trial_place``).
      - 16 um square, the first at (24.992, 18.860) um
      - ``top_trial_place``
    * - Feed points
-     - each pad feeds its own net's M9 strap at four points, 92 for VDD and
-       88 for VSS
-     - ``top_trial_place``
+     - each pad covers two M9 straps of its own net and feeds each at four
+       points, 184 for VDD and 176 for VSS
+     - ``frozen_signoff``
    * - Tile power at TT on the workload
-     - 10.06 mW, of which 1.20 mW clock and 0.014 mW leakage
-     - ``lane_route``
+     - 10.14 mW
+     - ``frozen_signoff``
    * - Static IR drop, tile
-     - 0.275% on VDD and 0.301% on VSS, against the 1.0% share
-     - ``lane_route``
+     - 0.29% on VDD and 0.31% on VSS, against the 1.0% share
+     - ``frozen_signoff``
+   * - Block power at TT on the workload
+     - 184.8 mW, the eight tiles and SRAMs included
+     - ``frozen_signoff``
    * - Static IR drop, top
-     - pending
-     - top sign-off
+     - 1.64% on VDD (11.5 mV at SRAM 0) and 1.92% on VSS (13.4 mV at SRAM 7),
+       against the 2.0% share
+     - ``frozen_signoff``
 
 The tile's power comes from the testbench's workload run (``test=workload``)
 on the routed netlist of all eight lanes, counted on ``u_lane0`` over 1,048
-cycles. The drop analysis of the top is pending. An estimate from the placed
-top's own supply wires, with the tile's power, 3 mW per SRAM and about 22 mW
-of top logic, gave 2.03% on VDD and 2.41% on VSS at the south edge, over the
-top's 2% share, because the lowest M8 straps lie 13.9 and 23.9 um above that
-edge. The design review lists this as open (finding 12).
+cycles. The top's drop is largest at the SRAMs' supply pins, at the two ends
+of the strip, where the VSS margin is 0.6 mV. A grid with one M9 strap a pad
+and the SRAMs on the core's straps alone read 3.16% and 4.00% (``top_route``,
+design review finding 12).
 
 
 Tile timing views
@@ -969,16 +982,16 @@ from the clock to the pin and the outside part is the output delay.
        strip.
    * - ``in_valid``, ``core_rst_sync_n``
      - Issue register and reset synchronizer, spread along the row
-     - 300 ps
-     - 613 ps
+     - 475 ps
+     - 438 ps
      - Both also open the lane's clock gate, whose enable is checked at the
-       gate's own clock pin, ahead of the registers, so the top must deliver
-       them early.
+       gate's own clock pin, ahead of the registers, so their budget stays
+       below the operands'.
    * - ``out_data``, ``out_flags``
      - Result register and sticky flags at E9, through the mask and format
        select
-     - 450 ps
-     - 463 ps
+     - 580 ps
+     - 333 ps
      - The route to the strip and the selection into the result register.
        The tile's E8 register drives the pins.
    * - ``pp_data``
@@ -991,14 +1004,16 @@ from the clock to the pin and the outside part is the output delay.
        buffer.
    * - ``fill_in_*``
      - Fill register of tile k-1, or the block's ``fill_in_`` port for tile 0
-     - 550 ps
-     - 363 ps
-     - The block's budget of 520 ps plus the port buffer and the margin wire
+     - 630 ps
+     - 283 ps
+     - The block's budget of 520 ps plus the port buffer and the wire at the
+       row's west end
    * - ``fill_out_*``
      - Fill register of tile k+1, or the block's ``fill_out_`` port for tile 7
-     - 455 ps
-     - 458 ps
-     - The block's budget of 425 ps plus the port buffer and the margin wire
+     - 560 ps
+     - 353 ps
+     - The block's budget of 425 ps plus the port buffer and the wire at the
+       row's east end
    * - ``scan_in``, ``scan_out``
      - Block scan ports
      - 580 ps (``func``), 2,200 ps (``shift``)
@@ -1013,9 +1028,9 @@ from the clock to the pin and the outside part is the output delay.
        capture runs at the shift clock
 
 Because the eight tiles are one macro, the fill-bus budgets are set by the
-ends of the row. Between two tiles the path takes 458 ps in the first tile
-and 363 ps in the second, 821 ps of the 913 ps, which leaves 92 ps for the
-wire across the channel.
+ends of the row. Between two tiles the path may take 353 ps in the first
+tile and 283 ps in the second, 636 ps of the 913 ps, which leaves 277 ps for
+the wire across the channel.
 
 Every input has a minimum input delay of 0, counted from the reference
 register. The tile's hold repair therefore delays its fill-bus and operand
@@ -1024,14 +1039,11 @@ between the fill-bus registers of neighbouring tiles is timed at the top
 through the views.
 
 The review of the floorplan as built found the top's arrivals at some tile
-pins later than these budgets, and this finding is open (design review,
-finding 10). After the top's trial global route, ``in_valid`` reached lane 0
-at 450.7 ps and ``core_rst_sync_n`` at 491.5 ps, against 300 ps. Lane 3's
-``in_b[5]`` from SRAM 0 arrived at 799 ps against 750 ps, and ``out_flags``
-of lanes 6 and 7 took 498 ps to the sticky flags against 450 ps. The tile
-passes with 215 ps to spare on ``in_valid`` and the reset, so their budget
-can be raised, while the binary128 operand halves must be shortened on the
-top side.
+pins later than the first budgets (design review, finding 10). The budgets
+above lie at least 50 ps above the latest figures at SS of two routes of the
+top's flow, and the tile meets them with setup +14.5 ps at sign-off
+(``frozen_signoff``). ``pp_data`` keeps 750 ps against a need of up to
+748.5 ps, so that margin is open.
 
 
 Sizing
