@@ -278,6 +278,11 @@ constraints do, it reads 282.4 ps at SS.
 .. image:: img/frozen_top_congestion.png
    :width: 640
 
+The tile as routed in this run, supply straps hidden:
+
+.. image:: img/frozen_lane_final.png
+   :width: 400
+
 Not checked
 -----------
 
