@@ -15,6 +15,12 @@ include tools/tools.mk
 -include flow/top.mk
 -include scripts/checks.mk
 
+# pin order tables, written by the pin scripts at each floorplan, over the committed copies
+.PHONY: pin-tables
+pin-tables: $(LANE)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+	cp $(LANE)/fma_lane_pins.csv views/fma_lane/fma_lane_pins.csv
+	cp $(TOP_RESULTS)/fma_pipe_pins.csv views/fma_pipe/fma_pipe_pins.csv
+
 .PHONY: ci
 ci:
 	scripts/ci.sh

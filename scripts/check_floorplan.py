@@ -262,9 +262,92 @@ def check_chains(report, level, block, chains, max_length):
     report.figure(f"{level}.scan_flops_outside_chains", len(unstitched), "0", not unstitched)
 
 
+# pin order against the committed table
+
+SIDES = ("south", "east", "north", "west")
+
+
+def read_pin_table(path):
+    with open(path) as text:
+        lines = text.read().splitlines()
+    if not lines or lines[0] != "pin,side,layer,position_um":
+        raise ValueError(f"{path} does not start with the header pin,side,layer,position_um")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if (len(fields) != 4 or not fields[0] or fields[1] not in SIDES or not fields[2]
+                or not re.fullmatch(r"-?\d+\.\d{3}", fields[3])):
+            raise ValueError(f"{path} line {number} does not parse: {line!r}")
+        rows.append((fields[0], fields[1], fields[2], float(fields[3])))
+    names = [row[0] for row in rows]
+    if len(set(names)) != len(names):
+        raise ValueError(f"{path} lists a pin twice")
+    return rows
+
+
+def placed_pins(block):
+    die = block.getDieArea()
+    pins = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        shape = pin_shape(bterm)
+        if shape is None:
+            continue
+        layer, box = shape
+        side = edge_of(box, die)
+        if side in ("south", "north", "inside"):
+            position = um(block, (box.xMin() + box.xMax()) / 2 - die.xMin())
+        else:
+            position = um(block, (box.yMin() + box.yMax()) / 2 - die.yMin())
+        pins[bterm.getName()] = (side, layer.getName(), position)
+    return pins
+
+
+# position along the edge, counter-clockwise from the lower-left corner
+def ring_key(side, position):
+    if side not in SIDES:
+        return (len(SIDES), position)
+    return (SIDES.index(side), -position if side in ("north", "west") else position)
+
+
+def check_pin_order(report, level, block, table_path, tolerance):
+    try:
+        table = read_pin_table(table_path)
+    except (OSError, ValueError) as error:
+        report.fault(f"{level}.pin_table", f"could not run: {error}")
+        return
+    placed = placed_pins(block)
+    listed = {row[0] for row in table}
+    missing = [row[0] for row in table if row[0] not in placed]
+    extra = sorted(name for name in placed if name not in listed)
+    off_table = []
+    out_of_order = []
+    furthest = None
+    for name, side, layer, position in table:
+        if name not in placed:
+            continue
+        placed_side, placed_layer, placed_position = placed[name]
+        if (placed_side, placed_layer) != (side, layer) or abs(placed_position - position) > tolerance + 1e-9:
+            off_table.append(f"{name}: table {side} {layer} {position:.3f}, "
+                             f"placed {placed_side} {placed_layer} {placed_position:.3f}")
+        key = ring_key(placed_side, placed_position)
+        if furthest is not None and key < furthest:
+            out_of_order.append(f"{name}: placed {placed_side} {placed_position:.3f}, behind an earlier row")
+        furthest = key if furthest is None else max(furthest, key)
+    report.figure(f"{level}.pins_missing", len(missing), f"0 of {len(table)} in the table", not missing)
+    report.figure(f"{level}.pins_extra", len(extra), "0, every placed pin in the table", not extra)
+    report.figure(f"{level}.pins_off_table", len(off_table), f"0, side, layer and +-{tolerance} um",
+                  not off_table)
+    report.figure(f"{level}.pins_out_of_order", len(out_of_order), "0, counter-clockwise as listed",
+                  not out_of_order)
+    for line in (missing + extra + off_table + out_of_order)[:10]:
+        print(f"{'':42s} {line}")
+
+
 # tile
 
-def check_tile(report, targets, tile_def, lefs, settings):
+def check_tile(report, targets, tile_def, lefs, settings, pin_table):
     db, block = load(lefs, tile_def)
     tech = db.getTech()
     report_outline(report, "tile", block, targets)
@@ -309,12 +392,14 @@ def check_tile(report, targets, tile_def, lefs, settings):
     high = [b.getName() for b in block.getBTerms() if pin_shape(b) and pin_shape(b)[0].getRoutingLevel() > limit]
     report.figure("tile.pins_above_top_layer", len(high), "0", not high)
 
+    check_pin_order(report, "tile", block, pin_table, targets["pin_tolerance_um"])
+
     check_chains(report, "tile", block, range(targets["scan_chains"]), targets["max_chain_length"])
 
 
 # top
 
-def check_top(report, targets, top_def, lefs, settings):
+def check_top(report, targets, top_def, lefs, settings, pin_table):
     db, block = load(lefs, top_def)
     tech = db.getTech()
     report_outline(report, "top", block, targets)
@@ -436,6 +521,8 @@ def check_top(report, targets, top_def, lefs, settings):
     for name in (off_side + off_column + wrong_layer)[:10]:
         print(f"{'':42s} {name}")
 
+    check_pin_order(report, "top", block, pin_table, targets["pin_tolerance_um"])
+
     # fill bus tracks
     off_track = []
     ends = {"fill_in_": tiles[0], "fill_out_": tiles[-1]}
@@ -488,17 +575,20 @@ def main():
     parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--tile-def", required=True)
     parser.add_argument("--tile-settings", required=True)
+    parser.add_argument("--tile-pins", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-settings", required=True)
+    parser.add_argument("--top-pins", required=True)
     args = parser.parse_args()
 
     with open(args.targets, "rb") as text:
         targets = tomllib.load(text)
     report = Report(targets.get("listed", {}))
     for level, check in (("tile", lambda: check_tile(report, targets["tile"], args.tile_def, args.kit_lef,
-                                                       args.tile_settings)),
+                                                       args.tile_settings, args.tile_pins)),
                          ("top", lambda: check_top(report, targets["top"], args.top_def,
-                                                   args.kit_lef + [args.lane_lef], args.top_settings))):
+                                                   args.kit_lef + [args.lane_lef], args.top_settings,
+                                                   args.top_pins))):
         try:
             check()
         except Exception as error:

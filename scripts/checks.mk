@@ -9,7 +9,8 @@ FLOORPLAN_BAD = tests/cases/floorplan_bad
 FLOORPLAN_BAD_MISSES = tile.outline_um top.outline_um tile.fill_pins_off_track tile.routing_top_layer top.orientation.u_lane3 \
 	top.sram_orientations_off top.keepout_intrusions top.pins_off_side \
 	top.operand_result_pins_off_column top.ldw_pins_off_strip_m4_m6 top.fill_pins_off_track \
-	top.routing_top_layer
+	top.routing_top_layer tile.pins_missing tile.pins_off_table top.pins_extra top.pins_off_table \
+	top.pins_out_of_order
 
 .PHONY: check-floorplan check-floorplan-bad
 
@@ -18,7 +19,9 @@ check-floorplan: $(BUILD)/fma_lane/place.odb $(BUILD)/fma_lane/views/fma_lane_ss
 	@mkdir -p $(BUILD)/checks
 	$(FLOORPLAN_CHECK) --lane-lef $(BUILD)/fma_lane/views/fma_lane.lef \
 		--tile-def $(BUILD)/fma_lane/place.def --tile-settings flow/lane/place.tcl \
+		--tile-pins views/fma_lane/fma_lane_pins.csv \
 		--top-def $(BUILD)/fma_pipe/3_place.def --top-settings flow/top/config.mk \
+		--top-pins views/fma_pipe/fma_pipe_pins.csv \
 		> $(BUILD)/checks/floorplan.txt 2>&1 || { grep -v '^\[INFO' $(BUILD)/checks/floorplan.txt; exit 1; }
 	@sed -n '/^listed miss/,$$p' $(BUILD)/checks/floorplan.txt
 
@@ -27,7 +30,9 @@ check-floorplan-bad:
 	@mkdir -p $(BUILD)/checks
 	@if $(FLOORPLAN_CHECK) --lane-lef $(FLOORPLAN_BAD)/lane.lef \
 		--tile-def $(FLOORPLAN_BAD)/tile.def --tile-settings $(FLOORPLAN_BAD)/place.tcl \
+		--tile-pins $(FLOORPLAN_BAD)/tile_pins.csv \
 		--top-def $(FLOORPLAN_BAD)/top.def --top-settings $(FLOORPLAN_BAD)/config.mk \
+		--top-pins $(FLOORPLAN_BAD)/top_pins.csv \
 		> $(BUILD)/checks/floorplan_bad.txt 2>&1; then \
 		echo "floorplan check passed its bad input"; exit 1; fi
 	@if grep -q 'could not run' $(BUILD)/checks/floorplan_bad.txt; then \

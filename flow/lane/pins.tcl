@@ -129,3 +129,42 @@ foreach in_name $fill_in out_name $fill_out y [lsort -real $rows] {
     place_pin -pin_name $in_name -layer M6 -location [list 0 $y] -force_to_die_boundary
     place_pin -pin_name $out_name -layer M6 -location [list $die_width $y] -force_to_die_boundary
 }
+
+# pin order table, counter-clockwise from the lower-left corner
+set die_box [$block getDieArea]
+set dbu_per_um [$block getDbUnitsPerMicron]
+set rows {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+        error "pins: [$bterm getName] has no pin"
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$die_box xMin]) / $dbu_per_um}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$die_box yMin]) / $dbu_per_um}]
+    if {[$box xMin] <= [$die_box xMin]} {
+        set row [list 3 [expr {-$y}] west $y]
+    } elseif {[$box xMax] >= [$die_box xMax]} {
+        set row [list 1 $y east $y]
+    } elseif {[$box yMin] <= [$die_box yMin]} {
+        set row [list 0 $x south $x]
+    } elseif {[$box yMax] >= [$die_box yMax]} {
+        set row [list 2 [expr {-$x}] north $x]
+    } else {
+        error "pins: [$bterm getName] is not on the die edge"
+    }
+    lappend rows [list {*}$row [$bterm getName] [[$box getTechLayer] getName]]
+}
+set rows [lsort -dictionary -index 4 $rows]
+set rows [lsort -real -index 1 $rows]
+set rows [lsort -integer -index 0 $rows]
+set table [open build/fma_lane/fma_lane_pins.csv w]
+puts $table "pin,side,layer,position_um"
+foreach row $rows {
+    lassign $row rank key side position name layer
+    puts $table [format "%s,%s,%s,%.3f" $name $side $layer $position]
+}
+close $table

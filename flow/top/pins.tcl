@@ -255,3 +255,38 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced] > 0} {
   error "ports without a pin: [lrange $unplaced 0 9] ([llength $unplaced] in all)"
 }
+
+# pin order table, counter-clockwise from the lower-left corner
+set die_box [$block getDieArea]
+set dbu_per_um [$block getDbUnitsPerMicron]
+set rows {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$die_box xMin]) / $dbu_per_um}]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$die_box yMin]) / $dbu_per_um}]
+  if {[$box xMin] <= [$die_box xMin]} {
+    set row [list 3 [expr {-$y}] west $y]
+  } elseif {[$box xMax] >= [$die_box xMax]} {
+    set row [list 1 $y east $y]
+  } elseif {[$box yMin] <= [$die_box yMin]} {
+    set row [list 0 $x south $x]
+  } elseif {[$box yMax] >= [$die_box yMax]} {
+    set row [list 2 [expr {-$x}] north $x]
+  } else {
+    error "pin [$bterm getName] is not on the die edge"
+  }
+  lappend rows [list {*}$row [$bterm getName] [[$box getTechLayer] getName]]
+}
+set rows [lsort -dictionary -index 4 $rows]
+set rows [lsort -real -index 1 $rows]
+set rows [lsort -integer -index 0 $rows]
+set table [open $::env(TOP_RESULTS)/fma_pipe_pins.csv w]
+puts $table "pin,side,layer,position_um"
+foreach row $rows {
+  lassign $row rank key side position name layer
+  puts $table [format "%s,%s,%s,%.3f" $name $side $layer $position]
+}
+close $table
