@@ -12,13 +12,10 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# scan shift
-if {$mode eq "shift"} {
-    # shift mode holds the scan enable high for the whole test
-    set_case_analysis 1 [get_ports scan_en]
-} else {
-    # functional mode holds the scan enable low; stuck-at capture runs at the shift clock,
-    # so the enable is timed in the shift mode alone
+# scan enable
+# Functional operation holds the scan enable low. Shift mode leaves it free, so that the
+# shift paths, the capture paths and the enable's own paths are all timed at the test clock.
+if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -55,9 +52,10 @@ set_output_delay {*}$core -max 580 $result
 set_output_delay {*}$core -min 0 $result
 
 # partial product
-# The back end's E6 logic follows these outputs, so the tile keeps only clock-to-output,
-# the inverter behind a QN-only flop and the port buffer.
-set_output_delay {*}$core -max 750 [get_ports {pp_data[*]}]
+# The back end's E6 logic follows these outputs, so the tile keeps only clock-to-output and
+# the port inverter behind a QN-only flop. The budget lies at least 25 ps above what the
+# routed top needs at SS.
+set_output_delay {*}$core -max 775 [get_ports {pp_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {pp_data[*]}]
 
 # fill bus
@@ -78,5 +76,5 @@ set_input_delay {*}$core -max $scan_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-set_input_delay {*}$core -max 580 [get_ports scan_en]
+set_input_delay {*}$core -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]

@@ -24,11 +24,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # tile port budgets, derived in the specification's section on tile port budgets
 [[timing.port]]
 name = "in_valid"
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.475]
 
 [[timing.port]]
 name = "core_rst_sync_n"
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.475]
 
 [[timing.port]]
 name = "in_a*"
@@ -56,23 +56,29 @@ input_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.580]
 
 [[timing.port]]
 name = "pp_data*"
-output_ns = [0.0, 0.750]
+output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "fill_in_*"
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.630]
 
 [[timing.port]]
 name = "fill_out_*"
-output_ns = [0.0, 0.455]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = "scan_en"
+modes = ["func"]
 input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.2]
 
 [[timing.port]]
 name = "scan_in*"

@@ -26,6 +26,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 6
+
+# shift mode
+# Functional mode holds scan_en low, so the repairs above see neither its tree nor the
+# shift paths. With it free, its tree gets limit repair, and its paths and the shift paths
+# get hold repair. Shift-mode setup at the 5 ns test clock needs none.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -hold -hold_margin 6
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file build/fma_lane/reports/congestion_repaired.rpt

@@ -23,6 +23,67 @@ report_cell_count global build/fma_lane/reports/global_cells.txt
 # electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# scan enable
+# Functional mode holds scan_en by case analysis, so the port buffering above skips it.
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -buffer_name scan_en_port_buffer
+
+# partial-product outputs
+# Each bit leaves a QN-only register through an inverter that also feeds the tile's own
+# logic, then through buffers to the port. The port gets an inverter of its own from QN in
+# place of that chain, placed at the register, which saves stages and drives the run to the
+# back end at the top alone. Cells of the chain that drive nothing else are removed.
+set block [ord::get_db_block]
+set port_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set replaced 0
+foreach port [get_ports pp_data*] {
+    set port_net [$block findNet [get_full_name $port]]
+    set chain {}
+    set cell [net_driver $port_net]
+    while {$cell ne "" && [string match BUF* [[$cell getMaster] getName]]} {
+        lappend chain $cell
+        set cell [net_driver [[$cell findITerm A] getNet]]
+    }
+    if {$cell eq "" || ![string match INV* [[$cell getMaster] getName]]} {
+        error "place: [get_full_name $port] is not driven by an inverter through buffers"
+    }
+    lappend chain $cell
+    set register_net [[$cell findITerm A] getNet]
+
+    lassign [[net_driver $register_net] getLocation] x y
+    [[lindex $chain 0] findITerm Y] disconnect
+    set inverter [odb::dbInst_create $block $port_inverter pp_port_inverter_$replaced]
+    [$inverter findITerm A] connect $register_net
+    [$inverter findITerm Y] connect $port_net
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+
+    foreach cell $chain {
+        set output [$cell findITerm Y]
+        set net [$output getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            break
+        }
+        odb::dbInst_destroy $cell
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+    incr replaced
+}
+global_connect
+puts "place: $replaced partial-product ports driven by their own inverter"
+
 repair_design
 detailed_placement
 check_placement -verbose

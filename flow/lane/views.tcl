@@ -9,14 +9,15 @@ read_kit_liberty $corner
 read_db build/fma_lane/final.odb
 
 # The driving cell on the clock port would be counted into every arc of the view, so the
-# views are timed from the tile's constraints without it.
+# views are timed from the tile's constraints without it. The scan enable is left free, so
+# that the views carry its arcs for the top's shift mode.
 set source [open constraints/fma_lane.sdc]
 set lines [split [read $source] "\n"]
 close $source
 file mkdir build/fma_lane/views
 set sdc build/fma_lane/views/fma_lane_views_$suffix.sdc
 set target [open $sdc w]
-puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_case_analysis .*scan_en)}] "\n"]
 close $target
 set ::clock_tree_built 1
 read_sdc $sdc
