@@ -19,16 +19,14 @@ set_clock_uncertainty -setup 60 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # test mode
+# Functional mode keeps the reset synchronizers in the reset path and holds the scan enable
+# low. Shift mode bypasses the synchronizers, so that the reset port reaches every register,
+# and leaves the scan enable free, so that the shift paths, the capture paths and the
+# enable's own paths are all timed at the test clock.
 if {$mode eq "func"} {
-    # functional mode keeps the reset synchronizers in the reset path
     set_case_analysis 0 [get_ports test_mode]
-    # functional mode holds the scan enable low; stuck-at capture runs at the shift clock,
-    # so the enable is timed in the shift mode alone
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # shift mode holds the scan enable high for the whole test
-    set_case_analysis 1 [get_ports scan_en]
-    # and bypasses the reset synchronizers, so the reset port reaches every register
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -104,7 +102,7 @@ set_input_delay {*}$fabric_chain -min 0 [get_ports {scan_in[40]}]
 set_output_delay {*}$fabric_chain -max $scan_delay [get_ports {scan_out[40]}]
 set_output_delay {*}$fabric_chain -min 0 [get_ports {scan_out[40]}]
 
-set_input_delay {*}$core -max 380 [get_ports scan_en]
+set_input_delay {*}$core -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # asynchronous resets
@@ -115,16 +113,21 @@ set_max_delay 943 -ignore_clock_latency -from $resets
 # an asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from $resets
 
-# fabric to core crossing
-# The request passes a two-flop synchronizer while address and write data are held for the
-# whole transfer, so the held data only has to arrive within one core period of the request.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# the clocks are asynchronous, so there is no hold relation between them
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# clock crossings
+# In functional mode the clocks are asynchronous. In shift mode the tester drives both from
+# one source, so they are timed together like one clock, and the crossings get no bound.
+if {$mode eq "func"} {
+    # The request passes a two-flop synchronizer while address and write data are held for
+    # the whole transfer, so the held data only has to arrive within one core period of the
+    # request.
+    set_max_delay 943 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+    # the clocks are asynchronous, so there is no hold relation between them
+    set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-# core to fabric crossing
-# The acknowledge passes a two-flop synchronizer while read data are held until the next
-# request, and the synchronized core reset has its own synchronizer, so one core period bounds them.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# the clocks are asynchronous, so there is no hold relation between them
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+    # The acknowledge passes a two-flop synchronizer while read data are held until the
+    # next request, and the synchronized core reset has its own synchronizer, so one core
+    # period bounds them.
+    set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+    # the clocks are asynchronous, so there is no hold relation between them
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+}

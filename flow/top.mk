@@ -14,7 +14,7 @@ TOP_COMMON := $(wildcard flow/common/*.tcl) flow/top/read.tcl flow/top/config.mk
 
 export TOP_RESULTS TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB LANE_VIEWS THREADS
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-images top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-shift top-final top-images top-picture
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -22,6 +22,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-groute: $(TOP_RESULTS)/5_groute.odb
 top-route: $(TOP_RESULTS)/6_route.odb
 top-eco: $(TOP_RESULTS)/7_eco.odb
+top-shift: $(TOP_RESULTS)/8_shift.odb
 top-final: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.gds
 top-images: $(TOP_RESULTS)/images/top_layout.png
 top-picture: $(TOP_RESULTS)/images/top_final.png
@@ -93,8 +94,18 @@ $(TOP_RESULTS)/stamps/eco: $(TOP_ECO_INPUTS) FORCE
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/stamps/eco
 	$(call layout,flow/top/eco.tcl,$(TOP_RESULTS)/logs/7_eco.log)
 
+# repair in mode shift on the routed database, then fill
+TOP_SHIFT_INPUTS = $(TOP_RESULTS)/7_eco.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/shift.tcl \
+	$(LAYOUT_HOOKS)
+
+$(TOP_RESULTS)/stamps/shift: $(TOP_SHIFT_INPUTS) FORCE
+	$(call stamp,$@,$(TOP_SHIFT_INPUTS))
+
+$(TOP_RESULTS)/8_shift.odb: $(TOP_RESULTS)/stamps/shift
+	$(call layout,flow/top/shift.tcl,$(TOP_RESULTS)/logs/8_shift.log)
+
 # final database, layout, netlist, parasitics and constraints
-TOP_FINISH_INPUTS = $(TOP_RESULTS)/7_eco.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/finish.tcl \
+TOP_FINISH_INPUTS = $(TOP_RESULTS)/8_shift.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/finish.tcl \
 	$(LANE_VIEWS)_tt.lib
 
 $(TOP_RESULTS)/stamps/finish: $(TOP_FINISH_INPUTS) FORCE

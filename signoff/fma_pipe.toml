@@ -1,6 +1,10 @@
 include = "signoff/fma_pipe.limits.toml"
 design = "design.json"
 
+# The tester drives both clocks from one source in scan shift and capture, and the
+# constraints time them together in that mode alone.
+related_clocks = [["core_clk", "fabric_clk"]]
+
 [files]
 synth = "build/fma_pipe/synth/fma_pipe.v"
 def = "build/fma_pipe/final.def"
@@ -274,6 +278,12 @@ output_ns = [0.0, 0.380]
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.380]
+
+# the tester's budget for the scan enable in shift and capture, as for the scan inputs
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "core_ready"

@@ -349,6 +349,67 @@ dict for {lane figures} $balance {
 }
 report_tile_clock_pins $reports/cts_clock_pins.txt
 
+# fabric clock against the core clock
+# In scan shift and capture the tester drives both clocks from one source, so the paths
+# between the two control blocks need both clocks to arrive together. The fabric tree gets
+# buffers ahead of its root until its registers' mean arrival is within half a buffer of
+# the mean arrival of the core-side control registers, at SS.
+set fabric_net [$block findNet fabric_clk]
+set fabric_loads {}
+foreach iterm [$fabric_net getITerms] {
+  lappend fabric_loads $iterm
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $fabric_loads {
+  lassign [box_centre [[$iterm getInst] getBBox]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set fabric_x [expr {$sum_x / [llength $fabric_loads]}]
+set fabric_y [expr {$sum_y / [llength $fabric_loads]}]
+set control_registers {}
+foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+  set name [string map {\\ {}} [get_full_name [$pin instance]]]
+  if {[string match u_ctrl_core.* $name]} {
+    lappend control_registers $pin
+  }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set fabric_chain {}
+for {set round 0} {$round < 24} {incr round} {
+  set fabric_registers [all_registers -clock fabric_clk -clock_pins]
+  set target [mean_arrival $control_registers]
+  set arrival [mean_arrival $fabric_registers]
+  if {$target - $arrival <= 11.0} {
+    break
+  }
+  set delay_net [clock_net fabric_clock_delay_$round]
+  foreach iterm $fabric_loads {
+    $iterm disconnect
+    $iterm connect $delay_net
+  }
+  set delay [clock_cell fabric_clock_delay_buffer_$round BUFx4_ASAP7_75t_SL [expr {$fabric_x - 1.0 - $round}] $fabric_y \
+    $fabric_net $delay_net]
+  lappend fabric_chain [$delay getName]
+  set fabric_loads [list [$delay findITerm A]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach name $fabric_chain {
+  set_dont_touch $name
+}
+puts [format "cts: fabric registers at %.1f ps after %d delay buffers, core control registers at %.1f ps" \
+  $arrival [llength $fabric_chain] $target]
+
 # port budgets
 # They count from the mean register arrival, which only the built tree gives.
 set ::clock_tree_built 1

@@ -5,7 +5,7 @@ source flow/top/read.tcl
 set_thread_count $::env(THREADS)
 
 read_top_corners {SS TT FF}
-read_db $::env(TOP_RESULTS)/7_eco.odb
+read_db $::env(TOP_RESULTS)/8_shift.odb
 strict_read_sdc $::env(TOP_SDC)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -34,6 +34,10 @@ report_cell_count global $reports/global_cells.txt
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
+# scan enable
+# Functional mode holds scan_en by case analysis, so the port buffering above skips it.
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port_buffer
+
 # fabric chain input
 # The fabric clock's tree is a few buffers deep, so in mode shift its registers are clocked
 # about 35 ps after the port at FF, and an input that changes at the reference edge missed
