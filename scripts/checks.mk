@@ -208,3 +208,30 @@ check-flat-bad: $(FLAT)/func_ss_flat.txt $(FLAT)/func_ss_scaled.txt
 	@if grep -q 'could not run' $(FLAT)/bad.txt; then exit 1; fi
 	@grep -q '^func_ss_scaled.pins_over_tolerance [1-9].*: MISS' $(FLAT)/bad.txt || { echo "flat check failed its bad input without a miss"; exit 1; }
 	@echo "flat check failed its bad input"
+
+# tile port budgets against what the routed top needs at SS, with the specification's margin
+BUDGETS := $(BUILD)/checks/budgets
+BUDGET_MARGIN_PS := 25
+$(BUDGETS)/%.txt: export BUDGET_KIND = $*
+$(BUDGETS)/%.txt: export BUDGET_TABLE = $@
+$(BUDGETS)/%.txt: export BUDGET_LANE_NETLIST = $(BUILD)/fma_lane/final.v
+$(BUDGETS)/%.txt: export BUDGET_LANE_SPEF = $(BUILD)/fma_lane/final.spef
+$(BUDGETS)/%.txt: export BUDGET_LANE_VIEW = $(BUILD)/fma_lane/views/fma_lane_ss.lib
+$(BUDGETS)/%.txt: export BUDGET_TOP_NETLIST = $(BUILD)/fma_pipe/final.v
+$(BUDGETS)/%.txt: export BUDGET_TOP_SPEF = $(BUILD)/fma_pipe/final.spef
+$(BUDGETS)/%.txt: FORCE
+	$(call layout,scripts/port_slack.tcl,$(BUDGETS)/logs/$*.log)
+
+.PHONY: check-budgets check-budgets-bad
+check-budgets: $(BUDGETS)/tile.txt $(BUDGETS)/top.txt
+	@tclsh scripts/check_budgets.tcl $(BUDGET_MARGIN_PS) $^
+
+# the tile's slacks raised by 40 ps, as if every budget were 40 ps tighter, which must miss
+check-budgets-bad: $(BUDGETS)/tile.txt $(BUDGETS)/top.txt
+	@awk '{ $$3 += 40; print }' $(BUDGETS)/tile.txt > $(BUDGETS)/tile_bad.txt
+	@if tclsh scripts/check_budgets.tcl $(BUDGET_MARGIN_PS) $(BUDGETS)/tile_bad.txt $(BUDGETS)/top.txt \
+		> $(BUDGETS)/bad.txt; then cat $(BUDGETS)/bad.txt; echo "budget check passed its bad input"; exit 1; fi
+	@cat $(BUDGETS)/bad.txt
+	@if grep -q 'could not run' $(BUDGETS)/bad.txt; then exit 1; fi
+	@grep -q ': MISS$$' $(BUDGETS)/bad.txt || { echo "budget check failed its bad input without a miss"; exit 1; }
+	@echo "budget check failed its bad input"
