@@ -395,9 +395,10 @@ Clocks, resets and test
    * - ``scan_en``
      - in
      - 1
-     - static
+     - ``core_clk``
      - south
-     - 1 shifts the scan chains and opens the clock gates.
+     - 1 shifts the scan chains and opens the clock gates. Static in
+       functional operation.
    * - ``scan_in``
      - in
      - 41
@@ -480,10 +481,18 @@ described after the table. The signal ports are specified with a
      - ``fabric_clk``
      - 2.0 ns
      - 2.0 ns
+   * - ``scan_en``
+     - ``shift``
+     - ``core_clk``
+     - 2.0 ns
+     -
 
-``scan_en`` and ``test_mode`` are static: the constraints hold ``scan_en`` at
-0 in mode ``func`` and at 1 in mode ``shift``, so its own paths are timed in
-neither mode (see the design review, finding 14).
+``test_mode`` is static, held at 0 in mode ``func`` and at 1 in mode
+``shift``. ``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it
+switches between shift and capture cycles, and its paths to every scan flop
+and clock gate, in the tiles too, are timed from the port against
+``core_clk`` with the budget above. In that mode the two clocks come from one
+source and are timed together (see `Scan and test`_).
 
 The reference edge is the edge of an external clock with the period of the
 block's clock, which follows the edge at the block's clock port by a fixed
@@ -1082,9 +1091,19 @@ Scan and test
 The block is fully scanned. The scan flop of the cell library has only an
 inverted output, so the data is inverted at each flop along a chain. The
 pattern tool takes this from the chain definitions. In mode ``shift`` both
-clocks run at 200 MHz, with ``test_mode`` and ``scan_en`` at 1. ``scan_en``
-opens the lane clock gates. ``test_mode`` bypasses the reset synchronizers, so
-the reset pins act directly on the registers at the next clock edge.
+clocks run at 200 MHz with ``test_mode`` at 1. ``scan_en`` is 1 while the
+chains shift and 0 in a stuck-at capture cycle, and it opens the lane clock
+gates. ``test_mode`` bypasses the reset synchronizers, so the reset pins act
+directly on the registers at the next clock edge.
+
+The tester must drive ``core_clk`` and ``fabric_clk`` from one source in
+shift and capture, with their edges together at the block's ports. The
+constraints of mode ``shift`` time the two clocks as one, so the paths
+between the control registers of the two domains and the paths from
+``scan_en`` into the fabric chain have setup and hold checks in that mode.
+For this the fabric clock's tree is delayed to match the core clock's at the
+control registers, which moves the reference edge of ``fabric_clk`` (see
+`Port timing`_).
 
 .. list-table::
    :header-rows: 1

@@ -803,13 +803,27 @@ interface lists.
 Clock gates are ``ICGx1`` cells behind the wrapper ``clk_gate``, with the
 test enable driven by ``scan_en``, so that the gated registers shift. The
 platform's default do-not-use list bars the ``SDF*`` and ``ICG*`` cells, and
-the flow lifts that bar for the cells it needs. In mode ``shift`` both clocks
-run at 200 MHz (5 ns) with ``scan_en`` and ``test_mode`` held at 1 by case
-analysis, and the scan ports have a budget of 2.0 ns each way. In mode
-``func`` both are held at 0 at the tile and the top. Stuck-at capture runs at
-the shift clock, so ``scan_en`` is timed in the shift mode alone. Its
-transition before a capture cycle therefore reaches no timing check, which
-the design review lists as open (finding 14).
+the flow lifts that bar for the cells it needs. In mode ``func`` both are
+held at 0 at the tile and the top. In mode ``shift`` both clocks run at 200
+MHz (5 ns) from one tester source, ``test_mode`` is held at 1 by case
+analysis and ``scan_en`` is free, so that shift paths, capture paths and the
+enable's own paths are all timed at the test clock. ``scan_en`` and the scan
+ports have a budget of 2.0 ns at the block and 2.2 ns at the tile. The tile
+views carry arcs from ``scan_en``, so at the top its paths end at timed tile
+pins. Stuck-at capture needs the fall of ``scan_en`` at every scan flop's
+select and every clock gate's test enable within one test cycle, which these
+checks cover (finding 14 of the design review).
+
+Both layout flows repair in mode ``shift`` as well. The tile frees
+``scan_en`` for a second limit and hold repair after global routing. The top
+repairs the routed block once more under the constraints of mode ``shift``
+before fill. Each level buffers the ``scan_en`` port, which the port buffering
+skips because mode ``func`` holds it. In mode ``shift`` the two clocks are
+timed as one, so the fabric clock's tree gets a chain of buffers ahead of its
+root, added at the clock tree stage until the fabric registers' mean arrival
+is within half a buffer of that of the core-side control registers at SS.
+Without it 73 paths from the fabric to the core control registers missed
+hold by up to 170 ps in that mode.
 
 
 Power
@@ -997,11 +1011,11 @@ from the clock to the pin and the outside part is the output delay.
    * - ``pp_data``
      - Back end's E6 logic (4:2 merge, 49-bit segment adders, anticipation
        string)
-     - 750 ps
-     - 163 ps
+     - 775 ps
+     - 138 ps
      - E6 is the top's critical stage. The tile keeps only the
-       clock-to-output, the inverter behind a QN-only flop and the port
-       buffer.
+       clock-to-output and a port inverter of its own behind each QN-only
+       register, which also drives the run to the back end.
    * - ``fill_in_*``
      - Fill register of tile k-1, or the block's ``fill_in_`` port for tile 0
      - 630 ps
@@ -1022,10 +1036,10 @@ from the clock to the pin and the outside part is the output delay.
        farthest tile
    * - ``scan_en``
      - Block scan enable
-     - held by case analysis
+     - 580 ps (``func``), 2,200 ps (``shift``)
      -
-     - 0 in ``func`` and 1 in ``shift`` at both levels, because stuck-at
-       capture runs at the shift clock
+     - Held at 0 in ``func``. In ``shift`` the block's budget of 2.0 ns plus
+       the top's tree to the farthest tile
 
 Because the eight tiles are one macro, the fill-bus budgets are set by the
 ends of the row. Between two tiles the path may take 353 ps in the first

@@ -33,7 +33,7 @@ step top-layout make top-final
 step pipe-signoff signoff run signoff/fma_pipe.toml -j 6 --record
 
 # own checks, each with the bad input that it must fail
-for check in floorplan scan xreset vt flat; do
+for check in floorplan scan xreset vt flat budgets; do
     step check-$check make check-$check FLAT_STAGE=final
     step check-$check-bad make check-$check-bad FLAT_STAGE=final
 done
