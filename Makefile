@@ -6,13 +6,14 @@ THREADS ?= 4
 all: help
 
 help:
-	@echo "targets: model vectors sim synth place signoff (see README.rst)"
+	@echo "targets: model vectors sim synth place signoff handoff (see README.rst)"
 
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include flow/lane.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 # pin order tables, written by the pin scripts at each floorplan, over the committed copies

@@ -214,8 +214,9 @@ results are kept in ``runs/`` and in the sign-off reports.
        of the fabric chain up to 555 ps after the 943 ps bound of the
        core-to-fabric crossing at SS and had no port buffer, and in the tile
        two loads on its port net missed hold by 36.8 ps at SS. The tile views
-       are written from the functional constraints and carry no arcs on
-       ``scan_en``, so at the top its paths ended untimed at the tile pins.
+       were written with the enable held and carried no arcs on ``scan_en``,
+       so at the top its paths ended untimed at the tile pins. Both levels'
+       views now leave it free and carry its arcs (``handoff_views``).
        Timing it against ``fabric_clk`` as well, with the launches across
        the two clocks excepted, failed sign-off's rule that every crossing
        keeps a bound. The constraints hold the enable at 1 in mode ``shift``

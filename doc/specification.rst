@@ -925,14 +925,20 @@ clock-to-output. The SDC for the view has no ``set_driving_cell``, because the
 model writer counts the clock port's driving cell into every arc (about 25 ps
 on ASAP7).
 
+The views are written from the functional constraints without the case
+analysis on ``scan_en``, so that they carry the enable's setup and hold arcs
+for mode ``shift`` at the level above.
+
 The model writer counts the derates in the setup, hold, pulse width and
 period arcs but leaves them out of the clock-to-output arcs. After each view
-is written, the flow therefore scales the delay tables of its 950
-clock-to-output arcs by the tile constraints' factors, the early arcs by 0.95
-and the late arcs by 1.05, and stops if cells and wires carry different
-factors. Slew tables and the clock tree path arcs are kept as written. The
-early rising arc of ``pp_data[0]`` at the least load reads 216.7, 157.7 and
-125.2 ps at SS, TT and FF, and its late arc 256.3, 185.4 and 146.6 ps
+is written, the flow therefore times every output once with the derates and
+once without them, and scales the delay tables of the output's
+clock-to-output arcs by the ratio of the two arrivals, the early arcs by that
+of the early arrivals and the late arcs by that of the late ones. In the tile
+every cell and wire carries the same factor, so the 950 arcs scale by exactly
+0.95 and 1.05. Slew tables and the clock tree path arcs are kept as written.
+The early rising arc of ``pp_data[0]`` at the least load reads 216.7, 157.7
+and 125.2 ps at SS, TT and FF, and its late arc 256.3, 185.4 and 146.6 ps
 (``flat_views``).
 
 Because the views already contain the derates, the top gives the tile
@@ -962,6 +968,46 @@ delay and slew that the tile alone gives.
 Both hold at SS and FF in both modes, with no pin over the tolerance. Before
 the fix the views were up to 19.4 ps optimistic at SS. The TT view is scaled
 in the same way but not compared, since the check runs at SS and FF.
+
+
+Block views
+===========
+
+The block's abstract and Liberty views are written as the tile's are, one
+corner a session, with the tiles timed by their own views of that corner.
+The ratio that scales each clock-to-output arc differs by output here. Paths
+from the block's own registers scale by 0.95 and 1.05. The fill-bus outputs
+and the scan outputs of the tile chains leave a tile, whose view carries its
+own derates under the unit derate of the tile instances, so their ratios lie
+closer to 1 (0.979 early at ``fill_out_data[5]`` at SS). A single factor of
+1.05 would make the block view up to 17.4 ps pessimistic at SS
+(``handoff_views``).
+
+The abstract has the signal pins where the floorplan places them, VDD and VSS
+on the M8 and M9 straps, to which the chip grid connects, and obstructions
+over the whole block on M1 to M7. M8 and M9 carry no signal.
+
+The project's Liberty check times each level's ports from the edge at the
+clock port, once on the routed, extracted layout and once on the view, with
+no port delays and with the paths between the two clocks cut, and compares
+setup, hold and both clock-to-output arcs at every port with a tolerance of
+10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View (``make check-liberty``)
+     - Worst difference at SS
+     - Worst difference at FF
+   * - ``fma_pipe``
+     - 1.0 ps (``scan_out[32]``)
+     - 0.6 ps (``scan_out[39]``)
+   * - ``fma_lane``
+     - 0.3 ps (``fill_out_ecc[19]``)
+     - 0.3 ps (``fill_out_data[210]``)
+
+The figures are from ``handoff_views``, with no arc over the tolerance.
 
 
 Tile port budgets

@@ -46,7 +46,7 @@ $(LANE)/place.odb: $(LANE)/stamps/place
 
 # abstract and timing views for the top from the routed, extracted tile, one corner a
 # session
-LANE_VIEW_INPUTS = $(LANE)/final.def $(LANE)/final.spef $(LANE_SDC) flow/common/kit.tcl \
+LANE_VIEW_INPUTS = $(LANE)/final.def $(LANE)/final.spef $(LANE_SDC) flow/common/kit.tcl flow/common/views.tcl \
 	flow/lane/views.tcl
 
 $(LANE)/stamps/views: $(LANE_VIEW_INPUTS) FORCE

@@ -140,3 +140,13 @@ the stage does not give.
      - 0
      - 5,114.7
      - 37,788
+   * - `handoff_views <handoff_views.rst>`_ (top laid out again on the new tile views; sign-off slack and electrical only; func setup at SS, hold at FF)
+     - fma_pipe
+     - views
+     - +59.9
+     - 0
+     - +8.2
+     - -
+     - -
+     - -
+     - 38,864

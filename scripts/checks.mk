@@ -235,3 +235,84 @@ check-budgets-bad: $(BUDGETS)/tile.txt $(BUDGETS)/top.txt
 	@if grep -q 'could not run' $(BUDGETS)/bad.txt; then exit 1; fi
 	@grep -q ': MISS$$' $(BUDGETS)/bad.txt || { echo "budget check failed its bad input without a miss"; exit 1; }
 	@echo "budget check failed its bad input"
+
+# Liberty views against each level's own timing on the routed, extracted layout, the
+# block with the tiles by their views
+LIBERTY := $(BUILD)/checks/liberty
+LIBERTY_TOLERANCE_PS := 10
+LIBERTY_RUNS := pipe_ss pipe_ff lane_ss lane_ff
+LIBERTY_KIT_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# one table a level, corner and kind, such as pipe_ss_layout, lane_ff_model or
+# pipe_ss_moved (the bad input below)
+$(LIBERTY)/%.txt: export LIBERTY_TOP = fma_$(word 1,$(subst _, ,$*))
+$(LIBERTY)/%.txt: export LIBERTY_CORNER = $(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z)
+$(LIBERTY)/%.txt: export LIBERTY_KIND = $(if $(filter layout,$(word 3,$(subst _, ,$*))),layout,model)
+$(LIBERTY)/%.txt: export LIBERTY_TABLE = $@
+$(LIBERTY)/%.txt: export LIBERTY_NETLIST = $(BUILD)/$(LIBERTY_TOP)/final.v
+$(LIBERTY)/%.txt: export LIBERTY_SPEF = $(BUILD)/$(LIBERTY_TOP)/final.spef
+$(LIBERTY)/%.txt: export LIBERTY_SDC = $(BUILD)/$(LIBERTY_TOP)/views/$(LIBERTY_TOP)_views_$(word 2,$(subst _, ,$*)).sdc
+$(LIBERTY)/%.txt: export LIBERTY_LIBS = $(if $(filter pipe,$(word 1,$(subst _, ,$*))),$(LIBERTY_KIT_DIR)/fakeregfile_64x64.lib \
+	$(BUILD)/fma_lane/views/fma_lane_$(word 2,$(subst _, ,$*)).lib)
+$(LIBERTY)/%.txt: export LIBERTY_MODEL = $(if $(filter moved,$(word 3,$(subst _, ,$*))),$(LIBERTY)/moved,$(BUILD)/$(LIBERTY_TOP)/views/$(LIBERTY_TOP))_$(word 2,$(subst _, ,$*)).lib
+$(LIBERTY)/%.txt: FORCE
+	$(call layout,scripts/liberty_port_slack.tcl,$(LIBERTY)/logs/$*.log)
+
+LIBERTY_VIEWS = $(foreach corner,ss ff,$(BUILD)/fma_pipe/views/fma_pipe_$(corner).lib $(BUILD)/fma_lane/views/fma_lane_$(corner).lib)
+LIBERTY_TABLES = $(foreach run,$(LIBERTY_RUNS),$(LIBERTY)/$(run)_layout.txt $(LIBERTY)/$(run)_model.txt)
+
+.PHONY: check-liberty check-liberty-bad
+check-liberty: $(LIBERTY_VIEWS)
+	@$(MAKE) --no-print-directory $(LIBERTY_TABLES)
+	@tclsh scripts/check_liberty.tcl $(LIBERTY_TOLERANCE_PS) $(LIBERTY)/detail \
+		$(foreach run,$(LIBERTY_RUNS),fma_$(run) $(LIBERTY)/$(run)_layout.txt $(LIBERTY)/$(run)_model.txt)
+
+# the block's SS view with the late clock-to-output arcs of res_data[36] 20 ps later,
+# which must fail at that port
+$(LIBERTY)/moved_ss.lib: FORCE
+	@mkdir -p $(LIBERTY)
+	@tclsh tests/cases/liberty_bad.tcl $(BUILD)/fma_pipe/views/fma_pipe_ss.lib $@ 'res_data[36]' 20
+
+$(LIBERTY)/pipe_ss_moved.txt: $(LIBERTY)/moved_ss.lib
+
+check-liberty-bad: $(BUILD)/fma_pipe/views/fma_pipe_ss.lib
+	@$(MAKE) --no-print-directory $(LIBERTY)/pipe_ss_layout.txt $(LIBERTY)/pipe_ss_moved.txt
+	@if tclsh scripts/check_liberty.tcl $(LIBERTY_TOLERANCE_PS) $(LIBERTY)/detail \
+		fma_pipe_ss_moved $(LIBERTY)/pipe_ss_layout.txt $(LIBERTY)/pipe_ss_moved.txt > $(LIBERTY)/bad.txt; then \
+		cat $(LIBERTY)/bad.txt; echo "liberty check passed its bad input"; exit 1; fi
+	@cat $(LIBERTY)/bad.txt
+	@if grep -q 'could not run' $(LIBERTY)/bad.txt; then exit 1; fi
+	@grep -q '^fma_pipe_ss_moved worst -[12][0-9]\.[0-9] ps at res_data\[36\], late clock-to-output .*: MISS' $(LIBERTY)/bad.txt || \
+		{ echo "liberty check failed its bad input without a miss at res_data[36]"; exit 1; }
+	@echo "liberty check failed its bad input"
+
+# abstracts against the frozen outlines and the pin order tables
+LEF_TECH := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+LEF_LANE_PINS ?= views/fma_lane/fma_lane_pins.csv
+LEF_TOP_PINS ?= views/fma_pipe/fma_pipe_pins.csv
+LEF_CHECK = openroad -exit -no_init -no_splash scripts/check_lef.tcl
+
+# $(call lef_check,MACRO,VIEW,PINS,OUTLINE,OBSTRUCTED,SUPPLY,REPORT)
+lef_check = LEF_TECH=$(LEF_TECH) LEF_MACRO=$(1) LEF_VIEW=$(2) LEF_PINS=$(3) LEF_OUTLINE_UM="$(4)" \
+	LEF_OBSTRUCTED_LAYERS="$(5)" LEF_SUPPLY_LAYERS="$(6)" $(LEF_CHECK) > $(7) 2>&1; \
+	status=$$?; grep -v '^\[INFO' $(7)
+
+.PHONY: check-lef check-lef-bad
+check-lef: $(BUILD)/fma_lane/views/fma_lane.lef $(BUILD)/fma_pipe/views/fma_pipe.lef
+	@mkdir -p $(BUILD)/checks/lef
+	@$(call lef_check,fma_lane,$(BUILD)/fma_lane/views/fma_lane.lef,$(LEF_LANE_PINS),71.388 71.550,M1 M2 M3 M4 M5 M6,M6,$(BUILD)/checks/lef/fma_lane.txt); \
+	lane=$$status; \
+	$(call lef_check,fma_pipe,$(BUILD)/fma_pipe/views/fma_pipe.lef,$(LEF_TOP_PINS),609.984 117.720,M1 M2 M3 M4 M5 M6 M7,M8 M9,$(BUILD)/checks/lef/fma_pipe.txt); \
+	[ $$lane -eq 0 ] && [ $$status -eq 0 ]
+
+# the block's abstract 1 um shorter and with one south pin on the west edge, which must fail
+check-lef-bad: $(BUILD)/fma_pipe/views/fma_pipe.lef
+	@mkdir -p $(BUILD)/checks/lef
+	@tclsh tests/cases/lef_bad.tcl $(BUILD)/fma_pipe/views/fma_pipe.lef $(BUILD)/checks/lef/bad.lef
+	@$(call lef_check,fma_pipe,$(BUILD)/checks/lef/bad.lef,$(LEF_TOP_PINS),609.984 117.720,M1 M2 M3 M4 M5 M6 M7,M8 M9,$(BUILD)/checks/lef/bad.txt); \
+	if [ $$status -eq 0 ]; then echo "lef check passed its bad input"; exit 1; fi
+	@if grep -q 'could not run' $(BUILD)/checks/lef/bad.txt; then exit 1; fi
+	@for key in outline_um pin_sides pin_order; do \
+		grep -q "^fma_pipe.$$key .*: MISS" $(BUILD)/checks/lef/bad.txt || { echo "lef check let $$key pass"; exit 1; }; \
+	done
+	@echo "lef check failed its bad input"

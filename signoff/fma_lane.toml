@@ -6,6 +6,15 @@ synth = "build/fma_lane/synth/fma_lane.v"
 def = "build/fma_lane/final.def"
 gds = "build/fma_lane/final.gds"
 
+# committed abstract and timing views, refreshed by make views-commit
+[[rebuilt]]
+committed = "views/fma_lane/fma_lane.lef"
+built = "build/fma_lane/views/fma_lane.lef"
+
+[[rebuilt]]
+committed = "views/fma_lane/fma_lane_*.lib"
+built = "build/fma_lane/views/fma_lane_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fma_lane.sdc"]

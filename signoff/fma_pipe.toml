@@ -10,6 +10,15 @@ synth = "build/fma_pipe/synth/fma_pipe.v"
 def = "build/fma_pipe/final.def"
 gds = "build/fma_pipe/final.gds"
 
+# committed abstract and timing views, refreshed by make views-commit
+[[rebuilt]]
+committed = "views/fma_pipe/fma_pipe.lef"
+built = "build/fma_pipe/views/fma_pipe.lef"
+
+[[rebuilt]]
+committed = "views/fma_pipe/fma_pipe_*.lib"
+built = "build/fma_pipe/views/fma_pipe_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fma_pipe.sdc"]
