@@ -10,8 +10,9 @@ LANE_LIB ?= $(BUILD)/fma_lane/views/fma_lane_ss.lib
 LANE_VIEWS ?= $(BUILD)/fma_lane/views/fma_lane
 TOP_RTL = rtl/fma_pipe.sv $(sort $(wildcard rtl/pipe_*.sv rtl/b128_*.sv)) rtl/fma_b128.sv \
 	rtl/lbuf.sv rtl/lbuf_ram.sv rtl/cdc_sync.sv rtl/rst_sync.sv rtl/fma_lane.sv
-# The view procs serve the views alone, so the layout stages leave them out.
-TOP_COMMON := $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/top/read.tcl flow/top/config.mk
+# The view procs and the mode constraints serve the hand-off alone, so the layout stages
+# leave them out.
+TOP_COMMON := $(filter-out flow/common/views.tcl flow/common/mode_sdc.tcl,$(wildcard flow/common/*.tcl)) flow/top/read.tcl flow/top/config.mk
 
 export TOP_RESULTS TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB LANE_VIEWS THREADS
 

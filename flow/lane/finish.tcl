@@ -28,9 +28,3 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > build/fma_lane/reports/final_hold.txt
 report_stage_paths build/fma_lane/reports/final_stage_paths.txt 500
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/fma_lane/reports/final_electrical.txt
-
-# constraints as applied to the routed tile, one file a mode
-write_sdc build/fma_lane/final_func.sdc
-set ::env(SIGNOFF_MODE) shift
-read_sdc constraints/fma_lane.sdc
-write_sdc build/fma_lane/final_shift.sdc

@@ -33,10 +33,3 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/final_hold.txt
 report_stage_paths $reports/final_stage_paths.txt 500
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
-
-# constraints as applied to the routed block, one file a mode
-# Port delays count from the reference register that the built tree gives.
-write_sdc $::env(TOP_RESULTS)/final_func.sdc
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(TOP_SDC)
-write_sdc $::env(TOP_RESULTS)/final_shift.sdc
