@@ -717,9 +717,13 @@ Resets
 
 Each reset is synchronized in its own domain by the wrapper ``rst_sync``
 (two registers, asynchronous assertion, synchronous release), which
-``test_mode`` bypasses and which is kept out of the scan chains. All other
-registers reset synchronously from the synchronized reset, and only control
-registers are reset.
+``test_mode`` bypasses and which is kept out of the scan chains. The bypass is
+a placed AO21 cell (``test_mode`` and the reset port into the AND term,
+the second register into the OR input). It equals a multiplexer because the
+second register is cleared whenever the reset port is low, and with
+``test_mode`` at 0 the reset port has no path to the synchronized reset. All
+other registers reset synchronously from the synchronized reset, and only
+control registers are reset.
 
 A core reset alone stops the pipe. The issue, load-write and fill inputs are
 ignored, ops and fill beats in flight are dropped, ``res_valid`` and
@@ -1237,3 +1241,8 @@ levels' layouts, views and sign-off runs since then are built from it, and
 the tile and block outlines are fixed at the figures under `Floorplan`_. A
 later change to ``rtl/`` names in its commit the report, design review
 finding or failing test that calls for it.
+
+After freeze, the test-mode multiplexer of ``rst_sync`` was replaced with a
+placed cell (design review finding on the reset bypass), because synthesis had
+built the written multiplexer with a consensus term through which
+``core_rst_n`` reached the synchronized reset in functional mode.

@@ -18,7 +18,15 @@ module rst_sync (
     end
   end
 
-  // scan needs the reset pin in control of every register
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // test bypass
+  // An instantiated cell, because synthesis built the written mux with a consensus term that
+  // passed rst_in_n through with test_mode at 0. The AO21 equals the mux, since stage2 is low
+  // whenever rst_in_n is low.
+  AO21x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B  (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule

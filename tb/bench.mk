@@ -4,6 +4,8 @@ BENCH_DIR ?= $(BUILD)/bench
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 BENCH_MODELS ?= tb/fakeregfile_64x64.sv $(sort $(wildcard tb/cells/*.sv))
 BENCH_SOURCES ?= tb/ahb_lite_master.sv tb/fma_pipe_tb.sv
+# clock-gating checks bound into the design, for RTL runs only
+BENCH_CHECKS ?= tb/fma_pipe_gating.sv
 BENCH_RUNS ?= tb/runs.txt
 BENCH_PERIOD_NS ?= 0.943
 BENCH_ARGS ?=
@@ -16,7 +18,7 @@ BENCH_VERILATOR_FLAGS ?= --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -
 SIM_FOURSTATE ?=
 SIM_FOURSTATE_FLAGS ?=
 
-BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_CHECKS)
 BENCH_BINARY = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 .PHONY: bench bench-4state bench-build
