@@ -38,17 +38,6 @@ gds = "build/fma_lane/final.gds"
 lib = { slow = "build/fma_lane/views/fma_lane_ss.lib", typical = "build/fma_lane/views/fma_lane_tt.lib", fast = "build/fma_lane/views/fma_lane_ff.lib" }
 
 # clock-domain crossings
-# Synthesis builds the test_mode bypass behind the core reset synchronizer as an OR-AND gate
-# with a consensus term (core_rst_n or stage2), so the port reaches the loads of the
-# synchronized reset through a wire that the case analysis on test_mode leaves open. With
-# test_mode at 0 the gate's output equals stage2 and the port has no effect on them.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_lane*.core_rst_sync_n", "u_ctrl_core.*", "u_lbuf.*", "u_result.*", "u_issue.*"]
-modes = ["func"]
-reason = "consensus term of the reset bypass gate: with test_mode at 0 the gate's output equals the synchronizer's second stage, whatever core_rst_n does"
-
 # Each reset is asserted asynchronously at its synchronizer and released through its two
 # registers in its own domain.
 [[crossing]]
@@ -298,3 +287,29 @@ input_ns = [0.0, 2.0]
 name = "core_ready"
 modes = ["func", "shift"]
 output_ns = [0.0, 0.380]
+
+# clock-gating faults that no port shows, caught by the bench's clock-gating checks
+[[fault]]
+patch = "tests/faults/gating_lane_enable.patch"
+command = "make bench-4state"
+says = "lane 0 clock pulsed"
+
+[[fault]]
+patch = "tests/faults/gating_test_enable.patch"
+command = "make bench-4state"
+says = "lane 6 clock pulsed"
+
+[[fault]]
+patch = "tests/faults/gating_b128_capture.patch"
+command = "make bench-4state"
+says = "binary128 operand registers changed"
+
+[[fault]]
+patch = "tests/faults/gating_reset_term.patch"
+command = "make bench-4state"
+says = "clock gate closed"
+
+[[fault]]
+patch = "tests/faults/gating_reset_inverted.patch"
+command = "make bench-4state"
+says = "clock gate closed"

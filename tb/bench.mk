@@ -50,6 +50,7 @@ define bench_loop
 	    printf "pass  %-40s %6s s\n" "$$name" "$$seconds"; \
 	  else \
 	    printf "FAIL  %-40s %6s s  exit %s, see %s\n" "$$name" "$$seconds" "$$status" "$$log"; \
+	    grep -m 1 '^ERROR' $$log | sed 's/^/      /'; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	  grep "^FIGURE" $$log || true; \
