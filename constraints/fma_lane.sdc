@@ -28,9 +28,16 @@ set_timing_derate -late -net_delay 1.05
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# each partial-product bit runs to the back end's region in the strip, about 15 fF at the
+# routed top
+set_load 15 [get_ports {pp_data[*]}]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
+
+# port budgets
+# Each budget lies at least 25 ps above what the routed top needs at SS, which make
+# check-budgets holds.
 
 # operands
 set operands [get_ports {in_fp128 in_rm[*] in_add_off in_a[*] in_b[*] in_c[*]}]
@@ -38,30 +45,26 @@ set_input_delay {*}$core -max 750 $operands
 set_input_delay {*}$core -min 0 $operands
 
 # controls
-# The budget lies at least 50 ps above the routed top's latest arrival at SS. in_valid and
-# the reset also open the lane clock gate, whose enable is checked at the gate's own clock
-# pin, ahead of the registers, so their budget stays well below the operands'.
+# in_valid and the reset also open the lane clock gate, whose enable is checked at the
+# gate's own clock pin, ahead of the registers, so their budget stays below the operands'.
 set controls [get_ports {in_valid core_rst_sync_n}]
-set_input_delay {*}$core -max 475 $controls
+set_input_delay {*}$core -max 500 $controls
 set_input_delay {*}$core -min 0 $controls
 
 # result
-# at least 50 ps above what the routed top needs at SS, for lane 7's flags to the sticky flags
 set result [get_ports {out_data[*] out_flags[*]}]
 set_output_delay {*}$core -max 580 $result
 set_output_delay {*}$core -min 0 $result
 
 # partial product
 # The back end's E6 logic follows these outputs, so the tile keeps only clock-to-output and
-# the port inverter behind a QN-only flop. The budget lies at least 25 ps above what the
-# routed top needs at SS.
+# the port inverter behind a QN-only flop.
 set_output_delay {*}$core -max 775 [get_ports {pp_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {pp_data[*]}]
 
 # fill bus
 # The block's west and east budgets plus the port buffer and the wire at each end of the
-# row, as the routed top gives them at SS, and at least 50 ps more. Between neighbouring
-# tiles both budgets together still leave room in one period.
+# row. Between neighbouring tiles both budgets together still leave room in one period.
 set fill_in [get_ports {fill_in_valid fill_in_data[*] fill_in_ecc[*]}]
 set_input_delay {*}$core -max 630 $fill_in
 set_input_delay {*}$core -min 0 $fill_in

@@ -123,7 +123,8 @@ check-xreset-bad:
 VT_LIMIT_PCT := 35
 VT_NETLISTS ?= fma_lane.synth $(BUILD)/fma_lane/synth/fma_lane.v fma_lane.place $(BUILD)/fma_lane/place.v \
 	fma_lane.final $(BUILD)/fma_lane/final.v \
-	fma_pipe.synth $(BUILD)/fma_pipe/synth/fma_pipe.v fma_pipe.place $(BUILD)/fma_pipe/3_place.v
+	fma_pipe.synth $(BUILD)/fma_pipe/synth/fma_pipe.v fma_pipe.place $(BUILD)/fma_pipe/3_place.v \
+	fma_pipe.final $(BUILD)/fma_pipe/final.v
 
 .PHONY: check-vt check-vt-bad
 check-vt:

@@ -29,11 +29,11 @@ step lane-layout make lane-final
 step lane-signoff signoff run signoff/fma_lane.toml -j 6 --record
 
 # top
-step top-layout make top-final
+step top-layout make top-final top-views
 step pipe-signoff signoff run signoff/fma_pipe.toml -j 6 --record
 
 # own checks, each with the bad input that it must fail
-for check in floorplan scan xreset vt flat budgets; do
+for check in floorplan scan xreset vt flat budgets liberty lef; do
     step check-$check make check-$check FLAT_STAGE=final
     step check-$check-bad make check-$check-bad FLAT_STAGE=final
 done
@@ -41,6 +41,9 @@ step lane-clock make lane-clock
 step lane-clock-bad make lane-clock-bad
 step top-clock make top-clock
 step top-clock-bad make top-clock-bad
+
+# hand-off views
+step handoff make handoff
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -33,11 +33,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # tile port budgets, derived in the specification's section on tile port budgets
 [[timing.port]]
 name = "in_valid"
-input_ns = [0.0, 0.475]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "core_rst_sync_n"
-input_ns = [0.0, 0.475]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "in_a*"
