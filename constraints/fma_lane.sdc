@@ -48,12 +48,12 @@ set_input_delay {*}$core -min 0 $operands
 # in_valid and the reset also open the lane clock gate, whose enable is checked at the
 # gate's own clock pin, ahead of the registers, so their budget stays below the operands'.
 set controls [get_ports {in_valid core_rst_sync_n}]
-set_input_delay {*}$core -max 500 $controls
+set_input_delay {*}$core -max 550 $controls
 set_input_delay {*}$core -min 0 $controls
 
 # result
 set result [get_ports {out_data[*] out_flags[*]}]
-set_output_delay {*}$core -max 580 $result
+set_output_delay {*}$core -max 660 $result
 set_output_delay {*}$core -min 0 $result
 
 # partial product
@@ -66,7 +66,7 @@ set_output_delay {*}$core -min 0 [get_ports {pp_data[*]}]
 # The block's west and east budgets plus the port buffer and the wire at each end of the
 # row. Between neighbouring tiles both budgets together still leave room in one period.
 set fill_in [get_ports {fill_in_valid fill_in_data[*] fill_in_ecc[*]}]
-set_input_delay {*}$core -max 630 $fill_in
+set_input_delay {*}$core -max 670 $fill_in
 set_input_delay {*}$core -min 0 $fill_in
 set fill_out [get_ports {fill_out_valid fill_out_data[*] fill_out_ecc[*]}]
 set_output_delay {*}$core -max 560 $fill_out

@@ -1046,16 +1046,16 @@ from the clock to the pin and the outside part is the output delay.
        strip.
    * - ``in_valid``, ``core_rst_sync_n``
      - Issue register and reset synchronizer, spread along the row
-     - 475 ps
-     - 438 ps
+     - 550 ps
+     - 363 ps
      - Both also open the lane's clock gate, whose enable is checked at the
        gate's own clock pin, ahead of the registers, so their budget stays
        below the operands'.
    * - ``out_data``, ``out_flags``
      - Result register and sticky flags at E9, through the mask and format
        select
-     - 580 ps
-     - 333 ps
+     - 660 ps
+     - 253 ps
      - The route to the strip and the selection into the result register.
        The tile's E8 register drives the pins.
    * - ``pp_data``
@@ -1068,8 +1068,8 @@ from the clock to the pin and the outside part is the output delay.
        register, which also drives the run to the back end.
    * - ``fill_in_*``
      - Fill register of tile k-1, or the block's ``fill_in_`` port for tile 0
-     - 630 ps
-     - 283 ps
+     - 670 ps
+     - 243 ps
      - The block's budget of 520 ps plus the port buffer and the wire at the
        row's west end
    * - ``fill_out_*``
@@ -1093,7 +1093,7 @@ from the clock to the pin and the outside part is the output delay.
 
 Because the eight tiles are one macro, the fill-bus budgets are set by the
 ends of the row. Between two tiles the path may take 353 ps in the first
-tile and 283 ps in the second, 636 ps of the 913 ps, which leaves 277 ps for
+tile and 243 ps in the second, 596 ps of the 913 ps, which leaves 317 ps for
 the wire across the channel.
 
 Every input has a minimum input delay of 0, counted from the reference

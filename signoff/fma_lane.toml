@@ -33,11 +33,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # tile port budgets, derived in the specification's section on tile port budgets
 [[timing.port]]
 name = "in_valid"
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "core_rst_sync_n"
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "in_a*"
@@ -65,7 +65,7 @@ input_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 0.580]
+output_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = "pp_data*"
@@ -73,7 +73,7 @@ output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = "fill_in_*"
-input_ns = [0.0, 0.630]
+input_ns = [0.0, 0.670]
 
 [[timing.port]]
 name = "fill_out_*"
