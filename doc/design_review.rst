@@ -144,22 +144,23 @@ results are kept in ``runs/`` and in the sign-off reports.
        tile's budget of 300 ps; lane 3's ``in_b[5]`` from SRAM 0 arrived at
        799 ps against 750 ps, with 117 ps needed inside the tile;
        ``out_flags`` of lanes 6 and 7 took 498 ps to the sticky flags against
-       450 ps.
+       450 ps. Later, ``pp_data`` needed up to 748.5 ps against its 750 ps.
      - medium
-     - Partly fixed. The tile's budgets lie at least 50 ps above the latest
-       figures at SS of two routes of the top's current flow (trial routes
-       before the frozen RTL's final layout): 475 ps for ``in_valid`` and
-       ``core_rst_sync_n`` (422.1 ps, lane 0's ``in_valid``), 580 ps for
-       ``out_data`` and ``out_flags`` (525.5 ps needed by lane 7's
-       ``out_flags[1]``), 630 ps for ``fill_in_*`` (579.9 ps into lane 0) and
-       560 ps for ``fill_out_*`` (509.5 ps out of lane 7). The operands keep
-       750 ps, above the latest at 678.5 ps (lane 3's ``in_a[55]``). Open:
-       ``pp_data`` needs up to 748.5 ps against its 750 ps, and the tile meets
-       750 ps with 12 ps to spare, so the margin has to come from the back
-       end's E6 logic at the top.
-     - The lane flow with these budgets, setup +12.3 ps at SS (controls +87.1
-       ps, results +132.0 ps, fill bus +70.7 and +133.3 ps), the tile's
-       sign-off timing in mode ``func``, and the flat timing script.
+     - Fixed for ``pp_data``, and held by a check for every port. Each
+       ``pp_data`` bit now leaves its QN-only register through a port
+       inverter of its own, sized for the 15 fF run to the back end, in
+       place of a shared inverter, rebuffers and a port buffer, and its
+       budget is 775 ps. The controls' budget is 550 ps, the results' 660 ps
+       and the fill-bus inputs' 670 ps, where the tile had 60 to 140 ps to
+       spare. ``make check-budgets`` measures, for every tile pin of the
+       routed top at SS, the top's slack through the pin less the tile's own
+       slack at the port, which is the budget's margin over what the top
+       needs, and holds it to 25 ps. The top's flow times the tiles by their
+       real views, so it leaves any slack that a tile gives to its own paths,
+       and its share of a tile-pin path moves from one layout to the next by
+       up to 80 ps. See ``closure_signoff`` for the margins of the final
+       layout.
+     - ``make check-budgets`` and its bad input (``closure_signoff``).
    * - 11
      - Block outline not fixed
      - The tile's die is computed from its synthesized area, so the same RTL
@@ -202,26 +203,23 @@ results are kept in ``runs/`` and in the sign-off reports.
    * - 14
      - Scan enable timed in no mode
      - The functional mode holds ``scan_en`` at 0 and the shift mode at 1, so
-       the enable's transition before a capture cycle reaches no timing
-       check.
+       the fall of the enable before a capture cycle reaches no timing
+       check, at the scan flops' selects or at the clock gates' test enables.
      - low
-     - Open. A trial left ``scan_en`` free in mode ``shift``, with its budget
-       against ``core_clk`` (380 ps at the top, 580 ps in the tile), so that
-       its paths to the scan flops' selects and the clock gates' test enables
-       were timed at the 5 ns test clock. It showed what closing them takes:
-       the flows repair in mode ``func`` alone, where the enable is held, so
-       its nets were never repaired. At the top it reached the 72 registers
-       of the fabric chain up to 555 ps after the 943 ps bound of the
-       core-to-fabric crossing at SS and had no port buffer, and in the tile
-       two loads on its port net missed hold by 36.8 ps at SS. The tile views
-       were written with the enable held and carried no arcs on ``scan_en``,
-       so at the top its paths ended untimed at the tile pins. Both levels'
-       views now leave it free and carry its arcs (``handoff_views``).
-       Timing it against ``fabric_clk`` as well, with the launches across
-       the two clocks excepted, failed sign-off's rule that every crossing
-       keeps a bound. The constraints hold the enable at 1 in mode ``shift``
-       again until the flows repair and buffer it and the views carry it.
-     - The sign-off timing in mode ``shift`` at the top and in the tile.
+     - Fixed. Mode ``shift`` leaves ``scan_en`` free at both levels and times
+       it from its port (2.0 ns at the block, 2.2 ns at the tile, against
+       ``core_clk``). Both levels buffer its port, the tile repairs limits and
+       hold with it free after global routing, and the top repairs the routed
+       block once more under the constraints of mode ``shift``. The views of
+       both levels carry its arcs. The tester drives both clocks from one
+       source in shift and capture, which the interface states, so mode
+       ``shift`` times them as one and the configuration declares them
+       related, in place of an exception on the enable's paths into the
+       fabric chain. Timed so, 73 paths from the fabric to the core control
+       registers missed hold by up to 170 ps, so the fabric clock's tree
+       gets a chain of buffers that clocks it with the core-side control
+       registers.
+     - Sign-off timing in mode ``shift`` at both levels (``closure_signoff``).
    * - 15
      - Subnormal factor with the product's last bit at the rounding position
      - binary128, a the smallest subnormal (not normalized by the feeders), b
@@ -299,8 +297,54 @@ results are kept in ``runs/`` and in the sign-off reports.
        ``make top-clock-bad``, which moves the latency by 60 ps and must
        fail.
 
+   * - 19
+     - Reset bypass with a consensus term
+     - ``rst_sync`` wrote its test bypass as a mux, which synthesis built as
+       an OR-AND gate with a consensus term, so in mode ``func``, with
+       ``test_mode`` held at 0, ``core_rst_n`` still reached the loads of the
+       synchronized reset, and the configuration excused it as a crossing of
+       scheme ``other``.
+     - medium
+     - Fixed in the RTL after freeze. The bypass is an instantiated
+       ``AO21x1`` cell (``test_mode`` and the reset port into the AND term,
+       the second register into the OR input), which synthesis keeps in both
+       synchronizers. It equals the mux because the second register is
+       cleared whenever the reset port is low. The crossing entry is gone.
+     - Sign-off's crossing check without the entry (it failed on the old
+       netlist with 77 unlisted crossings), ``closure_signoff``.
+   * - 20
+     - Clock-gating mutants that the bench cannot see
+     - The lane's clock enable held at 1, the test enable of a lane's gate
+       held at 1, the back end's operand capture enable held at 1 and the
+       reset term of the lane's clock enable removed or inverted all pass the
+       bench, since no port shows a gated clock.
+     - low
+     - Fixed by checks bound into the design in the project's bench runs
+       (sign-off's bench may not reach inside the design): a disabled or
+       idle lane's gated clock stays low from the eighth edge after its last
+       op, the gates stay open during a core reset, and the back end's
+       operand registers change only at a binary128 op's E2. Each of the five
+       is a fault in the top's sign-off configuration, which its faults check
+       plants and the four-state bench must fail with the check's message.
+       In sign-off's own mutant figures these mutants still count as
+       survivors.
+     - Sign-off's faults check (``closure_signoff``) and ``make bench-4state``
+       in CI.
+   * - 21
+     - Figures from trial runs beside the verdict
+     - The README gave the tile's utilization (50.1%) from a trial placement
+       and the top's SLVT share (11.8%) from a placed top, beside a sign-off
+       verdict of a later layout.
+     - low
+     - Fixed. Every figure of the README's targets table comes from the run
+       that gave the verdict: the routed tile's utilization from sign-off,
+       the routed top's SLVT share from the SLVT check, which now reads the
+       routed top.
+     - README, targets table (``closure_signoff``).
+
 Findings 9 to 14 come from a review of the floorplan as built after the trial
 placement, against the same requirements. Later changes to the architecture
 are reviewed in the same way, and their findings are added to this table.
 Findings 15 to 18 come from a second review of the plan, each checked by the
-directed test, bench run or check named in its row.
+directed test, bench run or check named in its row. Findings 19 to 21 come
+from a review of the landed design after both levels had passed sign-off.

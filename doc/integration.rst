@@ -179,8 +179,12 @@ Clocks
      - south, M5
      - a small tree at the control block near the centre of the strip
 
-The two clocks are asynchronous. The block has no clock generation, divider
-or internal clock gate on ``fabric_clk``. Each tile gates its datapath clock
+In mode ``func`` the two clocks are asynchronous. In mode ``shift`` the
+tester must drive both from one source, with their edges together at the
+ports, and the constraints time them as one. For that the fabric clock's tree
+starts with a chain of twelve buffers, so that the fabric registers are
+clocked with the core-side control registers. The block has no clock
+generation, divider or internal clock gate on ``fabric_clk``. Each tile gates its datapath clock
 with one clock-gate cell at its root, and the fill-bus registers sit on an
 ungated branch.
 
@@ -328,13 +332,15 @@ layout, so the delivered netlists show the flop order.
      - top fabric chain
      - see `Measured figures`_
 
-The constraints define two modes. ``scan_en`` is held at 0 in mode ``func``
-and at 1 in mode ``shift`` at both levels, and so is ``test_mode``, which
-only the block has. In mode ``shift`` both clocks run at 200 MHz from their
-own ports, and the constraints keep them asynchronous, with the same bounds
-on the paths between them as in mode ``func``. ``test_mode`` bypasses the reset synchronizers, so
-the reset ports act on the registers at the next clock edge. ``scan_en``
-shifts the chains and opens the lane clock gates.
+The constraints define two modes. In mode ``func`` ``scan_en`` and
+``test_mode`` are held at 0. In mode ``shift`` both clocks run at 200 MHz
+from one tester source and are timed together, ``test_mode`` is held at 1
+and ``scan_en`` is free. ``scan_en`` is 1 while the chains shift and 0 in a
+stuck-at capture cycle, and it opens the lane clock gates. Its paths from
+the port to every scan flop's select and every clock gate's test enable, in
+the tiles too, are timed in that mode. ``test_mode`` bypasses the reset
+synchronizers, so the reset ports act on the registers at the next clock
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -349,13 +355,12 @@ shifts the chains and opens the lane clock gates.
    * - ``scan_in[40]``, ``scan_out[40]``
      - 380 ps against ``core_clk``
      - 2.0 ns against ``fabric_clk``
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - held at 0
+     - 2.0 ns against ``core_clk``
+   * - ``test_mode``
      - held at 0
      - held at 1
-
-Because ``scan_en`` is held in both modes, its own paths, such as its
-transition before a capture cycle, are timed in neither (Mantid-FMA pipe
-design review, finding 14). Stuck-at capture runs at the shift clock.
 
 
 Delivered views
@@ -406,8 +411,10 @@ Known limits of the views:
   and no layout in the kit. Timing through the SRAMs is derated by 10% each
   way and is an estimate, as is the drop at their supply pins. The block's
   GDS contains empty cells for the eight SRAMs.
-* The views are written from the functional constraints, which hold
-  ``scan_en`` at 0, so they carry no timing arcs from ``scan_en``.
+* The views are written from the functional constraints with ``scan_en``
+  left free, so they carry its arcs for mode ``shift``. They hold no other
+  mode's timing, and the clock-to-output arcs are scaled to the derated
+  arrival of each output.
 * DRC ran with the kit's deck, and LVS traced the layout without device
   extraction, which the kit does not provide (``frozen_signoff``).
 
@@ -528,14 +535,6 @@ The current state is kept in the run table and in ``signoff/pending``.
      - about 178,000 against the requirements' 220,000. No logic is added
        to reach a size.
      - Specification, section "Sizing"
-   * - ``pp_data`` budget
-     - The top needs up to 748.5 ps of the tile's 750 ps outside budget, so
-       its margin is open.
-     - Design review, finding 10
-   * - Scan enable timing
-     - ``scan_en`` is held in both modes and its own paths are timed in
-       neither.
-     - Design review, finding 14
    * - SRAM figures
      - Timing through the SRAMs and drop at their pins rest on a typical
        view and on 3 mW per SRAM, and are estimates. The top's VSS drop

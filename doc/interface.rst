@@ -37,7 +37,9 @@ Clocks
      - 200 MHz
      - AHB-Lite slave and the fabric scan chain.
 
-The two clocks are asynchronous to each other. The register map lives in the
+In functional operation the two clocks are asynchronous to each other. In
+scan shift and capture the tester drives both from one source (see `Scan and
+test`_). The register map lives in the
 core domain and is reached from the fabric side through a request and
 acknowledge handshake.
 
@@ -488,7 +490,8 @@ described after the table. The signal ports are specified with a
      -
 
 ``test_mode`` is static, held at 0 in mode ``func`` and at 1 in mode
-``shift``. ``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it
+``shift``. The reset ports are asynchronous in both modes, with a bound of
+one core period to their registers. ``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it
 switches between shift and capture cycles, and its paths to every scan flop
 and clock gate, in the tiles too, are timed from the port against
 ``core_clk`` with the budget above. In that mode the two clocks come from one

@@ -1243,6 +1243,6 @@ later change to ``rtl/`` names in its commit the report, design review
 finding or failing test that calls for it.
 
 After freeze, the test-mode multiplexer of ``rst_sync`` was replaced with a
-placed cell (design review finding on the reset bypass), because synthesis had
+placed cell (design review, finding 19), because synthesis had
 built the written multiplexer with a consensus term through which
 ``core_rst_n`` reached the synchronized reset in functional mode.
