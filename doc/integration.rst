@@ -12,10 +12,11 @@ the south edge. The fill bus crosses the row from west to east. Function and
 port behaviour are given in the Mantid-FMA pipe interface and are not
 repeated here.
 
-Both levels were signed off on the frozen RTL in the run ``frozen_signoff``
-of the run table (``runs/runs.rst``). Every measured figure in this document
-stands in the tables under `Measured figures`_, each with the run that gave
-it.
+Both levels were signed off in the run ``closure_signoff`` of the run table
+(``runs/runs.rst``), on the frozen RTL with one later change, the reset
+synchronizer's test-mode bypass as a placed cell. Every measured figure in
+this document stands in the tables under `Measured figures`_, each with the
+run that gave it.
 
 
 Outline and pins
@@ -194,7 +195,7 @@ Reference edge of the port budgets
 The port budgets count from a reference edge, which follows the edge at the
 clock port by the mean arrival at the block's port registers (Mantid-FMA pipe
 interface, section "Port timing"). The latencies are those that sign-off gave
-in ``frozen_signoff``, kept in ``constraints/port_clock_latency.csv``, which
+in ``closure_signoff``, kept in ``constraints/port_clock_latency.csv``, which
 ``make top-clock`` reads. The constraints count from the port register
 nearest the mean, which is the same point.
 
@@ -416,15 +417,15 @@ Known limits of the views:
   mode's timing, and the clock-to-output arcs are scaled to the derated
   arrival of each output.
 * DRC ran with the kit's deck, and LVS traced the layout without device
-  extraction, which the kit does not provide (``frozen_signoff``).
+  extraction, which the kit does not provide (``closure_signoff``).
 
 
 Measured figures
 ================
 
-All figures below come from ``frozen_signoff``, the run of ``make signoff``
-on a clean checkout of the frozen RTL, unless the table names another run.
-Timing is with the 5% derates and the extracted layout.
+All figures below come from ``closure_signoff``, the run of ``make signoff``
+that signed off both levels, unless the table names another run. Timing is
+with the 5% derates and the extracted layout.
 
 .. list-table:: Clocks, by corner
    :header-rows: 1
@@ -437,39 +438,45 @@ Timing is with the 5% derates and the extracted layout.
      - Limit
    * - ``core_clk`` insertion, block port to the latest register, with
        derates
-     - 332.1 ps
-     - 253.5 ps
-     - 211.1 ps
+     - 354.5 ps
+     - 271.1 ps
+     - 226.2 ps
      - 595 ps
    * - ``core_clk`` skew across the block, without derates
-     - 55.3 ps
-     - 43.0 ps
-     - 35.6 ps
+     - 71.0 ps
+     - 56.1 ps
+     - 47.0 ps
      - 100 ps
    * - Spread of the eight tile clock pins
-     - 8.8 ps
-     - 7.8 ps
-     - 7.1 ps
+     - 9.8 ps
+     - 8.9 ps
+     - 8.3 ps
      -
    * - Insertion inside a tile, from its clock pin, with derates
-     - 154.6 ps
-     - 114.2 ps
-     - 93.6 ps
+     - 158.3 ps
+     - 115.3 ps
+     - 94.6 ps
      - 350 ps
-   * - ``fabric_clk`` insertion and skew
-     - 52.0 and 6.3 ps
-     - 37.1 and 4.7 ps
-     - 29.8 and 4.2 ps
+   * - ``fabric_clk`` insertion with derates, including the chain of twelve
+       buffers, and skew without derates
+     - 319.0 and 7.9 ps
+     - 243.9 and 5.3 ps
+     - 202.3 and 4.2 ps
      -
    * - Worst setup slack in mode ``func``, block and tile
-     - +49.0 and +14.5 ps
-     - +189.5 and +65.2 ps
-     - +238.7 and +89.1 ps
+     - +45.5 and +4.6 ps
+     - +175.9 and +55.5 ps
+     - +234.6 and +74.5 ps
      - 0
    * - Worst hold slack in mode ``func``, block and tile
-     - +26.8 and +19.5 ps
-     - +15.6 and +11.0 ps
-     - +9.2 and +6.1 ps
+     - +26.3 and +23.1 ps
+     - +16.7 and +15.3 ps
+     - +8.7 and +6.2 ps
+     - 0
+   * - Worst setup slack in mode ``shift``, block and tile
+     - +332.6 and +2,105.7 ps
+     - +525.7 and +2,321.3 ps
+     - +612.7 and +2,440.6 ps
      - 0
 
 .. list-table:: Other figures
@@ -480,37 +487,46 @@ Timing is with the 5% derates and the extracted layout.
      - Value
      - Run
    * - Static drop in the top grid, VDD and VSS
-     - 1.64% (11.5 mV at SRAM 0) and 1.92% (13.4 mV at SRAM 7), against
+     - 1.65% (11.5 mV at SRAM 0) and 1.93% (13.5 mV at SRAM 7), against
        2.0%
-     - ``frozen_signoff``
+     - ``closure_signoff``
    * - Static drop inside a tile, VDD and VSS
-     - 0.29% and 0.31%, against 1.0%
-     - ``frozen_signoff``
+     - 0.31% and 0.30%, against 1.0%
+     - ``closure_signoff``
    * - Power at TT on the testbench's workload run
-     - 184.8 mW for the block, with 10.14 mW for each tile and 3 mW for
-       each SRAM
-     - ``frozen_signoff``
+     - 187.1 mW for the block, with 10.34 mW for each tile and about 8.9 mW
+       for each SRAM (5.9 mW from its typical view and the 3 mW taken for
+       the drop analysis), an estimate
+     - ``closure_signoff``
    * - Clock slew at TT, block
-     - 39.6 ps, against 60 ps
-     - ``frozen_signoff``
+     - 55.2 ps, against 60 ps
+     - ``closure_signoff``
    * - Port registers from their mean arrival at SS, block
-     - 10.5 ps, against the 30 ps tolerance
-     - ``frozen_signoff``
-   * - Tile views against flat timing, SS and FF, both modes
-     - within 3.1 ps on every path through a tile port, against 10 ps
-     - ``frozen_signoff`` (final top)
+     - 19.1 ps, against the 30 ps tolerance
+     - ``closure_signoff``
+   * - Tile views against flat timing, SS and FF, mode ``func``
+     - within 4.0 ps on every path through a tile port, against 10 ps
+     - ``closure_signoff`` (final top)
+   * - Tile views against flat timing, SS and FF, mode ``shift``
+     - 12.9 ps (SS) and 11.6 ps (FF) at the tiles' ``core_rst_sync_n``,
+       against 10 ps, a listed miss, and within 4.0 ps at every other pin
+     - ``closure_signoff`` (final top)
+   * - Tile port budgets over the top's need at SS
+     - 22.1 ps at ``in_valid`` of lane 7, against 25 ps, a listed miss, and
+       43.3 ps or more for every other port group
+     - ``closure_signoff``
    * - Flops per chain, tile chains
      - 543 or 544
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - Flops per chain, top core chains
      - 811 or 812
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - Flops in the top fabric chain
-     - 70, on the RTL before the freeze
-     - ``top_trial_place``
+     - 73
+     - ``closure_signoff``
    * - Placed cells after routing, without taps and fill
-     - 177,892 (8 x 17,513 in the tiles and 37,788 in the top)
-     - ``frozen_signoff``
+     - 179,727 (8 x 17,538 in the tiles and 39,423 in the top)
+     - ``closure_signoff``
 
 
 Open items
@@ -528,23 +544,32 @@ The current state is kept in the run table and in ``signoff/pending``.
      - Reference
    * - Strip utilization
      - 26.0% against the specification's 54%, a listed miss of the floorplan
-       check and the one entry in ``signoff/pending``. The SRAM height and
-       the routing above the SRAMs set the strip's height.
+       check in ``signoff/pending``. The SRAM height and the routing above
+       the SRAMs set the strip's height.
      - Specification, section "Strip utilization"
+   * - Tile port budget margin
+     - ``in_valid`` of lane 7 has 22.1 ps of margin over what the routed top
+       needs at SS, against 25 ps, a listed miss of the budget check in
+       ``signoff/pending``. The tile and the block both meet timing at
+       sign-off.
+     - Specification, section "Tile port budgets", and design review,
+       finding 10
+   * - Tile views in mode ``shift``
+     - At the eight tiles' ``core_rst_sync_n`` the views read 12.9 ps (SS)
+       and 11.6 ps (FF) more setup slack than flat timing, against 10 ps, a
+       listed miss of the flat timing check in ``signoff/pending``. The path
+       is the reset port's bounded path through the test-mode bypass.
+     - Specification, section "Tile timing views"
    * - Placed cells
-     - about 178,000 against the requirements' 220,000. No logic is added
-       to reach a size.
+     - 179,727 against the requirements' 220,000. No logic is added to reach
+       a size.
      - Specification, section "Sizing"
    * - SRAM figures
      - Timing through the SRAMs and drop at their pins rest on a typical
        view and on 3 mW per SRAM, and are estimates. The top's VSS drop
-       leaves 0.6 mV of its 2.0% share at SRAM 7.
+       leaves 0.5 mV of its 2.0% share at SRAM 7.
      - Specification, section "Power"
    * - DRC markers in the top
-     - 191,609 markers in 15 rules that stock blocks also break, on 147 of
+     - 195,021 markers in 16 rules that stock blocks also break, on 147 of
        732 windows, were not judged.
-     - ``frozen_signoff``
-   * - Fabric chain length
-     - No run record gives the length of chain 40 on the frozen RTL. It
-       held 70 flops before the freeze.
-     - ``top_trial_place``
+     - ``closure_signoff``

@@ -13,7 +13,7 @@ register stage per lane.
 
 The pipe is built on ASAP7 for 1.06 GHz at the slow corner (SS, 0.63 V,
 100 °C). The requirements plan about 220,000 placed cells, and the design as
-placed has about 179,000 (see `Sizing`_). It is hardened as two levels. The
+routed has 179,727 (see `Sizing`_). It is hardened as two levels. The
 lane tile ``fma_lane`` is one hardened block placed eight times
 (``u_lane0`` to ``u_lane7``) in a row along the north side. The top
 ``fma_pipe`` holds the operand feeders, the load-operand buffer with its eight
@@ -29,8 +29,9 @@ and are not repeated here.
 
 Measured figures name the run that gave them, by its name in the project's
 run table, by its testbench run or by its make target. Both levels are
-routed and signed off on the frozen RTL (``frozen_signoff``). Timing through
-the SRAMs rests on their typical-only view and is an estimate. The derivations in
+routed and signed off (``closure_signoff``) on the frozen RTL with the one
+later change given under `RTL freeze`_. Timing through the SRAMs rests on
+their typical-only view and is an estimate. The derivations in
 `Plan derivation`_ and the clock plan are the plan's estimates, kept beside
 the measured figures that replace them.
 
@@ -47,18 +48,18 @@ Targets
      - Measured (run)
    * - Core clock at SS, 5% OCV
      - 943 ps (1.06 GHz)
-     - Tile setup +14.5 ps and top setup +49.0 ps at sign-off
-       (``frozen_signoff``).
+     - Tile setup +4.6 ps and top setup +45.5 ps at sign-off
+       (``closure_signoff``).
    * - Fabric clock
      - 2.5 ns (400 MHz)
-     - Met at sign-off in every corner (``frozen_signoff``)
+     - Met at sign-off in every corner (``closure_signoff``)
    * - Setup uncertainty, core and fabric
      - 30 ps and 60 ps
      - (constraint)
    * - Hold uncertainty
      - 8 ps, met at SS and FF
-     - Tile hold +19.5 ps at SS and +6.1 ps at FF, top +26.8 ps at SS and
-       +9.2 ps at FF, at sign-off (``frozen_signoff``)
+     - Tile hold +23.1 ps at SS and +6.2 ps at FF, top +26.3 ps at SS and
+       +8.7 ps at FF, at sign-off (``closure_signoff``)
    * - Issue-to-result latency, binary64
      - at most 9 cycles
      - 9 (``test=workload``)
@@ -73,42 +74,47 @@ Targets
      - 8 (``test=workload``)
    * - Clock insertion delay
      - 350 ps in a tile, 595 ps from the block port
-     - Tile 154.6 ps and block 332.1 ps at SS, late with derates
-       (``make lane-clock`` and ``make top-clock`` in ``frozen_signoff``)
+     - Tile 158.3 ps and block 354.5 ps at SS, late with derates
+       (``make lane-clock`` and ``make top-clock`` in ``closure_signoff``)
    * - Clock skew across the block
      - 100 ps
-     - Tile 16.8 ps and block 55.3 ps at SS (``frozen_signoff``)
+     - Tile 15.9 ps and block 71.0 ps at SS (``closure_signoff``)
    * - Tile utilization
      - 52%
-     - 50.1% placed (``make check-floorplan`` in ``top_trial_place``)
+     - 50.3% placed and 51.7% routed (``make check-floorplan`` and sign-off
+       in ``closure_signoff``)
    * - Strip utilization (top logic and SRAMs)
      - 54%
-     - 26.0%, listed miss (``make check-floorplan`` in ``top_trial_place``)
+     - 26.0%, listed miss (``make check-floorplan`` in ``closure_signoff``)
    * - SLVT share, tile and top
      - at most 35% of cells
-     - Tile 5.1% routed, top 11.8% placed (``make check-vt`` in
-       ``frozen_signoff``)
+     - Tile 4.8% and top 8.3%, both routed (``make check-vt`` in
+       ``closure_signoff``)
    * - Static IR drop
      - 3% per rail in total (1% tile, 2% top)
-     - Tile 0.31% and top 1.92% on VSS, the worse rail, at sign-off
-       (``frozen_signoff``)
+     - Tile 0.31% on VDD and top 1.93% on VSS, the worse rail of each, at
+       sign-off (``closure_signoff``)
    * - Tile models against flat timing
      - within 10 ps on every path through a tile port
-     - Within 3.1 ps at SS and FF in both modes on the final top
-       (``make check-flat FLAT_STAGE=final``, ``frozen_signoff``)
+     - Within 4.0 ps at SS and FF in mode ``func`` on the final top. In mode
+       ``shift`` the eight ``core_rst_sync_n`` pins read up to 12.9 ps, a
+       listed miss, and every other pin is within 4.0 ps (``make check-flat``
+       in ``closure_signoff``)
    * - Fill-bus bits
      - leave on the layer and track on which they enter
      - 0 of 289 off track, tile and block (``make check-floorplan`` in
-       ``top_trial_place``)
+       ``closure_signoff``)
    * - Placed cells
      - about 220,000
-     - about 179,000 (8 x 17,535 routed tile cells from ``lane_route`` and
-       39,001 top cells from ``top_trial_place``), short of the target
+     - 179,727 (8 x 17,538 tile cells and 39,423 top cells, routed, in
+       ``closure_signoff``), short of the target
 
 Port budgets of the block are listed in the interface. The strip utilization
-misses its target for the reason given under `Strip utilization`_, and the
-design review lists findings on the floorplan as built that are still open
-(see `Tile port budgets`_ and `Power`_).
+misses its target for the reason given under `Strip utilization`_. Two of the
+project's own checks also miss their figures: the margin of the tile's
+``in_valid`` budget (see `Tile port budgets`_) and the views' timing of the
+tile reset pin in mode ``shift`` (see `Tile timing views`_). All three misses
+are listed in ``signoff/pending``.
 
 
 Function
@@ -395,20 +401,20 @@ lands on a top-level track.
      - Run
    * - Block
      - 609.984 x 117.720 um
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - Tile
      - 71.388 x 71.550 um, eight in R0, pitch 75.456 um
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - Channels between tiles
      - 4.068 um
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - West and east margins
      - 5.184 um and 5.220 um
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - South strip
      - 609.984 x 46.080 um, macros on the south edge, 18.080 um clear above
        them
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - Back-end region
      - 96.0 to 211.9 um in x, 14.0 to 45.1 um in y, under lanes 1 and 2
      - ``top_trial_place``
@@ -450,7 +456,7 @@ west edge and leave on the east edge on the same M6 track, at y from
 14.67 um to 56.91 um, on every second free track clear of the M6 straps
 (``lane_trial_place``).
 
-All 3,481 signal ports of the block are placed by script. Each lane's
+All 3,482 signal ports of the block are placed by script. Each lane's
 ``iss_src_*``, ``res_data``, ``res_flags`` and scan pins are on M5 under the
 tile's own matching pins. The control, clock, reset and test pins are at the
 centre of the south edge, with ``core_clk`` on M7 in the middle. The 583
@@ -459,7 +465,7 @@ tile 7 occupies the rest. Each ``fill_in_`` and ``fill_out_`` pin is on the
 layer and track of the same pin of tile 0 and tile 7, and the top joins
 neighbouring tiles with straight wires across the channels. The top adds no
 register on the bus. The floorplan check found no pin off its side and no
-fill-bus bit off its track (``make check-floorplan`` in ``top_trial_place``).
+fill-bus bit off its track (``make check-floorplan`` in ``closure_signoff``).
 
 Strip height
 ------------
@@ -520,9 +526,9 @@ finding 11).
 Strip utilization
 -----------------
 
-The strip's utilization is 26.0% (5,431.0 um\ :sup:`2` of cells and
+The strip's utilization is 26.0% (5,433.9 um\ :sup:`2` of cells and
 1,872.6 um\ :sup:`2` of macros in 28,108.0 um\ :sup:`2`), against the
-specification's 54% (``make check-floorplan`` in ``top_trial_place``). It is
+specification's 54% (``make check-floorplan`` in ``closure_signoff``). It is
 a listed miss. Its cause is the SRAM height plus the band of routing above
 the macros, which the top's cell area cannot fill, and the strip was raised
 from 38 to 46 um to route the back end's region.
@@ -586,8 +592,8 @@ Measured figures
      - Run
    * - Lane cells, synthesized
      - 25,000
-     - 15,156 (first RTL), 15,045 (signed-off RTL)
-     - ``lane_trial_place``, ``lane_route``
+     - 15,156 (first RTL), 14,999 (signed-off RTL)
+     - ``lane_trial_place``, ``closure_signoff``
    * - Lane cells, placed
      - 27,000
      - 16,893
@@ -598,25 +604,29 @@ Measured figures
      - ``lane_trial_place``
    * - Lane cells, routed
      -
-     - 17,535
-     - ``lane_route``
+     - 17,538
+     - ``closure_signoff``
    * - Tile size
      - 76 x 76 um
      - 71.388 x 71.550 um
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - Tile utilization
      - 52%
-     - 50.3% placed, 51.8% after tree and hold buffers (7% allowance),
-       50.1% on the placed tile in the floorplan check
-     - ``lane_trial_place``, ``top_trial_place``
+     - 50.3% placed, 51.8% after tree and hold buffers (7% allowance)
+       in the trial, 50.3% placed and 51.7% routed in the signed-off tile
+     - ``lane_trial_place``, ``closure_signoff``
    * - Top cells, synthesized
      - 19,000
-     - 25,076
-     - ``top_trial_place``
+     - 25,076 (trial), 25,067 (signed-off RTL)
+     - ``top_trial_place``, ``closure_signoff``
    * - Top cells, placed
      - 19,000
      - 39,001
      - ``top_trial_place``
+   * - Top cells, routed
+     -
+     - 39,423
+     - ``closure_signoff``
    * - Strip height
      - 38 um
      - 46.080 um
@@ -624,7 +634,7 @@ Measured figures
    * - Strip utilization
      - 17%
      - 26.0% (listed miss)
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - Global-route overflow
      - none
      - 53 gcell edges in the layout tool's route, none in OpenROAD's
@@ -632,7 +642,7 @@ Measured figures
    * - Block size
      - 646 x 118 um
      - 609.984 x 117.720 um
-     - ``top_trial_place``
+     - ``closure_signoff``
 
 The top has about twice the plan's 19,000 cells. Placement added about
 10,800 buffers and sized cells on the long feeder, result and load-write nets,
@@ -661,38 +671,38 @@ tile tree.
    * - Block port to tile clock pin (trunk)
      - 230 ps
      -
-     - 161.2 to 170.1 ps late at SS (``frozen_signoff``)
+     - 163.2 to 173.0 ps late at SS (``closure_signoff``)
    * - Tile clock pin to tile registers
      - 300 ps
      - 350 ps
-     - 154.6 ps late with derates, 139.2 ps mean, at SS (``frozen_signoff``)
+     - 158.3 ps late with derates, 142.8 ps mean, at SS (``closure_signoff``)
    * - Block port to any register
      - 530 ps
      - 595 ps
-     - 332.1 ps late with derates at SS, at the read clock of SRAM 3
-       (``frozen_signoff``)
+     - 354.5 ps late with derates at SS, at the read clock of SRAM 0
+       (``closure_signoff``)
    * - Skew inside a tile
      -
      -
-     - 16.8 ps at SS without derates, 30.7 ps with them (``frozen_signoff``)
+     - 15.9 ps at SS without derates, 30.2 ps with them (``closure_signoff``)
    * - Skew across the block
      -
      - 100 ps
-     - 55.3 ps at SS without derates (``frozen_signoff``)
+     - 71.0 ps at SS without derates (``closure_signoff``)
    * - Tile clock pins against each other
      - 20 ps
      -
-     - 8.8 ps at SS (``frozen_signoff``)
+     - 9.8 ps at SS (``closure_signoff``)
 
-The tile's tree has 96 SLVT buffers and is built below the clock gate and on
+The tile's tree has 63 SLVT buffers and is built below the clock gate and on
 the ungated branch together, with a skew limit of 20 ps. Its figures come from
 ``make lane-clock`` on the extracted tile. At TT the tile's insertion is
-114.2 ps late and 101.5 ps mean, and at FF 93.6 ps late and 81.5 ps mean
-(``frozen_signoff``). The top's figures come from ``make top-clock``, flat
+115.3 ps late and 104.5 ps mean, and at FF 94.6 ps late and 84.1 ps mean
+(``closure_signoff``). The top's figures come from ``make top-clock``, flat
 with the routed tile in all eight instances.
 
 The top registers are balanced to the same arrival as the tile registers,
-about 530 ps in the plan and about 284 ps at SS as built, so the port budgets of
+about 530 ps in the plan and about 286 ps at SS as built, so the port budgets of
 the block and of the tiles count from one clock arrival. The interface states
 that arrival at each corner as the reference edge of the port budgets. The SRAM clocks hang on the register tree at the same
 arrival.
@@ -709,7 +719,11 @@ remainder of the 100 ps skew budget is left to the top registers.
 
 ``fabric_clk`` has a small separate tree at the control block, which sits
 near the centre of the south edge. Its registers are few (the AHB-Lite slave
-and the synchronizers of the core-domain signals).
+and the synchronizers of the core-domain signals). A chain of twelve buffers
+ahead of the tree clocks them with the core-side control registers, as mode
+``shift`` needs (see `Scan`_). Its insertion is therefore 319.0 ps late with
+derates at SS, and its skew 7.9 ps without them (``make top-clock`` in
+``closure_signoff``).
 
 
 Resets
@@ -784,21 +798,23 @@ synchronous. A chain holds one clock domain and at most about 1,000 flops.
      - 4
      - 3,800
      - 543 or 544
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - Top, ``core_clk``
      - 8
      - 6,500
      - 811 or 812
-     - ``top_trial_place``
+     - ``closure_signoff``
    * - Top, ``fabric_clk``
      - 1
      - 100
-     - 70
-     - ``top_trial_place``
+     - 73
+     - ``closure_signoff``
 
 The chain lengths come from the floorplan check on the placed top and on the
 tile's placed database, which found no scan flop outside a chain and no
-synchronizer stage in one. The top's core registers are mostly the issue
+synchronizer stage in one. The scan shift simulation (``make check-scan``)
+found the same lengths on all 41 chains, on the placed top's netlist with
+the routed tile. The top's core registers are mostly the issue
 register (1,566 bits), the two load-write registers (about 1,200 bits), the
 result register (552 bits) and the back end's pipeline. Each tile has four
 chain ports, connected to the block's ``scan_in`` and ``scan_out`` as the
@@ -896,26 +912,28 @@ analysis (``top_trial_place``).
    * - Feed points
      - each pad covers two M9 straps of its own net and feeds each at four
        points, 184 for VDD and 176 for VSS
-     - ``frozen_signoff``
+     - ``closure_signoff``
    * - Tile power at TT on the workload
-     - 10.14 mW
-     - ``frozen_signoff``
+     - 10.34 mW
+     - ``closure_signoff``
    * - Static IR drop, tile
-     - 0.29% on VDD and 0.31% on VSS, against the 1.0% share
-     - ``frozen_signoff``
+     - 0.31% on VDD and 0.30% on VSS, against the 1.0% share
+     - ``closure_signoff``
    * - Block power at TT on the workload
-     - 184.8 mW, the eight tiles and SRAMs included
-     - ``frozen_signoff``
+     - 187.1 mW, the eight tiles and SRAMs included
+     - ``closure_signoff``
    * - Static IR drop, top
-     - 1.64% on VDD (11.5 mV at SRAM 0) and 1.92% on VSS (13.4 mV at SRAM 7),
+     - 1.65% on VDD (11.5 mV at SRAM 0) and 1.93% on VSS (13.5 mV at SRAM 7),
        against the 2.0% share
-     - ``frozen_signoff``
+     - ``closure_signoff``
 
 The tile's power comes from the testbench's workload run (``test=workload``)
-on the routed netlist of all eight lanes, counted on ``u_lane0`` over 1,048
-cycles. The top's drop is largest at the SRAMs' supply pins, at the two ends
-of the strip, where the VSS margin is 0.6 mV. A grid with one M9 strap a pad
-and the SRAMs on the core's straps alone read 3.16% and 4.00% (``top_route``,
+on the routed tile at TT, and the top counts each tile at that figure. In
+the block's power each SRAM counts with about 5.9 mW from its typical view
+plus the 3 mW taken for the drop analysis, so that figure is an estimate.
+The top's drop is largest at the SRAMs' supply pins, at the two ends of the
+strip, where the VSS margin is 0.5 mV. A grid with one M9 strap a pad and
+the SRAMs on the core's straps alone read 3.16% and 4.00% (``top_route``,
 design review finding 12).
 
 
@@ -968,10 +986,23 @@ delay and slew that the tile alone gives.
    * - Routed trial, extracted parasitics, propagated clock
      - 2.5 ps
      - ``flat_views``
+   * - Final, extracted parasitics, propagated clock
+     - 4.0 ps in mode ``func``, 12.9 ps in mode ``shift`` (listed miss)
+     - ``closure_signoff``
 
-Both hold at SS and FF in both modes, with no pin over the tolerance. Before
-the fix the views were up to 19.4 ps optimistic at SS. The TT view is scaled
-in the same way but not compared, since the check runs at SS and FF.
+The two trial tops hold at SS and FF in both modes, with no pin over the
+tolerance. Before the fix the views were up to 19.4 ps optimistic at SS. The
+TT view is scaled in the same way but not compared, since the check runs at
+SS and FF.
+
+On the final top, mode ``func`` is within 4.0 ps at SS and FF. In mode
+``shift`` the views give the eight tiles' ``core_rst_sync_n`` 12.9 ps (SS)
+and 11.6 ps (FF) more setup slack than flat timing, over the tolerance, and
+every other pin is within 4.0 ps. The path runs from the ``core_rst_n`` port
+through the test-mode bypass of the reset synchronizer, which the
+constraints bound with ``set_max_delay -ignore_clock_latency``. A view's
+setup arc contains the tile's own clock latency, which that exception cannot
+leave out inside the tile. The miss is listed in ``signoff/pending``.
 
 
 Block views
@@ -1005,13 +1036,13 @@ setup, hold and both clock-to-output arcs at every port with a tolerance of
      - Worst difference at SS
      - Worst difference at FF
    * - ``fma_pipe``
-     - 1.0 ps (``scan_out[32]``)
+     - 1.2 ps (``scan_out[38]``)
      - 0.6 ps (``scan_out[39]``)
    * - ``fma_lane``
-     - 0.3 ps (``fill_out_ecc[19]``)
-     - 0.3 ps (``fill_out_data[210]``)
+     - 0.5 ps (``fill_out_data[219]``)
+     - 0.3 ps (``scan_out[2]``)
 
-The figures are from ``handoff_views``, with no arc over the tolerance.
+The figures are from ``closure_signoff``, with no arc over the tolerance.
 
 
 Tile port budgets
@@ -1103,11 +1134,17 @@ between the fill-bus registers of neighbouring tiles is timed at the top
 through the views.
 
 The review of the floorplan as built found the top's arrivals at some tile
-pins later than the first budgets (design review, finding 10). The budgets
-above lie at least 50 ps above the latest figures at SS of two routes of the
-top's flow, and the tile meets them with setup +14.5 ps at sign-off
-(``frozen_signoff``). ``pp_data`` keeps 750 ps against a need of up to
-748.5 ps, so that margin is open.
+pins later than the first budgets (design review, finding 10), and the
+budgets were raised to the figures of the table, with a load of 15 fF on
+each ``pp_data`` pin. ``make check-budgets`` takes, for every tile pin of the
+routed top at SS, the top's slack through the pin less the tile's own slack
+at the port, which is the budget's margin over what the top needs, and
+requires at least 25 ps in each port group. The margin is needed because the
+top's flow times the tiles by their views, so it spends any slack that a
+tile leaves at a pin on its own part of the path. In ``closure_signoff``
+every group has 43.3 ps or more except ``in_valid``, with 22.1 ps at lane 7,
+a listed miss in ``signoff/pending``. The tile meets the budgets with setup
++4.6 ps at sign-off (``closure_signoff``).
 
 
 Sizing
@@ -1123,7 +1160,7 @@ for a top of T placed cells and n lanes of L placed cells each, against
    \quad\Longrightarrow\quad L < \frac{440{,}000 - 2T}{12}
 
 With the plan's top of 19,000 cells the threshold is about 33,500 placed cells
-per lane, and with the measured top of 39,001 cells about 30,000. The
+per lane, and with the routed top of 39,423 cells about 30,100. The
 threshold counts placed cells, so a synthesized count is scaled by the growth
 from synthesis to placement. The plan estimated that growth at 8%, and the
 trial lane measured 11.5%.
@@ -1136,25 +1173,28 @@ trial lane measured 11.5%.
      - Cells
      - Run
    * - Lane, synthesized
-     - 15,045 to 15,156
-     - ``lane_route``, ``lane_trial_place``
+     - 14,999 to 15,156
+     - ``closure_signoff``, ``lane_trial_place``
    * - Lane, placed in the trial
      - 16,893 (11.5% growth)
      - ``lane_trial_place``
    * - Lane, routed
-     - 17,535
-     - ``lane_route``
+     - 17,538
+     - ``closure_signoff``
    * - Top, synthesized
-     - 25,076
-     - ``top_trial_place``
+     - 25,067 to 25,076
+     - ``closure_signoff``, ``top_trial_place``
    * - Top, placed
      - 39,001
      - ``top_trial_place``
+   * - Top, routed
+     - 39,423
+     - ``closure_signoff``
 
-A placed lane of 17,535 cells is far below either threshold, so the design
-keeps 8 lanes. Eight lanes give 8 x 17,535 + 39,001, about 179,000 placed
-cells, against about 109,000 with 4. The total falls short of the
-requirements' 220,000 by about 41,000 cells. No logic is added to reach a
+A routed lane of 17,538 cells is far below either threshold, so the design
+keeps 8 lanes. Eight lanes give 8 x 17,538 + 39,423 = 179,727 cells after
+routing, against about 109,600 with 4. The total falls short of the
+requirements' 220,000 by about 40,300 cells. No logic is added to reach a
 size, so this shortfall stands.
 
 A 4-lane variant would halve the binary64 throughput and take two passes for
