@@ -12,7 +12,9 @@ TOP_RTL = rtl/fma_pipe.sv $(sort $(wildcard rtl/pipe_*.sv rtl/b128_*.sv)) rtl/fm
 	rtl/lbuf.sv rtl/lbuf_ram.sv rtl/cdc_sync.sv rtl/rst_sync.sv rtl/fma_lane.sv
 # The view procs and the mode constraints serve the hand-off alone, so the layout stages
 # leave them out.
-TOP_COMMON := $(filter-out flow/common/views.tcl flow/common/mode_sdc.tcl,$(wildcard flow/common/*.tcl)) flow/top/read.tcl flow/top/config.mk
+# Every stage reads the constraints, so they are an input of each.
+TOP_COMMON := $(filter-out flow/common/views.tcl flow/common/mode_sdc.tcl,$(wildcard flow/common/*.tcl)) flow/top/read.tcl flow/top/config.mk \
+	$(TOP_SDC)
 
 export TOP_RESULTS TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB LANE_VIEWS THREADS
 
@@ -48,7 +50,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/stamps/floorplan
 	$(call layout,flow/top/floorplan.tcl,$(TOP_RESULTS)/logs/2_floorplan.log)
 
 # placement, scan stitching and electrical repair
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_COMMON) flow/top/place.tcl
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_COMMON) flow/top/place.tcl $(LANE_LIB)
 
 $(TOP_RESULTS)/stamps/place: $(TOP_PLACE_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_PLACE_INPUTS))

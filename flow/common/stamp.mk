@@ -1,10 +1,9 @@
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
-# so a stage is redone when its inputs' content changes, not their dates. The layout's
-# thread count is part of it, since the placer's result depends on it.
+# so a stage is redone when its inputs' content changes, not their dates.
 # $(call stamp,STAMP,INPUTS)
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo "threads $(THREADS)"; } > $(1).new
+	@sha256sum $(2) > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
