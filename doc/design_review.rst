@@ -146,7 +146,7 @@ results are kept in ``runs/`` and in the sign-off reports.
        ``out_flags`` of lanes 6 and 7 took 498 ps to the sticky flags against
        450 ps. Later, ``pp_data`` needed up to 748.5 ps against its 750 ps.
      - medium
-     - Fixed for ``pp_data``, and held by a check for every port. Each
+     - Still open, held by a check for every port. Each
        ``pp_data`` bit now leaves its QN-only register through a port
        inverter of its own, sized for the 15 fF run to the back end, in
        place of a shared inverter, rebuffers and a port buffer, and its
@@ -158,8 +158,11 @@ results are kept in ``runs/`` and in the sign-off reports.
        needs, and holds it to 25 ps. The top's flow times the tiles by their
        real views, so it leaves any slack that a tile gives to its own paths,
        and its share of a tile-pin path moves from one layout to the next by
-       up to 80 ps. See ``closure_signoff`` for the margins of the final
-       layout.
+       up to 80 ps. On the final layout four groups stay under 25 ps:
+       ``in_b`` 7.4 ps, ``pp_data`` 7.9 ps, ``in_valid`` 8.0 ps and ``in_a``
+       10.4 ps, a listed miss. Closing it needs the top's repair to time the
+       tile pins against the budgets, for example with views that carry the
+       budgets in place of the tile's own timing.
      - ``make check-budgets`` and its bad input (``closure_signoff``).
    * - 11
      - Block outline not fixed
@@ -186,10 +189,10 @@ results are kept in ``runs/`` and in the sign-off reports.
        supply pins and along the strip's bottom row. Each SRAM got a grid of
        its own (M5 at 1.08 um, M7 at 2.16 um, vias to M8), and M8 and M9
        pairs at a sixth and a fifth of the bump pitch, so that every pad
-       feeds two M9 straps of its net. Sign-off reads 1.64% on VDD and 1.92%
-       on VSS.
+       feeds two M9 straps of its net. Sign-off read 1.64% on VDD and 1.92%
+       on VSS in ``frozen_signoff`` and 1.64% and 1.93% on the final layout.
      - The top's sign-off drop analysis with the bump feed points
-       (``frozen_signoff``).
+       (``frozen_signoff``, ``closure_signoff``).
    * - 13
      - Tracks past SRAM 1
      - At least 743 nets cross the strip at x = 84.8 um, against about 738

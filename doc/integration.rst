@@ -12,11 +12,12 @@ the south edge. The fill bus crosses the row from west to east. Function and
 port behaviour are given in the Mantid-FMA pipe interface and are not
 repeated here.
 
-Both levels were signed off in the run ``closure_signoff`` of the run table
-(``runs/runs.rst``), on the frozen RTL with one later change, the reset
-synchronizer's test-mode bypass as a placed cell. Every measured figure in
-this document stands in the tables under `Measured figures`_, each with the
-run that gave it.
+Both levels were built and run through sign-off in the run
+``closure_signoff`` of the run table (``runs/runs.rst``), on the frozen RTL
+with one later change, the reset synchronizer's test-mode bypass as a placed
+cell, and both passed. Every
+measured figure in this document stands in the tables under `Measured
+figures`_, each with the run that gave it.
 
 
 Outline and pins
@@ -183,7 +184,7 @@ Clocks
 In mode ``func`` the two clocks are asynchronous. In mode ``shift`` the
 tester must drive both from one source, with their edges together at the
 ports, and the constraints time them as one. For that the fabric clock's tree
-starts with a chain of twelve buffers, so that the fabric registers are
+starts with a chain of thirteen buffers, so that the fabric registers are
 clocked with the core-side control registers. The block has no clock
 generation, divider or internal clock gate on ``fabric_clk``. Each tile gates its datapath clock
 with one clock-gate cell at its root, and the fill-bus registers sit on an
@@ -423,9 +424,9 @@ Known limits of the views:
 Measured figures
 ================
 
-All figures below come from ``closure_signoff``, the run of ``make signoff``
-that signed off both levels, unless the table names another run. Timing is
-with the 5% derates and the extracted layout.
+All figures below come from ``closure_signoff``, the clean run of
+``make signoff`` of both levels, unless the table names another run. Timing
+is with the 5% derates and the extracted layout.
 
 .. list-table:: Clocks, by corner
    :header-rows: 1
@@ -438,45 +439,45 @@ with the 5% derates and the extracted layout.
      - Limit
    * - ``core_clk`` insertion, block port to the latest register, with
        derates
-     - 354.5 ps
-     - 271.1 ps
-     - 226.2 ps
+     - 342.7 ps
+     - 262.1 ps
+     - 219.0 ps
      - 595 ps
    * - ``core_clk`` skew across the block, without derates
-     - 71.0 ps
-     - 56.1 ps
-     - 47.0 ps
+     - 60.0 ps
+     - 47.6 ps
+     - 40.2 ps
      - 100 ps
    * - Spread of the eight tile clock pins
-     - 9.8 ps
-     - 8.9 ps
-     - 8.3 ps
+     - 8.6 ps
+     - 8.1 ps
+     - 7.5 ps
      -
    * - Insertion inside a tile, from its clock pin, with derates
      - 158.3 ps
      - 115.3 ps
      - 94.6 ps
      - 350 ps
-   * - ``fabric_clk`` insertion with derates, including the chain of twelve
+   * - ``fabric_clk`` insertion with derates, including the chain of thirteen
        buffers, and skew without derates
-     - 319.0 and 7.9 ps
-     - 243.9 and 5.3 ps
-     - 202.3 and 4.2 ps
+     - 338.3 and 8.0 ps
+     - 259.1 and 5.6 ps
+     - 215.2 and 4.5 ps
      -
    * - Worst setup slack in mode ``func``, block and tile
-     - +45.5 and +4.6 ps
-     - +175.9 and +55.5 ps
-     - +234.6 and +74.5 ps
+     - +0.4 and +4.6 ps
+     - +138.0 and +55.5 ps
+     - +211.7 and +74.5 ps
      - 0
    * - Worst hold slack in mode ``func``, block and tile
-     - +26.3 and +23.1 ps
-     - +16.7 and +15.3 ps
-     - +8.7 and +6.2 ps
+     - +28.7 and +23.1 ps
+     - +18.2 and +15.3 ps
+     - +9.3 and +6.2 ps
      - 0
    * - Worst setup slack in mode ``shift``, block and tile
-     - +332.6 and +2,105.7 ps
-     - +525.7 and +2,321.3 ps
-     - +612.7 and +2,440.6 ps
+     - +326.8 and +2,105.7 ps
+     - +516.6 and +2,321.3 ps
+     - +628.3 and +2,440.6 ps
      - 0
 
 .. list-table:: Other figures
@@ -487,33 +488,35 @@ with the 5% derates and the extracted layout.
      - Value
      - Run
    * - Static drop in the top grid, VDD and VSS
-     - 1.65% (11.5 mV at SRAM 0) and 1.93% (13.5 mV at SRAM 7), against
+     - 1.64% (11.5 mV at SRAM 0) and 1.93% (13.5 mV at SRAM 7), against
        2.0%
      - ``closure_signoff``
    * - Static drop inside a tile, VDD and VSS
      - 0.31% and 0.30%, against 1.0%
      - ``closure_signoff``
    * - Power at TT on the testbench's workload run
-     - 187.1 mW for the block, with 10.34 mW for each tile and about 8.9 mW
+     - 186.6 mW for the block, with 10.34 mW for each tile and about 8.9 mW
        for each SRAM (5.9 mW from its typical view and the 3 mW taken for
        the drop analysis), an estimate
      - ``closure_signoff``
    * - Clock slew at TT, block
-     - 55.2 ps, against 60 ps
+     - 55.9 ps, against 60 ps
      - ``closure_signoff``
    * - Port registers from their mean arrival at SS, block
-     - 19.1 ps, against the 30 ps tolerance
+     - 11.5 ps, against the 30 ps tolerance
      - ``closure_signoff``
    * - Tile views against flat timing, SS and FF, mode ``func``
-     - within 4.0 ps on every path through a tile port, against 10 ps
+     - within 5.6 ps on every path through a tile port, against 10 ps
      - ``closure_signoff`` (final top)
    * - Tile views against flat timing, SS and FF, mode ``shift``
-     - 12.9 ps (SS) and 11.6 ps (FF) at the tiles' ``core_rst_sync_n``,
-       against 10 ps, a listed miss, and within 4.0 ps at every other pin
+     - up to 12.9 ps (SS) and 11.4 ps (FF) at the tiles'
+       ``core_rst_sync_n``, against 10 ps, a listed miss, and within 5.6 ps
+       at every other pin
      - ``closure_signoff`` (final top)
    * - Tile port budgets over the top's need at SS
-     - 22.1 ps at ``in_valid`` of lane 7, against 25 ps, a listed miss, and
-       43.3 ps or more for every other port group
+     - ``in_b`` 7.4 ps, ``pp_data`` 7.9 ps, ``in_valid`` 8.0 ps and
+       ``in_a`` 10.4 ps, against 25 ps, a listed miss, and 54.6 ps or more
+       for every other port group
      - ``closure_signoff``
    * - Flops per chain, tile chains
      - 543 or 544
@@ -525,7 +528,7 @@ with the 5% derates and the extracted layout.
      - 73
      - ``closure_signoff``
    * - Placed cells after routing, without taps and fill
-     - 179,727 (8 x 17,538 in the tiles and 39,423 in the top)
+     - 179,701 (8 x 17,538 in the tiles and 39,397 in the top)
      - ``closure_signoff``
 
 
@@ -548,20 +551,21 @@ The current state is kept in the run table and in ``signoff/pending``.
        the SRAMs set the strip's height.
      - Specification, section "Strip utilization"
    * - Tile port budget margin
-     - ``in_valid`` of lane 7 has 22.1 ps of margin over what the routed top
-       needs at SS, against 25 ps, a listed miss of the budget check in
-       ``signoff/pending``. The tile and the block both meet timing at
-       sign-off.
+     - Four port groups have less than 25 ps of margin over what the routed
+       top needs at SS: ``in_b`` 7.4 ps (lane 3), ``pp_data`` 7.9 ps
+       (lane 1), ``in_valid`` 8.0 ps (lane 1) and ``in_a`` 10.4 ps (lane 3),
+       a listed miss of the budget check in ``signoff/pending``. The tile and
+       the block both meet timing at sign-off, the block by 0.4 ps at SS.
      - Specification, section "Tile port budgets", and design review,
        finding 10
    * - Tile views in mode ``shift``
-     - At the eight tiles' ``core_rst_sync_n`` the views read 12.9 ps (SS)
-       and 11.6 ps (FF) more setup slack than flat timing, against 10 ps, a
+     - At the tiles' ``core_rst_sync_n`` the views read up to 12.9 ps (SS)
+       and 11.4 ps (FF) more setup slack than flat timing, against 10 ps, a
        listed miss of the flat timing check in ``signoff/pending``. The path
        is the reset port's bounded path through the test-mode bypass.
      - Specification, section "Tile timing views"
    * - Placed cells
-     - 179,727 against the requirements' 220,000. No logic is added to reach
+     - 179,701 against the requirements' 220,000. No logic is added to reach
        a size.
      - Specification, section "Sizing"
    * - SRAM figures
@@ -570,6 +574,6 @@ The current state is kept in the run table and in ``signoff/pending``.
        leaves 0.5 mV of its 2.0% share at SRAM 7.
      - Specification, section "Power"
    * - DRC markers in the top
-     - 195,021 markers in 16 rules that stock blocks also break, on 147 of
+     - 193,244 markers in 16 rules that stock blocks also break, on 147 of
        732 windows, were not judged.
      - ``closure_signoff``

@@ -13,7 +13,7 @@ register stage per lane.
 
 The pipe is built on ASAP7 for 1.06 GHz at the slow corner (SS, 0.63 V,
 100 °C). The requirements plan about 220,000 placed cells, and the design as
-routed has 179,727 (see `Sizing`_). It is hardened as two levels. The
+routed has 179,701 (see `Sizing`_). It is hardened as two levels. The
 lane tile ``fma_lane`` is one hardened block placed eight times
 (``u_lane0`` to ``u_lane7``) in a row along the north side. The top
 ``fma_pipe`` holds the operand feeders, the load-operand buffer with its eight
@@ -29,8 +29,8 @@ and are not repeated here.
 
 Measured figures name the run that gave them, by its name in the project's
 run table, by its testbench run or by its make target. Both levels are
-routed and signed off (``closure_signoff``) on the frozen RTL with the one
-later change given under `RTL freeze`_. Timing through the SRAMs rests on
+routed on the frozen RTL with the one later change given under `RTL
+freeze`_, and both passed sign-off in ``closure_signoff``. Timing through the SRAMs rests on
 their typical-only view and is an estimate. The derivations in
 `Plan derivation`_ and the clock plan are the plan's estimates, kept beside
 the measured figures that replace them.
@@ -48,8 +48,9 @@ Targets
      - Measured (run)
    * - Core clock at SS, 5% OCV
      - 943 ps (1.06 GHz)
-     - Tile setup +4.6 ps and top setup +45.5 ps at sign-off
-       (``closure_signoff``).
+     - Tile setup +4.6 ps and top setup +0.4 ps at sign-off
+       (``closure_signoff``), so the top has almost no margin at SS. Its
+       worst path runs from the ``ldw_data`` port into the load buffer.
    * - Fabric clock
      - 2.5 ns (400 MHz)
      - Met at sign-off in every corner (``closure_signoff``)
@@ -58,8 +59,8 @@ Targets
      - (constraint)
    * - Hold uncertainty
      - 8 ps, met at SS and FF
-     - Tile hold +23.1 ps at SS and +6.2 ps at FF, top +26.3 ps at SS and
-       +8.7 ps at FF, at sign-off (``closure_signoff``)
+     - Tile hold +23.1 ps at SS and +6.2 ps at FF, top +28.7 ps at SS and
+       +9.3 ps at FF, at sign-off (``closure_signoff``)
    * - Issue-to-result latency, binary64
      - at most 9 cycles
      - 9 (``test=workload``)
@@ -74,11 +75,11 @@ Targets
      - 8 (``test=workload``)
    * - Clock insertion delay
      - 350 ps in a tile, 595 ps from the block port
-     - Tile 158.3 ps and block 354.5 ps at SS, late with derates
+     - Tile 158.3 ps and block 342.7 ps at SS, late with derates
        (``make lane-clock`` and ``make top-clock`` in ``closure_signoff``)
    * - Clock skew across the block
      - 100 ps
-     - Tile 15.9 ps and block 71.0 ps at SS (``closure_signoff``)
+     - Tile 15.9 ps and block 60.0 ps at SS (``closure_signoff``)
    * - Tile utilization
      - 52%
      - 50.3% placed and 51.7% routed (``make check-floorplan`` and sign-off
@@ -88,7 +89,7 @@ Targets
      - 26.0%, listed miss (``make check-floorplan`` in ``closure_signoff``)
    * - SLVT share, tile and top
      - at most 35% of cells
-     - Tile 4.8% and top 8.3%, both routed (``make check-vt`` in
+     - Tile 4.8% and top 2.0%, both routed (``make check-vt`` in
        ``closure_signoff``)
    * - Static IR drop
      - 3% per rail in total (1% tile, 2% top)
@@ -96,9 +97,9 @@ Targets
        sign-off (``closure_signoff``)
    * - Tile models against flat timing
      - within 10 ps on every path through a tile port
-     - Within 4.0 ps at SS and FF in mode ``func`` on the final top. In mode
-       ``shift`` the eight ``core_rst_sync_n`` pins read up to 12.9 ps, a
-       listed miss, and every other pin is within 4.0 ps (``make check-flat``
+     - Within 5.6 ps at SS and FF in mode ``func`` on the final top. In mode
+       ``shift`` the ``core_rst_sync_n`` pins read up to 12.9 ps, a
+       listed miss, and every other pin is within 5.6 ps (``make check-flat``
        in ``closure_signoff``)
    * - Fill-bus bits
      - leave on the layer and track on which they enter
@@ -106,13 +107,13 @@ Targets
        ``closure_signoff``)
    * - Placed cells
      - about 220,000
-     - 179,727 (8 x 17,538 tile cells and 39,423 top cells, routed, in
+     - 179,701 (8 x 17,538 tile cells and 39,397 top cells, routed, in
        ``closure_signoff``), short of the target
 
 Port budgets of the block are listed in the interface. The strip utilization
 misses its target for the reason given under `Strip utilization`_. Two of the
-project's own checks also miss their figures: the margin of the tile's
-``in_valid`` budget (see `Tile port budgets`_) and the views' timing of the
+project's own checks also miss their figures: the margins of four of the
+tile's port budgets (see `Tile port budgets`_) and the views' timing of the
 tile reset pin in mode ``shift`` (see `Tile timing views`_). All three misses
 are listed in ``signoff/pending``.
 
@@ -526,8 +527,8 @@ finding 11).
 Strip utilization
 -----------------
 
-The strip's utilization is 26.0% (5,433.9 um\ :sup:`2` of cells and
-1,872.6 um\ :sup:`2` of macros in 28,108.0 um\ :sup:`2`), against the
+The strip's utilization is 26.0% (5,427.5 um\ :sup:`2` of cells and
+1,872.6 um\ :sup:`2` of macros in 28,108.1 um\ :sup:`2`), against the
 specification's 54% (``make check-floorplan`` in ``closure_signoff``). It is
 a listed miss. Its cause is the SRAM height plus the band of routing above
 the macros, which the top's cell area cannot fill, and the strip was raised
@@ -625,7 +626,7 @@ Measured figures
      - ``top_trial_place``
    * - Top cells, routed
      -
-     - 39,423
+     - 39,397
      - ``closure_signoff``
    * - Strip height
      - 38 um
@@ -671,7 +672,7 @@ tile tree.
    * - Block port to tile clock pin (trunk)
      - 230 ps
      -
-     - 163.2 to 173.0 ps late at SS (``closure_signoff``)
+     - 163.0 to 171.6 ps late at SS (``closure_signoff``)
    * - Tile clock pin to tile registers
      - 300 ps
      - 350 ps
@@ -679,7 +680,7 @@ tile tree.
    * - Block port to any register
      - 530 ps
      - 595 ps
-     - 354.5 ps late with derates at SS, at the read clock of SRAM 0
+     - 342.7 ps late with derates at SS, at the read clock of SRAM 2
        (``closure_signoff``)
    * - Skew inside a tile
      -
@@ -688,11 +689,11 @@ tile tree.
    * - Skew across the block
      -
      - 100 ps
-     - 71.0 ps at SS without derates (``closure_signoff``)
+     - 60.0 ps at SS without derates (``closure_signoff``)
    * - Tile clock pins against each other
      - 20 ps
      -
-     - 9.8 ps at SS (``closure_signoff``)
+     - 8.6 ps at SS (``closure_signoff``)
 
 The tile's tree has 63 SLVT buffers and is built below the clock gate and on
 the ungated branch together, with a skew limit of 20 ps. Its figures come from
@@ -702,7 +703,7 @@ the ungated branch together, with a skew limit of 20 ps. Its figures come from
 with the routed tile in all eight instances.
 
 The top registers are balanced to the same arrival as the tile registers,
-about 530 ps in the plan and about 286 ps at SS as built, so the port budgets of
+about 530 ps in the plan and about 284 ps at SS as built, so the port budgets of
 the block and of the tiles count from one clock arrival. The interface states
 that arrival at each corner as the reference edge of the port budgets. The SRAM clocks hang on the register tree at the same
 arrival.
@@ -719,10 +720,10 @@ remainder of the 100 ps skew budget is left to the top registers.
 
 ``fabric_clk`` has a small separate tree at the control block, which sits
 near the centre of the south edge. Its registers are few (the AHB-Lite slave
-and the synchronizers of the core-domain signals). A chain of twelve buffers
+and the synchronizers of the core-domain signals). A chain of thirteen buffers
 ahead of the tree clocks them with the core-side control registers, as mode
-``shift`` needs (see `Scan`_). Its insertion is therefore 319.0 ps late with
-derates at SS, and its skew 7.9 ps without them (``make top-clock`` in
+``shift`` needs (see `Scan`_). Its insertion is therefore 338.3 ps late with
+derates at SS, and its skew 8.0 ps without them (``make top-clock`` in
 ``closure_signoff``).
 
 
@@ -920,10 +921,10 @@ analysis (``top_trial_place``).
      - 0.31% on VDD and 0.30% on VSS, against the 1.0% share
      - ``closure_signoff``
    * - Block power at TT on the workload
-     - 187.1 mW, the eight tiles and SRAMs included
+     - 186.6 mW, the eight tiles and SRAMs included
      - ``closure_signoff``
    * - Static IR drop, top
-     - 1.65% on VDD (11.5 mV at SRAM 0) and 1.93% on VSS (13.5 mV at SRAM 7),
+     - 1.64% on VDD (11.5 mV at SRAM 0) and 1.93% on VSS (13.5 mV at SRAM 7),
        against the 2.0% share
      - ``closure_signoff``
 
@@ -987,7 +988,7 @@ delay and slew that the tile alone gives.
      - 2.5 ps
      - ``flat_views``
    * - Final, extracted parasitics, propagated clock
-     - 4.0 ps in mode ``func``, 12.9 ps in mode ``shift`` (listed miss)
+     - 5.6 ps in mode ``func``, 12.9 ps in mode ``shift`` (listed miss)
      - ``closure_signoff``
 
 The two trial tops hold at SS and FF in both modes, with no pin over the
@@ -995,14 +996,15 @@ tolerance. Before the fix the views were up to 19.4 ps optimistic at SS. The
 TT view is scaled in the same way but not compared, since the check runs at
 SS and FF.
 
-On the final top, mode ``func`` is within 4.0 ps at SS and FF. In mode
-``shift`` the views give the eight tiles' ``core_rst_sync_n`` 12.9 ps (SS)
-and 11.6 ps (FF) more setup slack than flat timing, over the tolerance, and
-every other pin is within 4.0 ps. The path runs from the ``core_rst_n`` port
-through the test-mode bypass of the reset synchronizer, which the
-constraints bound with ``set_max_delay -ignore_clock_latency``. A view's
-setup arc contains the tile's own clock latency, which that exception cannot
-leave out inside the tile. The miss is listed in ``signoff/pending``.
+On the final top, mode ``func`` is within 5.6 ps at SS and FF. In mode
+``shift`` the views give the tiles' ``core_rst_sync_n`` up to 12.9 ps (SS,
+all eight tiles over the tolerance) and 11.4 ps (FF, lanes 5 to 7 over it)
+more setup slack than flat timing, and every other pin is within 5.6 ps.
+The path runs from the ``core_rst_n`` port through the test-mode bypass of
+the reset synchronizer, which the constraints bound with
+``set_max_delay -ignore_clock_latency``. A view's setup arc contains the
+tile's own clock latency, which that exception cannot leave out inside the
+tile. The miss is listed in ``signoff/pending``.
 
 
 Block views
@@ -1037,7 +1039,7 @@ setup, hold and both clock-to-output arcs at every port with a tolerance of
      - Worst difference at FF
    * - ``fma_pipe``
      - 1.2 ps (``scan_out[38]``)
-     - 0.6 ps (``scan_out[39]``)
+     - 0.6 ps (``scan_out[32]``)
    * - ``fma_lane``
      - 0.5 ps (``fill_out_data[219]``)
      - 0.3 ps (``scan_out[2]``)
@@ -1142,9 +1144,11 @@ at the port, which is the budget's margin over what the top needs, and
 requires at least 25 ps in each port group. The margin is needed because the
 top's flow times the tiles by their views, so it spends any slack that a
 tile leaves at a pin on its own part of the path. In ``closure_signoff``
-every group has 43.3 ps or more except ``in_valid``, with 22.1 ps at lane 7,
-a listed miss in ``signoff/pending``. The tile meets the budgets with setup
-+4.6 ps at sign-off (``closure_signoff``).
+four groups have less than 25 ps, a listed miss in ``signoff/pending``:
+``in_b`` 7.4 ps (lane 3), ``pp_data`` 7.9 ps (lane 1), ``in_valid`` 8.0 ps
+(lane 1) and ``in_a`` 10.4 ps (lane 3). Every other group has 54.6 ps or
+more. The tile meets the budgets with setup +4.6 ps at sign-off
+(``closure_signoff``).
 
 
 Sizing
@@ -1160,7 +1164,7 @@ for a top of T placed cells and n lanes of L placed cells each, against
    \quad\Longrightarrow\quad L < \frac{440{,}000 - 2T}{12}
 
 With the plan's top of 19,000 cells the threshold is about 33,500 placed cells
-per lane, and with the routed top of 39,423 cells about 30,100. The
+per lane, and with the routed top of 39,397 cells about 30,100. The
 threshold counts placed cells, so a synthesized count is scaled by the growth
 from synthesis to placement. The plan estimated that growth at 8%, and the
 trial lane measured 11.5%.
@@ -1188,12 +1192,12 @@ trial lane measured 11.5%.
      - 39,001
      - ``top_trial_place``
    * - Top, routed
-     - 39,423
+     - 39,397
      - ``closure_signoff``
 
 A routed lane of 17,538 cells is far below either threshold, so the design
-keeps 8 lanes. Eight lanes give 8 x 17,538 + 39,423 = 179,727 cells after
-routing, against about 109,600 with 4. The total falls short of the
+keeps 8 lanes. Eight lanes give 8 x 17,538 + 39,397 = 179,701 cells after
+routing, against about 109,500 with 4. The total falls short of the
 requirements' 220,000 by about 40,300 cells. No logic is added to reach a
 size, so this shortfall stands.
 
