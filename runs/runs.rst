@@ -150,3 +150,23 @@ the stage does not give.
      - -
      - -
      - 38,864
+   * - `closure_signoff <closure_signoff.rst>`_ (make signoff on a clean checkout, SIGNOFF PASS; hold at FF)
+     - fma_lane
+     - sign-off
+     - +4.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,538.3
+     - 17,538
+   * - `closure_signoff <closure_signoff.rst>`_ (SIGNOFF PASS; func setup at SS, hold at FF)
+     - fma_pipe
+     - sign-off
+     - +0.4
+     - 0
+     - +9.3
+     - 9
+     - 0
+     - 5,229.7
+     - 39,397
