@@ -105,13 +105,26 @@ set_output_delay {*}$fabric_chain -min 0 [get_ports {scan_out[40]}]
 set_input_delay {*}$core -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
-# asynchronous resets
-# Each reset is asserted asynchronously at its two-flop synchronizer, and released there
-# in its own domain, so the ports get a bound of one core period and no hold check.
+# resets
 set resets [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 943 -ignore_clock_latency -from $resets
-# an asynchronous assertion has no hold relation to either clock
-set_false_path -hold -from $resets
+if {$mode eq "func"} {
+    # Each reset is asserted asynchronously at its two-flop synchronizer, and released there
+    # in its own domain, so the ports get a bound of one core period and no hold check.
+    set_max_delay 943 -ignore_clock_latency -from $resets
+    # an asynchronous assertion has no hold relation to either clock
+    set_false_path -hold -from $resets
+} else {
+    # In shift mode test_mode passes each reset port past its synchronizer to the registers
+    # of its domain, and the tester drives it like the scan enable, in the cycle of the
+    # clocks' common source. So each port is an input of its own clock, with setup and hold
+    # at the registers and the tiles' ports and recovery and removal at the synchronizers,
+    # which the flow repairs as it does hold. A bound that leaves out clock latency would not
+    # do here: a tile's view holds its own clock latency inside the arc at its reset port.
+    set_input_delay {*}$core -max $scan_delay [get_ports core_rst_n]
+    set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$fabric -max $scan_delay [get_ports fabric_rst_n]
+    set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
+}
 
 # clock crossings
 # In functional mode the clocks are asynchronous. In shift mode the tester drives both from
