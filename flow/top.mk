@@ -8,6 +8,7 @@ TOP_SDC ?= constraints/fma_pipe.sdc
 LANE_LEF ?= $(BUILD)/fma_lane/views/fma_lane.lef
 LANE_LIB ?= $(BUILD)/fma_lane/views/fma_lane_ss.lib
 LANE_VIEWS ?= $(BUILD)/fma_lane/views/fma_lane
+LANE_BUDGET_VIEW ?= $(TOP_RESULTS)/budget/fma_lane_budget_ss.lib
 TOP_RTL = rtl/fma_pipe.sv $(sort $(wildcard rtl/pipe_*.sv rtl/b128_*.sv)) rtl/fma_b128.sv \
 	rtl/lbuf.sv rtl/lbuf_ram.sv rtl/cdc_sync.sv rtl/rst_sync.sv rtl/fma_lane.sv
 # The view procs and the mode constraints serve the hand-off alone, so the layout stages
@@ -16,10 +17,11 @@ TOP_RTL = rtl/fma_pipe.sv $(sort $(wildcard rtl/pipe_*.sv rtl/b128_*.sv)) rtl/fm
 TOP_COMMON := $(filter-out flow/common/views.tcl flow/common/mode_sdc.tcl,$(wildcard flow/common/*.tcl)) flow/top/read.tcl flow/top/config.mk \
 	$(TOP_SDC)
 
-export TOP_RESULTS TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB LANE_VIEWS THREADS
+export TOP_RESULTS TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB LANE_VIEWS LANE_BUDGET_VIEW THREADS
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-shift top-final top-images top-picture
+.PHONY: top-synth top-budget-view top-floorplan top-place top-cts top-groute top-route top-eco top-shift top-final top-images top-picture
 top-synth: $(TOP_NETLIST)
+top-budget-view: $(LANE_BUDGET_VIEW)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
@@ -49,8 +51,23 @@ $(TOP_RESULTS)/stamps/floorplan: $(filter-out $(LANE_LEF),$(TOP_FLOORPLAN_INPUTS
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/stamps/floorplan
 	$(call layout,flow/top/floorplan.tcl,$(TOP_RESULTS)/logs/2_floorplan.log)
 
+# the tile's SS view for the repairs, moved to the port budgets less their margin
+TOP_BUDGET_VIEW_INPUTS = $(LANE_VIEWS)_ss.lib $(BUILD)/fma_lane/final.v $(BUILD)/fma_lane/final.spef \
+	constraints/fma_lane.sdc flow/common/kit.tcl flow/common/views.tcl flow/top/budget_view.tcl \
+	flow/top/config.mk
+
+$(TOP_RESULTS)/stamps/budget_view: $(TOP_BUDGET_VIEW_INPUTS) FORCE
+	$(call stamp,$@,$(TOP_BUDGET_VIEW_INPUTS))
+
+$(LANE_BUDGET_VIEW): export BUDGET_LANE_NETLIST = $(BUILD)/fma_lane/final.v
+$(LANE_BUDGET_VIEW): export BUDGET_LANE_SPEF = $(BUILD)/fma_lane/final.spef
+$(LANE_BUDGET_VIEW): $(TOP_RESULTS)/stamps/budget_view
+	@mkdir -p $(dir $@)
+	$(call layout,flow/top/budget_view.tcl,$(TOP_RESULTS)/logs/budget_view.log)
+
 # placement, scan stitching and electrical repair
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_COMMON) flow/top/place.tcl $(LANE_LIB)
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_COMMON) flow/top/place.tcl $(LANE_LIB) \
+	$(LANE_BUDGET_VIEW)
 
 $(TOP_RESULTS)/stamps/place: $(TOP_PLACE_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_PLACE_INPUTS))
@@ -60,7 +77,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/stamps/place
 
 # clock trunk and trees, port budgets from the tree, repair at SS and FF
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/cts.tcl \
-	$(LANE_VIEWS)_ss.lib $(LANE_VIEWS)_ff.lib $(LAYOUT_HOOKS)
+	$(LANE_VIEWS)_ss.lib $(LANE_VIEWS)_ff.lib $(LANE_BUDGET_VIEW) $(LAYOUT_HOOKS)
 
 $(TOP_RESULTS)/stamps/cts: $(TOP_CTS_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_CTS_INPUTS))
@@ -70,7 +87,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/stamps/cts
 
 # global route and repair on its wires
 TOP_GROUTE_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/groute.tcl \
-	$(LANE_VIEWS)_ss.lib $(LANE_VIEWS)_ff.lib $(LAYOUT_HOOKS)
+	$(LANE_VIEWS)_ss.lib $(LANE_VIEWS)_ff.lib $(LANE_BUDGET_VIEW) $(LAYOUT_HOOKS)
 
 $(TOP_RESULTS)/stamps/groute: $(TOP_GROUTE_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_GROUTE_INPUTS))
@@ -80,7 +97,7 @@ $(TOP_RESULTS)/5_groute.odb: $(TOP_RESULTS)/stamps/groute
 
 # detailed route
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_groute.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/route.tcl \
-	$(LAYOUT_HOOKS)
+	$(LANE_VIEWS)_ff.lib $(LANE_BUDGET_VIEW) $(LAYOUT_HOOKS)
 
 $(TOP_RESULTS)/stamps/route: $(TOP_ROUTE_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_ROUTE_INPUTS))
@@ -90,7 +107,7 @@ $(TOP_RESULTS)/6_route.odb: $(TOP_RESULTS)/stamps/route
 
 # repair on extracted wires of the routed database, then fill
 TOP_ECO_INPUTS = $(TOP_RESULTS)/6_route.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/eco.tcl \
-	$(LAYOUT_HOOKS)
+	$(LANE_VIEWS)_ff.lib $(LANE_BUDGET_VIEW) $(LAYOUT_HOOKS)
 
 $(TOP_RESULTS)/stamps/eco: $(TOP_ECO_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_ECO_INPUTS))
@@ -100,7 +117,7 @@ $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/stamps/eco
 
 # repair in mode shift on the routed database, then fill
 TOP_SHIFT_INPUTS = $(TOP_RESULTS)/7_eco.odb $(TOP_COMMON) flow/lane/corners.tcl flow/top/shift.tcl \
-	$(LAYOUT_HOOKS)
+	$(LANE_VIEWS)_ff.lib $(LANE_BUDGET_VIEW) $(LAYOUT_HOOKS)
 
 $(TOP_RESULTS)/stamps/shift: $(TOP_SHIFT_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_SHIFT_INPUTS))

@@ -159,3 +159,63 @@ proc label_view {view generator {comment ""}} {
     puts -nonewline $file $text
     close $file
 }
+
+proc shift_values {line delta} {
+    set result ""
+    set start 0
+    while {[regexp -indices -start $start {"([^"]*)"} $line -> numbers]} {
+        lassign $numbers first last
+        set values [lmap value [split [string range $line $first $last] ,] {format %.2f [expr {$value + $delta}]}]
+        append result [string range $line $start [expr {$first - 1}]] [join $values ,]
+        set start [expr {$last + 1}]
+    }
+    return $result[string range $line $start end]
+}
+
+# Copies a view with the setup arcs of each input in the dict and the late clock-to-output
+# arcs (those without an sdf_cond) of each output in it moved by that port's value plus the
+# margin. Hold arcs, early arcs, slews and the clock tree path arcs are kept. Every port of
+# the dict must have its arc. Returns the numbers of inputs and outputs moved.
+proc shift_port_arcs {source target deltas margin} {
+    set file [open $source]
+    set text [split [string trimright [read $file] "\n"] "\n"]
+    close $file
+    set pin ""
+    set type ""
+    set early 0
+    set delta ""
+    set moved {}
+    set lines {}
+    foreach line $text {
+        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+            set type ""
+            set early 0
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> name]} {
+            set type $name
+        } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+            set early 1
+        } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\(} $line -> table]
+                  && [dict exists $deltas $pin]
+                  && (($type eq "setup_rising" && [string match *_constraint $table])
+                      || ($type eq "rising_edge" && !$early && [string match cell_* $table]))} {
+            set delta [expr {[dict get $deltas $pin] + $margin}]
+            dict set moved $pin $type
+        } elseif {$delta ne "" && [regexp {^\s*\}} $line]} {
+            set delta ""
+        } elseif {$delta ne ""} {
+            set line [shift_values $line $delta]
+        }
+        lappend lines $line
+    }
+    set missing [lmap pin [dict keys $deltas] {expr {[dict exists $moved $pin] ? [continue] : $pin}}]
+    if {[llength $missing]} {
+        error "views: no setup or late clock-to-output arc in $source for [llength $missing] ports: [lrange $missing 0 5]"
+    }
+    set file [open $target w]
+    puts $file [join $lines "\n"]
+    close $file
+    set inputs [llength [lsearch -all [dict values $moved] setup_rising]]
+    return [list $inputs [expr {[dict size $moved] - $inputs}]]
+}

@@ -24,6 +24,12 @@ export TOP_MESH_WIDTH_UM = 2.0
 # placement
 export TOP_PLACE_DENSITY = 0.6
 
+# tile port budgets
+# The repairs read the tiles at SS from a view that puts each tile port at its budget less
+# this margin: the specification's 25 ps, and 5 ps for the shift-mode hold buffers and the
+# fill that follow the last setup repair.
+export TOP_TILE_BUDGET_MARGIN_PS = 30
+
 # clock tree and repair
 # Hold is repaired to 5 ps. Each input port needs about 50 ps of delay at FF, so a larger
 # margin costs a delay cell on most of the 2,400 inputs.

@@ -5,7 +5,7 @@ source flow/top/read.tcl
 source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 
-read_top_corners {SS FF}
+read_top_corners {SS FF} 1
 read_db $::env(TOP_RESULTS)/3_place.odb
 strict_read_sdc $::env(TOP_SDC)
 top_wire_rc

@@ -5,7 +5,7 @@ source flow/top/read.tcl
 source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 
-read_top_corners {SS FF}
+read_top_corners {SS FF} 1
 read_db $::env(TOP_RESULTS)/6_route.odb
 strict_read_sdc $::env(TOP_SDC)
 set ::clock_tree_built 1

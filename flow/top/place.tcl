@@ -3,7 +3,7 @@ source flow/common/reports.tcl
 source flow/common/checks.tcl
 set_thread_count $::env(THREADS)
 source flow/top/read.tcl
-read_top_liberty
+read_top_liberty 1
 
 read_db $::env(TOP_RESULTS)/2_floorplan.odb
 strict_read_sdc $::env(TOP_SDC)

@@ -7,11 +7,18 @@ proc read_top_lef {} {
   read_lef $::env(LANE_LEF)
 }
 
-proc read_top_liberty {} {
+# With budgets set, the tiles are read at SS from the budget view (flow/top/budget_view.tcl),
+# which holds the top's repairs to the tile port budgets less their margin. Stages that
+# report or write views read the tile's own view.
+proc tile_ss_view {budgets} {
+  return [expr {$budgets ? $::env(LANE_BUDGET_VIEW) : $::env(LANE_LIB)}]
+}
+
+proc read_top_liberty {{budgets 0}} {
   global kit_dir
   read_kit_liberty SS
   read_liberty $kit_dir/lib/NLDM/fakeregfile_64x64.lib
-  read_liberty $::env(LANE_LIB)
+  read_liberty [tile_ss_view $budgets]
 }
 
 # The kit gives M8 and M9 no resistance, which stops any drop analysis of the mesh, so they
@@ -25,13 +32,17 @@ proc top_wire_rc {} {
 # Setup and hold corners in one session, so that every repair sees both. The load-buffer
 # macro has a typical view only, which stands in at every corner under its 10% derates.
 # corners are SS, TT or FF
-proc read_top_corners {corners} {
+proc read_top_corners {corners {budgets 0}} {
   global kit_dir
   read_kit_corners $corners
   foreach corner $corners {
     set name [string tolower $corner]
     read_liberty -corner $name $kit_dir/lib/NLDM/fakeregfile_64x64.lib
-    read_liberty -corner $name $::env(LANE_VIEWS)_$name.lib
+    if {$name eq "ss"} {
+      read_liberty -corner $name [tile_ss_view $budgets]
+    } else {
+      read_liberty -corner $name $::env(LANE_VIEWS)_$name.lib
+    }
   }
 }
 

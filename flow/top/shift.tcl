@@ -10,7 +10,7 @@ set_thread_count $::env(THREADS)
 # apart. Here the constraints of mode shift free the scan enable and time the clocks
 # together, so that the enable's tree, its paths and the paths between the clocks get limit
 # and hold repair in the mode in which they switch.
-read_top_corners {SS FF}
+read_top_corners {SS FF} 1
 read_db $::env(TOP_RESULTS)/7_eco.odb
 set ::env(SIGNOFF_MODE) shift
 strict_read_sdc $::env(TOP_SDC)
