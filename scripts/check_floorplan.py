@@ -488,6 +488,15 @@ def check_top(report, targets, top_def, lefs, settings, pin_table):
                   abs(utilization - target) <= tolerance)
     print(f"{'':42s} strip {um(block, die.dx()):.3f} x {um(block, strip_top - die.yMin()):.3f} um, "
           f"cells {cell_area:.1f} um2, macros {sram_area:.1f} um2")
+    # The bound of that figure while the macros set the strip's height: the same cells and
+    # macros in a strip only as tall as the tallest macro, with no band for the buses.
+    macro_height = max((um(block, s.getMaster().getHeight()) for s in srams), default=0.0)
+    if macro_height > 0:
+        bound = 100 * (cell_area + sram_area) / (um(block, die.dx()) * macro_height)
+        print(f"{'':42s} strip_utilization_one_macro_high_pct {bound:.1f} "
+              f"(strip {macro_height:.3f} um high, no routing band; not judged)")
+    else:
+        print(f"{'':42s} strip_utilization_one_macro_high_pct could not be computed: no macro")
 
     # pin sides and columns
     off_side = []

@@ -23,6 +23,7 @@ check-floorplan: $(BUILD)/fma_lane/place.odb $(BUILD)/fma_lane/views/fma_lane_ss
 		--top-def $(BUILD)/fma_pipe/3_place.def --top-settings flow/top/config.mk \
 		--top-pins views/fma_pipe/fma_pipe_pins.csv \
 		> $(BUILD)/checks/floorplan.txt 2>&1 || { grep -v '^\[INFO' $(BUILD)/checks/floorplan.txt; exit 1; }
+	@grep -o 'strip_utilization_one_macro_high_pct .*' $(BUILD)/checks/floorplan.txt || { echo 'floorplan: no strip bound in the report'; exit 1; }
 	@sed -n '/^listed miss/,$$p' $(BUILD)/checks/floorplan.txt
 
 # the same check on a bad input, which it must fail for the planted faults alone

@@ -48,5 +48,25 @@ step handoff make handoff
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+
+# listed misses
+# A target that signoff/pending lists is missed even where every step passes (the strip's
+# utilization is printed inside a passing floorplan check), so the summary names each one
+# and ends on their count.
+if [ ! -f signoff/pending ]; then
+    echo "listed misses: could not read signoff/pending"
+    failed=$((failed + 1))
+    listed=unknown
+else
+    listed=0
+    while read -r name reason; do
+        case $name in ''|'#'*) continue ;; esac
+        echo "listed miss: $name: $reason"
+        listed=$((listed + 1))
+    done < signoff/pending
+fi
+echo "$passed passed, $failed failed, $listed listed misses (signoff/pending)"
+if [ "$listed" != 0 ]; then
+    echo "not every target is met: see the listed misses above"
+fi
 [ "$failed" -eq 0 ]
