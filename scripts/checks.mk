@@ -318,3 +318,21 @@ check-lef-bad: $(BUILD)/fma_pipe/views/fma_pipe.lef
 		grep -q "^fma_pipe.$$key .*: MISS" $(BUILD)/checks/lef/bad.txt || { echo "lef check let $$key pass"; exit 1; }; \
 	done
 	@echo "lef check failed its bad input"
+
+# the routed top's five worst setup paths at SS and its worst hold path at FF in mode func,
+# with logic depth, wire share and place on the floorplan (a report, not a check)
+PATHS := $(BUILD)/checks/paths
+.PHONY: report-paths
+report-paths: $(PATHS)/setup_ss.txt $(PATHS)/hold_ff.txt
+	@cat $^
+
+$(PATHS)/setup_ss.txt: export PATHS_COUNT = 5
+$(PATHS)/setup_ss.txt: export PATHS_CORNER = SS
+$(PATHS)/setup_ss.txt: export PATHS_CHECK = max
+$(PATHS)/hold_ff.txt: export PATHS_COUNT = 1
+$(PATHS)/hold_ff.txt: export PATHS_CORNER = FF
+$(PATHS)/hold_ff.txt: export PATHS_CHECK = min
+$(PATHS)/%.txt: export PATHS_TABLE = $@
+$(PATHS)/%.txt: FORCE
+	@mkdir -p $(PATHS)
+	$(call layout,scripts/worst_paths.tcl,$(PATHS)/$*.log)

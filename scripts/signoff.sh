@@ -42,6 +42,9 @@ step lane-clock-bad make lane-clock-bad
 step top-clock make top-clock
 step top-clock-bad make top-clock-bad
 
+# the top's worst paths, for the run's record
+step report-paths make report-paths
+
 # hand-off views
 step handoff make handoff
 
