@@ -80,9 +80,8 @@ foreach path [lrange $paths 0 [expr {$count - 1}]] {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     set slack [get_property $path slack]
-    # Arcs between the start and the end: a step onto an instance's input is wire, any
-    # other step is a cell. The launch register's clock-to-output is a cell arc but no
-    # logic level.
+    # Arcs from the start's output (a register's output or an input port) to the end: a
+    # step onto an instance's input is wire, any other step is a cell, one logic level.
     set wire 0.0
     set cells 0.0
     set depth 0
@@ -104,13 +103,19 @@ foreach path [lrange $paths 0 [expr {$count - 1}]] {
         }
         set previous [list $pin $arrival]
     }
-    set launch_is_register [expr {![get_property $start is_port]}]
-    set logic [expr {$launch_is_register ? $depth - 1 : $depth}]
+    # clock latencies of the launch and the capture edge, from the timer's own report
+    set path_check [expr {$check eq "max" ? "max" : "min"}]
+    with_output_to_variable text [list report_checks -path_delay $path_check -through [get_property $start full_name] \
+        -to $end -format full]
+    set latencies [regexp -all -inline {([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $text]
+    set launch_latency [expr {[llength $latencies] >= 2 ? [lindex $latencies 1] : "none"}]
+    set capture_latency [expr {[llength $latencies] >= 4 ? [lindex $latencies 3] : "none"}]
+    set logic $depth
     set total [expr {$wire + $cells}]
     set share [expr {$total > 0 ? 100.0 * $wire / $total : 0.0}]
-    puts $out [format "slack %.1f ps | from %s (%s) | to %s (%s) | logic depth %d | data path %.1f ps, wire %.1f ps (%.0f%%)" \
+    puts $out [format "slack %.1f ps | from %s (%s) | to %s (%s) | logic depth %d | from the start's output %.1f ps, wire %.1f ps (%.0f%%) | clock latency launch %s ps, capture %s ps" \
         $slack [get_full_name $start] [place_of $start] [get_full_name $end] [place_of $end] \
-        $logic $total $wire $share]
+        $logic $total $wire $share $launch_latency $capture_latency]
     incr written
 }
 close $out
