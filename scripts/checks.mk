@@ -228,9 +228,11 @@ $(BUDGETS)/%.txt: FORCE
 check-budgets: $(BUDGETS)/tile.txt $(BUDGETS)/top.txt
 	@tclsh scripts/check_budgets.tcl $(BUDGET_MARGIN_PS) $^
 
-# the tile's slacks raised by 40 ps, as if every budget were 40 ps tighter, which must miss
+# the tile's slacks raised by 300 ps, as if every budget were 300 ps tighter, which must
+# miss; with the top held to the budgets the margins reach about 300 ps, so a smaller
+# step would leave every group passing
 check-budgets-bad: $(BUDGETS)/tile.txt $(BUDGETS)/top.txt
-	@awk '{ $$3 += 40; print }' $(BUDGETS)/tile.txt > $(BUDGETS)/tile_bad.txt
+	@awk '{ $$3 += 300; print }' $(BUDGETS)/tile.txt > $(BUDGETS)/tile_bad.txt
 	@if tclsh scripts/check_budgets.tcl $(BUDGET_MARGIN_PS) $(BUDGETS)/tile_bad.txt $(BUDGETS)/top.txt \
 		> $(BUDGETS)/bad.txt; then cat $(BUDGETS)/bad.txt; echo "budget check passed its bad input"; exit 1; fi
 	@cat $(BUDGETS)/bad.txt
