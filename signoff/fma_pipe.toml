@@ -283,6 +283,18 @@ name = "scan_en"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
+# In mode shift test_mode passes each reset port past its synchronizer, and the tester
+# drives it in step with the test clock, with the scan enable's budget.
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "core_ready"
 modes = ["func", "shift"]
