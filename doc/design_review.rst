@@ -146,24 +146,23 @@ results are kept in ``runs/`` and in the sign-off reports.
        ``out_flags`` of lanes 6 and 7 took 498 ps to the sticky flags against
        450 ps. Later, ``pp_data`` needed up to 748.5 ps against its 750 ps.
      - medium
-     - Still open, held by a check for every port. Each
-       ``pp_data`` bit now leaves its QN-only register through a port
-       inverter of its own, sized for the 15 fF run to the back end, in
-       place of a shared inverter, rebuffers and a port buffer, and its
-       budget is 775 ps. The controls' budget is 550 ps, the results' 660 ps
-       and the fill-bus inputs' 670 ps, where the tile had 60 to 140 ps to
-       spare. ``make check-budgets`` measures, for every tile pin of the
-       routed top at SS, the top's slack through the pin less the tile's own
-       slack at the port, which is the budget's margin over what the top
-       needs, and holds it to 25 ps. The top's flow times the tiles by their
-       real views, so it leaves any slack that a tile gives to its own paths,
-       and its share of a tile-pin path moves from one layout to the next by
-       up to 80 ps. On the final layout four groups stay under 25 ps:
-       ``in_b`` 7.4 ps, ``pp_data`` 7.9 ps, ``in_valid`` 8.0 ps and ``in_a``
-       10.4 ps, a listed miss. Closing it needs the top's repair to time the
-       tile pins against the budgets, for example with views that carry the
-       budgets in place of the tile's own timing.
-     - ``make check-budgets`` and its bad input (``closure_signoff``).
+     - Fixed. Each ``pp_data`` bit leaves its QN-only register through a
+       port inverter of its own, sized for the 15 fF run to the back end, and
+       its budget is 775 ps; the controls' budget is 550 ps, the results'
+       660 ps and the fill-bus inputs' 670 ps. ``make check-budgets``
+       measures, for every tile pin of the routed top at SS, the top's slack
+       through the pin less the tile's own slack at the port, which is the
+       budget's margin over what the top needs, and holds it to 25 ps. Timed
+       by the tiles' real views, the top's repairs had spent whatever slack a
+       tile left at a port, so four groups stayed at 7.4 to 10.4 ps in
+       ``closure_signoff``. The top's repairs now read the tiles at SS from a
+       budget view: the tile's own view with each port's setup arc or late
+       clock-to-output arc moved by the tile's slack at that port plus 30 ps
+       (25 ps and 5 ps for the stages after the last setup repair), so a
+       path through a tile pin meets the clock there only with the margin
+       inside the budget. The worst group is now ``pp_data`` at 76.3 ps
+       (before and after in the run record).
+     - ``make check-budgets`` and its bad input (``release_1_1_signoff``).
    * - 11
      - Block outline not fixed
      - The tile's die is computed from its synthesized area, so the same RTL
@@ -344,10 +343,64 @@ results are kept in ``runs/`` and in the sign-off reports.
        the routed top's SLVT share from the SLVT check, which now reads the
        routed top.
      - README, targets table (``closure_signoff``).
+   * - 22
+     - Views against flat timing at the reset pins in mode ``shift``
+     - In mode ``shift`` the constraints bounded the reset ports with
+       ``set_max_delay -ignore_clock_latency``. Through the test-mode bypass
+       that path reaches the tiles' ``core_rst_sync_n``, and the views read
+       up to 12.9 ps (SS, 8 pins) and 11.4 ps (FF, 3 pins) more slack there
+       than flat timing, against 10 ps, since a view's arc holds the tile's
+       own clock latency, which the exception leaves out only in flat
+       timing.
+     - medium
+     - Fixed in the constraints. In mode ``shift`` each reset port is an
+       input of its own clock at the scan budget (2.0 ns late, 0 early), with
+       setup and hold at the registers and the tile ports and recovery and
+       removal at the synchronizers, a form that flat timing and the views
+       both hold. The hold misses that this brings into the other domain's
+       reset synchronizer (-130.5 ps at SS before repair) and any removal
+       miss are repaired by the top's shift-mode stage; mode ``func`` keeps
+       the bound. The check's tolerance and pins are unchanged.
+     - ``make check-flat`` in both modes at SS and FF and sign-off's slack
+       check in mode ``shift`` (``release_1_1_signoff``).
+   * - 23
+     - Block setup margin without its paths
+     - The closure record gave the block's setup slack at SS (+0.4 ps) but
+       not the paths behind it, so nothing showed where the margin went or
+       why an earlier layout had met setup by 45.5 ps.
+     - low
+     - Fixed. ``make report-paths``, run by ``make signoff``, writes the
+       routed top's five worst setup paths at SS and its worst hold path at
+       FF with start, end, logic depth, wire share, clock latencies and
+       place on the floorplan; the run record compares them with the
+       release 1.0 layout.
+     - Run record of ``release_1_1_signoff``.
+   * - 24
+     - A listed miss inside a passing check
+     - The strip's utilization miss was printed inside a passing ``make
+       check-floorplan``, so the last lines of ``make signoff`` read as all
+       passing while a target was missed, and the pending row gave no bound.
+     - low
+     - Fixed. ``make signoff`` ends with every row of ``signoff/pending``
+       and their count, and the floorplan check prints the utilization that
+       the same cells and macros would reach in a strip only one macro high,
+       which the pending row and the specification quote.
+     - ``make signoff`` summary (``release_1_1_signoff``).
+   * - 25
+     - Release record
+     - The README showed the layout picture of an earlier run
+       (``frozen_top_final.png``) beside the closure verdict, and named no
+       release.
+     - low
+     - Fixed. The README has a release table and the sign-off statement in
+       the specification's terms, with the picture of the run that gave it.
+     - README (``release_1_1_signoff``).
 
 Findings 9 to 14 come from a review of the floorplan as built after the trial
 placement, against the same requirements. Later changes to the architecture
 are reviewed in the same way, and their findings are added to this table.
 Findings 15 to 18 come from a second review of the plan, each checked by the
 directed test, bench run or check named in its row. Findings 19 to 21 come
-from a review of the landed design after both levels had passed sign-off.
+from a review of the landed design after both levels had passed sign-off,
+and findings 22 to 25 from a review of release 1.0 against the specification's
+definition of signed off.

@@ -13,7 +13,7 @@ port behaviour are given in the Mantid-FMA pipe interface and are not
 repeated here.
 
 Both levels were built and run through sign-off in the run
-``closure_signoff`` of the run table (``runs/runs.rst``), on the frozen RTL
+``release_1_1_signoff`` of the run table (``runs/runs.rst``), on the frozen RTL
 with one later change, the reset synchronizer's test-mode bypass as a placed
 cell, and both passed. Every
 measured figure in this document stands in the tables under `Measured
@@ -196,7 +196,7 @@ Reference edge of the port budgets
 The port budgets count from a reference edge, which follows the edge at the
 clock port by the mean arrival at the block's port registers (Mantid-FMA pipe
 interface, section "Port timing"). The latencies are those that sign-off gave
-in ``closure_signoff``, kept in ``constraints/port_clock_latency.csv``, which
+in ``release_1_1_signoff``, kept in ``constraints/port_clock_latency.csv``, which
 ``make top-clock`` reads. The constraints count from the port register
 nearest the mean, which is the same point.
 
@@ -263,9 +263,11 @@ and no output changes before it.
 
 The block was timed with a ``BUFx4_ASAP7_75t_R`` driving each input and
 5 fF on each output. A weaker driver or a larger load comes out of the
-neighbour's own budget. The reset ports are asynchronous, so the chip needs
-no timing relation between a reset and either clock beyond the pulse widths
-of the interface. The block bounds its own paths from them to 943 ps.
+neighbour's own budget. In functional operation the reset ports are
+asynchronous, so the chip needs no timing relation between a reset and either
+clock beyond the pulse widths of the interface. The block bounds its own paths
+from them to 943 ps. In mode ``shift`` each reset port is a synchronous input
+of its own clock with the tester's budget of 2.0 ns (see `Scan and test`_).
 
 
 Resets
@@ -342,7 +344,10 @@ stuck-at capture cycle, and it opens the lane clock gates. Its paths from
 the port to every scan flop's select and every clock gate's test enable, in
 the tiles too, are timed in that mode. ``test_mode`` bypasses the reset
 synchronizers, so the reset ports act on the registers at the next clock
-edge.
+edge. In that mode ``core_rst_n`` is timed against ``core_clk`` and
+``fabric_rst_n`` against ``fabric_clk``, each with 2.0 ns late and 0 early
+from the clock's reference latency, like ``scan_en``: a tester changes a
+reset only in step with the test clock while ``test_mode`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -418,13 +423,13 @@ Known limits of the views:
   mode's timing, and the clock-to-output arcs are scaled to the derated
   arrival of each output.
 * DRC ran with the kit's deck, and LVS traced the layout without device
-  extraction, which the kit does not provide (``closure_signoff``).
+  extraction, which the kit does not provide (``release_1_1_signoff``).
 
 
 Measured figures
 ================
 
-All figures below come from ``closure_signoff``, the clean run of
+All figures below come from ``release_1_1_signoff``, the clean run of
 ``make signoff`` of both levels, unless the table names another run. Timing
 is with the 5% derates and the extracted layout.
 
@@ -439,45 +444,45 @@ is with the 5% derates and the extracted layout.
      - Limit
    * - ``core_clk`` insertion, block port to the latest register, with
        derates
-     - 342.7 ps
-     - 262.1 ps
-     - 219.0 ps
+     - 338.0 ps
+     - 258.2 ps
+     - 215.5 ps
      - 595 ps
    * - ``core_clk`` skew across the block, without derates
-     - 60.0 ps
-     - 47.6 ps
-     - 40.2 ps
+     - 55.6 ps
+     - 43.9 ps
+     - 36.9 ps
      - 100 ps
    * - Spread of the eight tile clock pins
-     - 8.6 ps
-     - 8.1 ps
-     - 7.5 ps
+     - 7.3 ps
+     - 6.6 ps
+     - 6.1 ps
      -
    * - Insertion inside a tile, from its clock pin, with derates
      - 158.3 ps
      - 115.3 ps
      - 94.6 ps
      - 350 ps
-   * - ``fabric_clk`` insertion with derates, including the chain of thirteen
+   * - ``fabric_clk`` insertion with derates, including the chain of twelve
        buffers, and skew without derates
-     - 338.3 and 8.0 ps
-     - 259.1 and 5.6 ps
-     - 215.2 and 4.5 ps
+     - 319.6 and 7.8 ps
+     - 244.4 and 5.4 ps
+     - 202.9 and 4.3 ps
      -
    * - Worst setup slack in mode ``func``, block and tile
-     - +0.4 and +4.6 ps
-     - +138.0 and +55.5 ps
-     - +211.7 and +74.5 ps
+     - +40.5 and +4.6 ps
+     - +166.5 and +55.5 ps
+     - +230.2 and +74.5 ps
      - 0
    * - Worst hold slack in mode ``func``, block and tile
-     - +28.7 and +23.1 ps
-     - +18.2 and +15.3 ps
-     - +9.3 and +6.2 ps
+     - +33.8 and +23.1 ps
+     - +18.5 and +15.3 ps
+     - +7.8 and +6.2 ps
      - 0
    * - Worst setup slack in mode ``shift``, block and tile
-     - +326.8 and +2,105.7 ps
-     - +516.6 and +2,321.3 ps
-     - +628.3 and +2,440.6 ps
+     - +1,112.7 and +2,105.7 ps
+     - +1,686.2 and +2,321.3 ps
+     - +2,016.6 and +2,440.6 ps
      - 0
 
 .. list-table:: Other figures
@@ -488,48 +493,42 @@ is with the 5% derates and the extracted layout.
      - Value
      - Run
    * - Static drop in the top grid, VDD and VSS
-     - 1.64% (11.5 mV at SRAM 0) and 1.93% (13.5 mV at SRAM 7), against
+     - 1.64% (11.5 mV at SRAM 0) and 1.94% (13.6 mV at SRAM 7), against
        2.0%
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Static drop inside a tile, VDD and VSS
      - 0.31% and 0.30%, against 1.0%
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Power at TT on the testbench's workload run
-     - 186.6 mW for the block, with 10.34 mW for each tile and about 8.9 mW
+     - 186.9 mW for the block, with 10.34 mW for each tile and about 8.9 mW
        for each SRAM (5.9 mW from its typical view and the 3 mW taken for
        the drop analysis), an estimate
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Clock slew at TT, block
-     - 55.9 ps, against 60 ps
-     - ``closure_signoff``
+     - 48.4 ps, against 60 ps
+     - ``release_1_1_signoff``
    * - Port registers from their mean arrival at SS, block
-     - 11.5 ps, against the 30 ps tolerance
-     - ``closure_signoff``
-   * - Tile views against flat timing, SS and FF, mode ``func``
-     - within 5.6 ps on every path through a tile port, against 10 ps
-     - ``closure_signoff`` (final top)
-   * - Tile views against flat timing, SS and FF, mode ``shift``
-     - up to 12.9 ps (SS) and 11.4 ps (FF) at the tiles'
-       ``core_rst_sync_n``, against 10 ps, a listed miss, and within 5.6 ps
-       at every other pin
-     - ``closure_signoff`` (final top)
+     - 12.8 ps, against the 30 ps tolerance
+     - ``release_1_1_signoff``
+   * - Tile views against flat timing, SS and FF, both modes
+     - within 4.7 ps on every path through a tile port, against 10 ps
+     - ``release_1_1_signoff`` (final top)
    * - Tile port budgets over the top's need at SS
-     - ``in_b`` 7.4 ps, ``pp_data`` 7.9 ps, ``in_valid`` 8.0 ps and
-       ``in_a`` 10.4 ps, against 25 ps, a listed miss, and 54.6 ps or more
-       for every other port group
-     - ``closure_signoff``
+     - 76.3 ps or more in every port group (``pp_data``, lane 1), against
+       25 ps
+     - ``release_1_1_signoff``
    * - Flops per chain, tile chains
      - 543 or 544
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Flops per chain, top core chains
      - 811 or 812
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Flops in the top fabric chain
      - 73
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Placed cells after routing, without taps and fill
-     - 179,701 (8 x 17,538 in the tiles and 39,397 in the top)
-     - ``closure_signoff``
+     - 179,099 (8 x 17,538 in the tiles and 38,795 in the top)
+     - ``release_1_1_signoff``
 
 
 Open items
@@ -546,34 +545,21 @@ The current state is kept in the run table and in ``signoff/pending``.
      - State
      - Reference
    * - Strip utilization
-     - 26.0% against the specification's 54%, a listed miss of the floorplan
+     - 25.9% against the specification's 54%, a listed miss of the floorplan
        check in ``signoff/pending``. The SRAM height and the routing above
-       the SRAMs set the strip's height.
+       the SRAMs set the strip's height; a strip one macro high would still
+       be only 42.7% full.
      - Specification, section "Strip utilization"
-   * - Tile port budget margin
-     - Four port groups have less than 25 ps of margin over what the routed
-       top needs at SS: ``in_b`` 7.4 ps (lane 3), ``pp_data`` 7.9 ps
-       (lane 1), ``in_valid`` 8.0 ps (lane 1) and ``in_a`` 10.4 ps (lane 3),
-       a listed miss of the budget check in ``signoff/pending``. The tile and
-       the block both meet timing at sign-off, the block by 0.4 ps at SS.
-     - Specification, section "Tile port budgets", and design review,
-       finding 10
-   * - Tile views in mode ``shift``
-     - At the tiles' ``core_rst_sync_n`` the views read up to 12.9 ps (SS)
-       and 11.4 ps (FF) more setup slack than flat timing, against 10 ps, a
-       listed miss of the flat timing check in ``signoff/pending``. The path
-       is the reset port's bounded path through the test-mode bypass.
-     - Specification, section "Tile timing views"
    * - Placed cells
-     - 179,701 against the requirements' 220,000. No logic is added to reach
+     - 179,099 against the requirements' 220,000. No logic is added to reach
        a size.
      - Specification, section "Sizing"
    * - SRAM figures
      - Timing through the SRAMs and drop at their pins rest on a typical
        view and on 3 mW per SRAM, and are estimates. The top's VSS drop
-       leaves 0.5 mV of its 2.0% share at SRAM 7.
+       leaves 0.4 mV of its 2.0% share at SRAM 7.
      - Specification, section "Power"
    * - DRC markers in the top
-     - 193,244 markers in 16 rules that stock blocks also break, on 147 of
+     - 190,002 markers in 15 rules that stock blocks also break, on 147 of
        732 windows, were not judged.
-     - ``closure_signoff``
+     - ``release_1_1_signoff``

@@ -488,10 +488,24 @@ described after the table. The signal ports are specified with a
      - ``core_clk``
      - 2.0 ns
      -
+   * - ``core_rst_n``
+     - ``shift``
+     - ``core_clk``
+     - 2.0 ns
+     -
+   * - ``fabric_rst_n``
+     - ``shift``
+     - ``fabric_clk``
+     - 2.0 ns
+     -
 
 ``test_mode`` is static, held at 0 in mode ``func`` and at 1 in mode
-``shift``. The reset ports are asynchronous in both modes, with a bound of
-one core period to their registers. ``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it
+``shift``. In mode ``func`` the reset ports are asynchronous, with a bound of
+one core period to their synchronizers. In mode ``shift`` ``test_mode``
+passes each reset port past its synchronizer, and the tester changes it in
+step with the test clock, so each is timed as an input of its own clock with
+the budget above, with hold checks, and recovery and removal at the
+synchronizers. ``scan_en`` is held at 0 in mode ``func``. In mode ``shift`` it
 switches between shift and capture cycles, and its paths to every scan flop
 and clock gate, in the tiles too, are timed from the port against
 ``core_clk`` with the budget above. In that mode the two clocks come from one
@@ -513,8 +527,10 @@ which ``make top-clock`` reads:
    :header-rows: 1
 
 The figures are the mean arrivals that the sign-off command gives for the
-port registers in the run record "Frozen RTL: both levels rebuilt and signed
-off from a clean checkout".
+port registers in the run record "Release 1.1: reset ports timed as inputs in
+mode shift, top held to the tile budgets". Against release 1.0 the core clock's
+moved by 1.1 ps or less and the fabric clock's by 11.5 to 17.8 ps earlier,
+since the top's layout changed.
 
 A neighbouring block must count its own budgets for the same paths from the
 reference edge, and clock its registers at the other end within the tolerance
@@ -1097,7 +1113,8 @@ pattern tool takes this from the chain definitions. In mode ``shift`` both
 clocks run at 200 MHz with ``test_mode`` at 1. ``scan_en`` is 1 while the
 chains shift and 0 in a stuck-at capture cycle, and it opens the lane clock
 gates. ``test_mode`` bypasses the reset synchronizers, so the reset pins act
-directly on the registers at the next clock edge.
+directly on the registers at the next clock edge, and the tester drives them
+like ``scan_en``, within the budgets of `Port timing`_.
 
 The tester must drive ``core_clk`` and ``fabric_clk`` from one source in
 shift and capture, with their edges together at the block's ports. The

@@ -13,7 +13,7 @@ register stage per lane.
 
 The pipe is built on ASAP7 for 1.06 GHz at the slow corner (SS, 0.63 V,
 100 °C). The requirements plan about 220,000 placed cells, and the design as
-routed has 179,701 (see `Sizing`_). It is hardened as two levels. The
+routed has 179,099 (see `Sizing`_). It is hardened as two levels. The
 lane tile ``fma_lane`` is one hardened block placed eight times
 (``u_lane0`` to ``u_lane7``) in a row along the north side. The top
 ``fma_pipe`` holds the operand feeders, the load-operand buffer with its eight
@@ -30,7 +30,7 @@ and are not repeated here.
 Measured figures name the run that gave them, by its name in the project's
 run table, by its testbench run or by its make target. Both levels are
 routed on the frozen RTL with the one later change given under `RTL
-freeze`_, and both passed sign-off in ``closure_signoff``. Timing through the SRAMs rests on
+freeze`_, and both passed sign-off in ``release_1_1_signoff``. Timing through the SRAMs rests on
 their typical-only view and is an estimate. The derivations in
 `Plan derivation`_ and the clock plan are the plan's estimates, kept beside
 the measured figures that replace them.
@@ -38,6 +38,11 @@ the measured figures that replace them.
 
 Targets
 =======
+
+The design counts as signed off when one ``make signoff`` from a clean
+checkout gives SIGNOFF PASS at every level and the project's own checks pass.
+A target that is missed stays listed in ``signoff/pending`` with its figure and
+cause, and ``make signoff`` names every such row at its end.
 
 .. list-table::
    :header-rows: 1
@@ -48,19 +53,21 @@ Targets
      - Measured (run)
    * - Core clock at SS, 5% OCV
      - 943 ps (1.06 GHz)
-     - Tile setup +4.6 ps and top setup +0.4 ps at sign-off
-       (``closure_signoff``), so the top has almost no margin at SS. Its
-       worst path runs from the ``ldw_data`` port into the load buffer.
+     - Tile setup +4.6 ps and top setup +40.5 ps at sign-off
+       (``release_1_1_signoff``). The top's worst path runs from the
+       ``ldw_mask`` port on the east edge through five repeaters to the load
+       buffer's mask register under column 4; the next are the binary128
+       back end's own paths in the strip under column 1.
    * - Fabric clock
      - 2.5 ns (400 MHz)
-     - Met at sign-off in every corner (``closure_signoff``)
+     - Met at sign-off in every corner (``release_1_1_signoff``)
    * - Setup uncertainty, core and fabric
      - 30 ps and 60 ps
      - (constraint)
    * - Hold uncertainty
      - 8 ps, met at SS and FF
-     - Tile hold +23.1 ps at SS and +6.2 ps at FF, top +28.7 ps at SS and
-       +9.3 ps at FF, at sign-off (``closure_signoff``)
+     - Tile hold +23.1 ps at SS and +6.2 ps at FF, top +33.8 ps at SS and
+       +7.8 ps at FF, at sign-off (``release_1_1_signoff``)
    * - Issue-to-result latency, binary64
      - at most 9 cycles
      - 9 (``test=workload``)
@@ -75,47 +82,47 @@ Targets
      - 8 (``test=workload``)
    * - Clock insertion delay
      - 350 ps in a tile, 595 ps from the block port
-     - Tile 158.3 ps and block 342.7 ps at SS, late with derates
-       (``make lane-clock`` and ``make top-clock`` in ``closure_signoff``)
+     - Tile 158.3 ps and block 338.0 ps at SS, late with derates
+       (``make lane-clock`` and ``make top-clock`` in ``release_1_1_signoff``)
    * - Clock skew across the block
      - 100 ps
-     - Tile 15.9 ps and block 60.0 ps at SS (``closure_signoff``)
+     - Tile 15.9 ps and block 55.6 ps at SS (``release_1_1_signoff``)
    * - Tile utilization
      - 52%
      - 50.3% placed and 51.7% routed (``make check-floorplan`` and sign-off
-       in ``closure_signoff``)
+       in ``release_1_1_signoff``)
    * - Strip utilization (top logic and SRAMs)
      - 54%
-     - 26.0%, listed miss (``make check-floorplan`` in ``closure_signoff``)
+     - 25.9%, listed miss; 42.7% in a strip one macro high, the bound
+       (``make check-floorplan`` in ``release_1_1_signoff``)
    * - SLVT share, tile and top
      - at most 35% of cells
-     - Tile 4.8% and top 2.0%, both routed (``make check-vt`` in
-       ``closure_signoff``)
+     - Tile 4.8% and top 5.0%, both routed (``make check-vt`` in
+       ``release_1_1_signoff``)
    * - Static IR drop
      - 3% per rail in total (1% tile, 2% top)
-     - Tile 0.31% on VDD and top 1.93% on VSS, the worse rail of each, at
-       sign-off (``closure_signoff``)
+     - Tile 0.31% on VDD and top 1.94% on VSS, the worse rail of each, at
+       sign-off (``release_1_1_signoff``)
    * - Tile models against flat timing
      - within 10 ps on every path through a tile port
-     - Within 5.6 ps at SS and FF in mode ``func`` on the final top. In mode
-       ``shift`` the ``core_rst_sync_n`` pins read up to 12.9 ps, a
-       listed miss, and every other pin is within 5.6 ps (``make check-flat``
-       in ``closure_signoff``)
+     - Within 4.7 ps at SS and FF in both modes on the final top, over
+       14,532 pin checks in mode ``func`` and 14,548 in mode ``shift``
+       (``make check-flat`` in ``release_1_1_signoff``)
    * - Fill-bus bits
      - leave on the layer and track on which they enter
      - 0 of 289 off track, tile and block (``make check-floorplan`` in
-       ``closure_signoff``)
+       ``release_1_1_signoff``)
    * - Placed cells
      - about 220,000
-     - 179,701 (8 x 17,538 tile cells and 39,397 top cells, routed, in
-       ``closure_signoff``), short of the target
+     - 179,099 (8 x 17,538 tile cells and 38,795 top cells, routed, in
+       ``release_1_1_signoff``), short of the target
 
 Port budgets of the block are listed in the interface. The strip utilization
-misses its target for the reason given under `Strip utilization`_. Two of the
-project's own checks also miss their figures: the margins of four of the
-tile's port budgets (see `Tile port budgets`_) and the views' timing of the
-tile reset pin in mode ``shift`` (see `Tile timing views`_). All three misses
-are listed in ``signoff/pending``.
+misses its target for the reason given under `Strip utilization`_, and is
+listed in ``signoff/pending``. Every other target that the project's own
+checks measure is met: the views against flat timing in both modes (see `Tile
+timing views`_) and the margins of the tile's port budgets (see `Tile port
+budgets`_), which release 1.0 had missed.
 
 
 Function
@@ -402,20 +409,20 @@ lands on a top-level track.
      - Run
    * - Block
      - 609.984 x 117.720 um
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Tile
      - 71.388 x 71.550 um, eight in R0, pitch 75.456 um
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Channels between tiles
      - 4.068 um
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - West and east margins
      - 5.184 um and 5.220 um
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - South strip
      - 609.984 x 46.080 um, macros on the south edge, 18.080 um clear above
        them
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Back-end region
      - 96.0 to 211.9 um in x, 14.0 to 45.1 um in y, under lanes 1 and 2
      - ``top_trial_place``
@@ -466,7 +473,7 @@ tile 7 occupies the rest. Each ``fill_in_`` and ``fill_out_`` pin is on the
 layer and track of the same pin of tile 0 and tile 7, and the top joins
 neighbouring tiles with straight wires across the channels. The top adds no
 register on the bus. The floorplan check found no pin off its side and no
-fill-bus bit off its track (``make check-floorplan`` in ``closure_signoff``).
+fill-bus bit off its track (``make check-floorplan`` in ``release_1_1_signoff``).
 
 Strip height
 ------------
@@ -527,12 +534,19 @@ finding 11).
 Strip utilization
 -----------------
 
-The strip's utilization is 26.0% (5,427.5 um\ :sup:`2` of cells and
-1,872.6 um\ :sup:`2` of macros in 28,108.1 um\ :sup:`2`), against the
-specification's 54% (``make check-floorplan`` in ``closure_signoff``). It is
-a listed miss. Its cause is the SRAM height plus the band of routing above
+The strip's utilization is 25.9% (5,420.7 um\ :sup:`2` of placed cells and
+1,872.6 um\ :sup:`2` of macros in 609.984 x 46.080 um), against the
+specification's 54% (``make check-floorplan`` in ``release_1_1_signoff``). It
+is a listed miss. Its cause is the SRAM height plus the band of routing above
 the macros, which the top's cell area cannot fill, and the strip was raised
 from 38 to 46 um to route the back end's region.
+
+The bound of the figure while the macros set the strip's height is the
+utilization of the same cells and macros in a strip only one macro high, 28
+um with no band for the buses: 42.7%, still short of 54%, which the
+floorplan check prints beside the figure. The target cannot be met with these
+macros under the tiles, so the row in ``signoff/pending`` stays while their
+height rules the strip.
 
 Plan derivation
 ---------------
@@ -594,7 +608,7 @@ Measured figures
    * - Lane cells, synthesized
      - 25,000
      - 15,156 (first RTL), 14,999 (signed-off RTL)
-     - ``lane_trial_place``, ``closure_signoff``
+     - ``lane_trial_place``, ``release_1_1_signoff``
    * - Lane cells, placed
      - 27,000
      - 16,893
@@ -606,36 +620,36 @@ Measured figures
    * - Lane cells, routed
      -
      - 17,538
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Tile size
      - 76 x 76 um
      - 71.388 x 71.550 um
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Tile utilization
      - 52%
      - 50.3% placed, 51.8% after tree and hold buffers (7% allowance)
        in the trial, 50.3% placed and 51.7% routed in the signed-off tile
-     - ``lane_trial_place``, ``closure_signoff``
+     - ``lane_trial_place``, ``release_1_1_signoff``
    * - Top cells, synthesized
      - 19,000
      - 25,076 (trial), 25,067 (signed-off RTL)
-     - ``top_trial_place``, ``closure_signoff``
+     - ``top_trial_place``, ``release_1_1_signoff``
    * - Top cells, placed
      - 19,000
      - 39,001
      - ``top_trial_place``
    * - Top cells, routed
      -
-     - 39,397
-     - ``closure_signoff``
+     - 38,795
+     - ``release_1_1_signoff``
    * - Strip height
      - 38 um
      - 46.080 um
      - ``top_trial_place``
    * - Strip utilization
      - 17%
-     - 26.0% (listed miss)
-     - ``closure_signoff``
+     - 25.9% (listed miss)
+     - ``release_1_1_signoff``
    * - Global-route overflow
      - none
      - 53 gcell edges in the layout tool's route, none in OpenROAD's
@@ -643,7 +657,7 @@ Measured figures
    * - Block size
      - 646 x 118 um
      - 609.984 x 117.720 um
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
 
 The top has about twice the plan's 19,000 cells. Placement added about
 10,800 buffers and sized cells on the long feeder, result and load-write nets,
@@ -672,38 +686,38 @@ tile tree.
    * - Block port to tile clock pin (trunk)
      - 230 ps
      -
-     - 163.0 to 171.6 ps late at SS (``closure_signoff``)
+     - 162.8 to 170.1 ps late at SS (``release_1_1_signoff``)
    * - Tile clock pin to tile registers
      - 300 ps
      - 350 ps
-     - 158.3 ps late with derates, 142.8 ps mean, at SS (``closure_signoff``)
+     - 158.3 ps late with derates, 142.8 ps mean, at SS (``release_1_1_signoff``)
    * - Block port to any register
      - 530 ps
      - 595 ps
-     - 342.7 ps late with derates at SS, at the read clock of SRAM 2
-       (``closure_signoff``)
+     - 338.0 ps late with derates at SS, at the read clock of SRAM 4
+       (``release_1_1_signoff``)
    * - Skew inside a tile
      -
      -
-     - 15.9 ps at SS without derates, 30.2 ps with them (``closure_signoff``)
+     - 15.9 ps at SS without derates, 30.2 ps with them (``release_1_1_signoff``)
    * - Skew across the block
      -
      - 100 ps
-     - 60.0 ps at SS without derates (``closure_signoff``)
+     - 55.6 ps at SS without derates (``release_1_1_signoff``)
    * - Tile clock pins against each other
      - 20 ps
      -
-     - 8.6 ps at SS (``closure_signoff``)
+     - 7.3 ps at SS (``release_1_1_signoff``)
 
 The tile's tree has 63 SLVT buffers and is built below the clock gate and on
 the ungated branch together, with a skew limit of 20 ps. Its figures come from
 ``make lane-clock`` on the extracted tile. At TT the tile's insertion is
 115.3 ps late and 104.5 ps mean, and at FF 94.6 ps late and 84.1 ps mean
-(``closure_signoff``). The top's figures come from ``make top-clock``, flat
+(``release_1_1_signoff``). The top's figures come from ``make top-clock``, flat
 with the routed tile in all eight instances.
 
 The top registers are balanced to the same arrival as the tile registers,
-about 530 ps in the plan and about 284 ps at SS as built, so the port budgets of
+about 530 ps in the plan and about 283 ps at SS as built, so the port budgets of
 the block and of the tiles count from one clock arrival. The interface states
 that arrival at each corner as the reference edge of the port budgets. The SRAM clocks hang on the register tree at the same
 arrival.
@@ -720,11 +734,11 @@ remainder of the 100 ps skew budget is left to the top registers.
 
 ``fabric_clk`` has a small separate tree at the control block, which sits
 near the centre of the south edge. Its registers are few (the AHB-Lite slave
-and the synchronizers of the core-domain signals). A chain of thirteen buffers
-ahead of the tree clocks them with the core-side control registers, as mode
-``shift`` needs (see `Scan`_). Its insertion is therefore 338.3 ps late with
-derates at SS, and its skew 8.0 ps without them (``make top-clock`` in
-``closure_signoff``).
+and the synchronizers of the core-domain signals). A chain of delay buffers
+ahead of the tree (twelve in ``release_1_1_signoff``) clocks them with the
+core-side control registers, as mode ``shift`` needs (see `Scan`_). Its
+insertion is therefore 319.6 ps late with derates at SS, and its skew 7.8 ps
+without them (``make top-clock`` in ``release_1_1_signoff``).
 
 
 Resets
@@ -799,17 +813,17 @@ synchronous. A chain holds one clock domain and at most about 1,000 flops.
      - 4
      - 3,800
      - 543 or 544
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Top, ``core_clk``
      - 8
      - 6,500
      - 811 or 812
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Top, ``fabric_clk``
      - 1
      - 100
      - 73
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
 
 The chain lengths come from the floorplan check on the placed top and on the
 tile's placed database, which found no scan flop outside a chain and no
@@ -829,7 +843,13 @@ held at 0 at the tile and the top. In mode ``shift`` both clocks run at 200
 MHz (5 ns) from one tester source, ``test_mode`` is held at 1 by case
 analysis and ``scan_en`` is free, so that shift paths, capture paths and the
 enable's own paths are all timed at the test clock. ``scan_en`` and the scan
-ports have a budget of 2.0 ns at the block and 2.2 ns at the tile. The tile
+ports have a budget of 2.0 ns at the block and 2.2 ns at the tile. The reset
+ports have the block's 2.0 ns in that mode too: ``test_mode`` passes each of
+them past its synchronizer to the registers of its domain, so each is an
+input of its own clock, with setup and hold at the registers and the tiles'
+``core_rst_sync_n`` and recovery and removal at the synchronizers' own
+registers. Mode ``func`` keeps the asynchronous reset's bound of one core
+period with no hold check. The tile
 views carry arcs from ``scan_en``, so at the top its paths end at timed tile
 pins. Stuck-at capture needs the fall of ``scan_en`` at every scan flop's
 select and every clock gate's test enable within one test cycle, which these
@@ -838,7 +858,9 @@ checks cover (finding 14 of the design review).
 Both layout flows repair in mode ``shift`` as well. The tile frees
 ``scan_en`` for a second limit and hold repair after global routing. The top
 repairs the routed block once more under the constraints of mode ``shift``
-before fill. Each level buffers the ``scan_en`` port, which the port buffering
+before fill, which also repairs the hold of the reset ports into the other
+domain's reset synchronizer (-130.5 ps at SS before that stage in
+``release_1_1_signoff``) and their removal at the synchronizers. Each level buffers the ``scan_en`` port, which the port buffering
 skips because mode ``func`` holds it. In mode ``shift`` the two clocks are
 timed as one, so the fabric clock's tree gets a chain of buffers ahead of its
 root, added at the clock tree stage until the fabric registers' mean arrival
@@ -913,27 +935,27 @@ analysis (``top_trial_place``).
    * - Feed points
      - each pad covers two M9 straps of its own net and feeds each at four
        points, 184 for VDD and 176 for VSS
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Tile power at TT on the workload
      - 10.34 mW
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Static IR drop, tile
      - 0.31% on VDD and 0.30% on VSS, against the 1.0% share
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Block power at TT on the workload
-     - 186.6 mW, the eight tiles and SRAMs included
-     - ``closure_signoff``
+     - 186.9 mW, the eight tiles and SRAMs included
+     - ``release_1_1_signoff``
    * - Static IR drop, top
-     - 1.64% on VDD (11.5 mV at SRAM 0) and 1.93% on VSS (13.5 mV at SRAM 7),
+     - 1.64% on VDD (11.5 mV at SRAM 0) and 1.94% on VSS (13.6 mV at SRAM 7),
        against the 2.0% share
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
 
 The tile's power comes from the testbench's workload run (``test=workload``)
 on the routed tile at TT, and the top counts each tile at that figure. In
 the block's power each SRAM counts with about 5.9 mW from its typical view
 plus the 3 mW taken for the drop analysis, so that figure is an estimate.
 The top's drop is largest at the SRAMs' supply pins, at the two ends of the
-strip, where the VSS margin is 0.5 mV. A grid with one M9 strap a pad and
+strip, where the VSS margin is 0.4 mV. A grid with one M9 strap a pad and
 the SRAMs on the core's straps alone read 3.16% and 4.00% (``top_route``,
 design review finding 12).
 
@@ -988,23 +1010,30 @@ delay and slew that the tile alone gives.
      - 2.5 ps
      - ``flat_views``
    * - Final, extracted parasitics, propagated clock
-     - 5.6 ps in mode ``func``, 12.9 ps in mode ``shift`` (listed miss)
+     - 5.6 ps in mode ``func``, 12.9 ps in mode ``shift`` (a miss)
      - ``closure_signoff``
+   * - Final, reset ports timed as inputs in mode ``shift``
+     - 4.7 ps in both modes
+     - ``release_1_1_signoff``
 
 The two trial tops hold at SS and FF in both modes, with no pin over the
 tolerance. Before the fix the views were up to 19.4 ps optimistic at SS. The
 TT view is scaled in the same way but not compared, since the check runs at
 SS and FF.
 
-On the final top, mode ``func`` is within 5.6 ps at SS and FF. In mode
-``shift`` the views give the tiles' ``core_rst_sync_n`` up to 12.9 ps (SS,
-all eight tiles over the tolerance) and 11.4 ps (FF, lanes 5 to 7 over it)
-more setup slack than flat timing, and every other pin is within 5.6 ps.
-The path runs from the ``core_rst_n`` port through the test-mode bypass of
-the reset synchronizer, which the constraints bound with
-``set_max_delay -ignore_clock_latency``. A view's setup arc contains the
-tile's own clock latency, which that exception cannot leave out inside the
-tile. The miss is listed in ``signoff/pending``.
+On the final top of ``closure_signoff``, mode ``func`` was within 5.6 ps at
+SS and FF. In mode ``shift`` the views gave the tiles' ``core_rst_sync_n`` up
+to 12.9 ps (SS, all eight tiles over the tolerance) and 11.4 ps (FF, lanes 5
+to 7 over it) more setup slack than flat timing. The path ran from the
+``core_rst_n`` port through the test-mode bypass of the reset synchronizer,
+which the constraints then bound with ``set_max_delay
+-ignore_clock_latency``. A view's setup arc contains the tile's own clock
+latency, which that exception could not leave out inside the tile.
+
+The constraints now time each reset port in mode ``shift`` as an input of its
+own clock (see `Scan`_), which a view's arcs hold as flat timing does. On the
+final top of ``release_1_1_signoff`` every pin of both modes is within 4.7 ps
+at SS and FF, with the tolerance and the set of compared pins unchanged.
 
 
 Block views
@@ -1038,13 +1067,13 @@ setup, hold and both clock-to-output arcs at every port with a tolerance of
      - Worst difference at SS
      - Worst difference at FF
    * - ``fma_pipe``
-     - 1.2 ps (``scan_out[38]``)
+     - 1.1 ps (``res_data[62]``)
      - 0.6 ps (``scan_out[32]``)
    * - ``fma_lane``
      - 0.5 ps (``fill_out_data[219]``)
      - 0.3 ps (``scan_out[2]``)
 
-The figures are from ``closure_signoff``, with no arc over the tolerance.
+The figures are from ``release_1_1_signoff``, with no arc over the tolerance.
 
 
 Tile port budgets
@@ -1141,15 +1170,21 @@ budgets were raised to the figures of the table, with a load of 15 fF on
 each ``pp_data`` pin. ``make check-budgets`` takes, for every tile pin of the
 routed top at SS, the top's slack through the pin less the tile's own slack
 at the port, which is the budget's margin over what the top needs, and
-requires at least 25 ps in each port group. The margin is needed because the
-top's flow times the tiles by their views, so it spends any slack that a
-tile leaves at a pin on its own part of the path. In ``closure_signoff``
-four groups have less than 25 ps, a listed miss in ``signoff/pending``:
-``in_b`` 7.4 ps (lane 3), ``pp_data`` 7.9 ps (lane 1), ``in_valid`` 8.0 ps
-(lane 1) and ``in_a`` 10.4 ps (lane 3). Every other group has 54.6 ps or
-more. The tile meets the budgets with setup +4.6 ps at sign-off
-(``closure_signoff``).
+requires at least 25 ps in each port group. Timed by the tiles' own views, the
+top's repairs spent any slack that a tile left at a pin on their own part of
+the path: in ``closure_signoff`` four groups had less than 25 ps (``in_b``
+7.4 ps, ``pp_data`` 7.9 ps, ``in_valid`` 8.0 ps, ``in_a`` 10.4 ps).
 
+The top's repairs therefore read the tiles at SS from a budget view, which
+the flow writes from the tile's own SS view: each port's setup arc, or the
+late clock-to-output arc of an output, is moved by the tile's own setup
+slack at that port plus 30 ps, the margin and 5 ps for the stages after the
+last setup repair. A path through a tile pin then meets the clock on that view
+only when the top's share of it lies 30 ps inside the budget. Hold repair, the
+final stage's reports, the hand-off views and sign-off read the tile's own
+views. In ``release_1_1_signoff`` every group has 76.3 ps or more
+(``pp_data``, lane 1), and the tile meets the budgets with setup +4.6 ps at
+sign-off.
 
 Sizing
 ======
@@ -1164,7 +1199,7 @@ for a top of T placed cells and n lanes of L placed cells each, against
    \quad\Longrightarrow\quad L < \frac{440{,}000 - 2T}{12}
 
 With the plan's top of 19,000 cells the threshold is about 33,500 placed cells
-per lane, and with the routed top of 39,397 cells about 30,100. The
+per lane, and with the routed top of 38,795 cells about 30,200. The
 threshold counts placed cells, so a synthesized count is scaled by the growth
 from synthesis to placement. The plan estimated that growth at 8%, and the
 trial lane measured 11.5%.
@@ -1178,27 +1213,27 @@ trial lane measured 11.5%.
      - Run
    * - Lane, synthesized
      - 14,999 to 15,156
-     - ``closure_signoff``, ``lane_trial_place``
+     - ``release_1_1_signoff``, ``lane_trial_place``
    * - Lane, placed in the trial
      - 16,893 (11.5% growth)
      - ``lane_trial_place``
    * - Lane, routed
      - 17,538
-     - ``closure_signoff``
+     - ``release_1_1_signoff``
    * - Top, synthesized
      - 25,067 to 25,076
-     - ``closure_signoff``, ``top_trial_place``
+     - ``release_1_1_signoff``, ``top_trial_place``
    * - Top, placed
      - 39,001
      - ``top_trial_place``
    * - Top, routed
-     - 39,397
-     - ``closure_signoff``
+     - 38,795
+     - ``release_1_1_signoff``
 
 A routed lane of 17,538 cells is far below either threshold, so the design
-keeps 8 lanes. Eight lanes give 8 x 17,538 + 39,397 = 179,701 cells after
-routing, against about 109,500 with 4. The total falls short of the
-requirements' 220,000 by about 40,300 cells. No logic is added to reach a
+keeps 8 lanes. Eight lanes give 8 x 17,538 + 38,795 = 179,099 cells after
+routing, against about 109,000 with 4. The total falls short of the
+requirements' 220,000 by about 40,900 cells. No logic is added to reach a
 size, so this shortfall stands.
 
 A 4-lane variant would halve the binary64 throughput and take two passes for
