@@ -170,3 +170,33 @@ the stage does not give.
      - 0
      - 5,229.7
      - 39,397
+   * - `release_1_1_signoff <release_1_1_signoff.rst>`_ (clean checkout of d22bcc3; the top's sign-off failed its sdc check on the reset ports' missing budgets in mode ``shift``)
+     - fma_pipe
+     - sign-off
+     - +40.5
+     - 0
+     - +7.8
+     - 23
+     - 0
+     - 5,209.2
+     - 38,795
+   * - `release_1_1_signoff <release_1_1_signoff.rst>`_ (make signoff on a clean checkout of ef73f7e, SIGNOFF PASS; hold at FF)
+     - fma_lane
+     - sign-off
+     - +4.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,538.3
+     - 17,538
+   * - `release_1_1_signoff <release_1_1_signoff.rst>`_ (SIGNOFF PASS; func setup at SS, hold at FF; overflow in gcells after global route)
+     - fma_pipe
+     - sign-off
+     - +40.5
+     - 0
+     - +7.8
+     - 23
+     - 0
+     - 5,209.2
+     - 38,795

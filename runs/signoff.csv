@@ -21,16 +21,16 @@ fma_pipe,bench_fp128_latency_cycles,9
 fma_pipe,bench_fp128_ops_per_cycle,1
 fma_pipe,bench_fp64_latency_cycles,9
 fma_pipe,bench_fp64_ops_per_cycle,1
-fma_pipe,cell_area_um2,5229.71
+fma_pipe,cell_area_um2,5209.2
 fma_pipe,core_area_um2,71680.2
 fma_pipe,die_area_um2,71807.3
-fma_pipe,excepted_endpoints,410
+fma_pipe,excepted_endpoints,234
 fma_pipe,exceptions,9
-fma_pipe,hold_slack_ns,0.009298
+fma_pipe,hold_slack_ns,0.007835
 fma_pipe,max_delays_ns,0.943
 fma_pipe,period_ns,0.943
-fma_pipe,power_mw,186.601
-fma_pipe,setup_slack_ns,0.000389
+fma_pipe,power_mw,186.946
+fma_pipe,setup_slack_ns,0.040519
 fma_pipe,synth_cells,25067
 fma_pipe,timed_endpoints,44820
-fma_pipe,wire_length_um,638575
+fma_pipe,wire_length_um,630795
