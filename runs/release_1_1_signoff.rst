@@ -164,6 +164,12 @@ the interface were then set to this run's sign-off means (``core_clk`` 283.2, 21
 186.0 ps and ``fabric_clk`` 299.0, 229.1, 190.4 ps at SS, TT, FF); this run's clock check
 compared against the former ones (284.3 and 316.8 ps at SS), within the 30 ps tolerance.
 
+CI (``.ci/run``) on a fresh clone of commit 04bde96, with an empty HOME and only the
+system's Python, ended ``10 passed, 0 failed`` in 13 min 5 s. A first dry run on the
+record's commit had stopped at the model packages' install, which that Python refuses
+(an externally managed installation); ``.ci/run`` now installs them into a virtual
+environment in that case.
+
 Timing from the sign-off runs, worst slack in ps, with 5% OCV and the extracted layout:
 
 .. list-table::
