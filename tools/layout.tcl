@@ -26,6 +26,7 @@ proc skip_noise_repair {} {
 
 # Rounds of repair on extracted wires, each routed again in detail and extracted, and
 # undone where it lost.
-proc repair_routed_design {rules hold_margin} {
-    repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin
+proc repair_routed_design {rules hold_margin {setup_margin 0}} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+        -setup_margin $setup_margin
 }
