@@ -3,7 +3,7 @@ include flow/common/stamp.mk
 LANE := build/fma_lane
 LANE_RTL = rtl/fma_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/clk_gate.sv
 LANE_SDC := constraints/fma_lane.sdc
-LANE_COMMON := flow/common/kit.tcl flow/common/scan.tcl flow/common/reports.tcl
+LANE_COMMON := flow/common/kit.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/reports.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-final lane-views \
 	lane-picture lane-ci
@@ -91,7 +91,8 @@ $(LANE)/groute.odb: $(LANE)/stamps/groute
 	$(call layout,flow/lane/groute.tcl,$(LANE)/logs/groute.log)
 
 # detailed route and fill
-LANE_ROUTE_INPUTS = $(LANE)/groute.odb $(LANE_SDC) flow/common/kit.tcl flow/lane/route.tcl
+LANE_ROUTE_INPUTS = $(LANE)/groute.odb $(LANE_SDC) flow/common/kit.tcl flow/lane/corners.tcl flow/lane/route.tcl \
+	$(LAYOUT_HOOKS)
 
 $(LANE)/stamps/route: $(LANE_ROUTE_INPUTS) FORCE
 	$(call stamp,$@,$(LANE_ROUTE_INPUTS))

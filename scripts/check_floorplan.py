@@ -395,6 +395,95 @@ def check_tile(report, targets, tile_def, lefs, settings, pin_table):
     check_pin_order(report, "tile", block, pin_table, targets["pin_tolerance_um"])
 
     check_chains(report, "tile", block, range(targets["scan_chains"]), targets["max_chain_length"])
+    check_spares(report, "tile", block, targets["spares"])
+
+
+# spare groups: their mix, their share of the placed cells and their reach over each region
+def spare_centre(block, inst):
+    box = inst.getBBox()
+    return um(block, (box.xMin() + box.xMax()) / 2), um(block, (box.yMin() + box.yMax()) / 2)
+
+
+def region_cells(block, patterns):
+    cells = []
+    for pattern in patterns:
+        if pattern.startswith("driver:"):
+            inst_pattern, pin_pattern = pattern[len("driver:"):].split("/")
+            for inst in block.getInsts():
+                if not fnmatch.fnmatchcase(inst.getName(), inst_pattern):
+                    continue
+                for iterm in inst.getITerms():
+                    net = iterm.getNet()
+                    if net is None or not fnmatch.fnmatchcase(iterm.getMTerm().getName(), pin_pattern):
+                        continue
+                    source = driver(net)
+                    if isinstance(source, odb.dbITerm):
+                        cells.append(source.getInst())
+        else:
+            cells.extend(inst for inst in block.getInsts()
+                         if fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern))
+    return cells
+
+
+def check_spares(report, level, block, targets):
+    prefix = targets["prefix"]
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(re.escape(prefix) + r"_g(\d+)_", inst.getName())
+        if match:
+            groups.setdefault(int(match.group(1)), []).append(inst)
+    report.figure(f"{level}.spare_groups", len(groups), f"{targets['groups']}", len(groups) == targets["groups"])
+    if not groups:
+        return
+
+    expected = targets["group_cells"]
+    short = []
+    for index, cells in sorted(groups.items()):
+        counts = {}
+        for inst in cells:
+            master = re.sub(r"_ASAP7_75t_[A-Z]+$", "", inst.getMaster().getName())
+            counts[master] = counts.get(master, 0) + 1
+        if counts != expected:
+            short.append(f"g{index:02d}")
+    report.figure(f"{level}.spare_groups_off_mix", len(short), f"0, each {sum(expected.values())} cells",
+                  not short)
+
+    spares = sum(len(cells) for cells in groups.values())
+    placed = sum(1 for inst in block.getInsts()
+                 if not inst.getMaster().isBlock() and not is_filler(inst.getMaster())
+                 and not inst.getMaster().getName().startswith("TAPCELL"))
+    share = 100 * spares / placed
+    low, high = targets["share_pct"]
+    report.figure(f"{level}.spare_share_pct", f"{share:.2f}", f"{low} to {high} of {placed} cells",
+                  low <= share <= high)
+
+    unplaced = [inst.getName() for cells in groups.values() for inst in cells
+                if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "FIXED")]
+    report.figure(f"{level}.spares_unplaced", len(unplaced), "0", not unplaced)
+    untied = []
+    for cells in groups.values():
+        for inst in cells:
+            for iterm in inst.getITerms():
+                if not iterm.isInputSignal() or iterm.getMTerm().getName() in ("CLK", "SE", "SI"):
+                    continue
+                net = iterm.getNet()
+                source = driver(net) if net is not None else None
+                if not isinstance(source, odb.dbITerm) or not source.getInst().getMaster().getName().startswith("TIELO"):
+                    untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report.figure(f"{level}.spare_inputs_untied", len(untied), "0", not untied)
+
+    centres = [tuple(sum(c) / len(cells) for c in zip(*(spare_centre(block, inst) for inst in cells)))
+               for cells in groups.values()]
+    limit = targets["max_distance_um"]
+    for region, patterns in targets["regions"].items():
+        cells = region_cells(block, patterns)
+        if not cells:
+            report.fault(f"{level}.spare_reach.{region}", "no cell of the region found")
+            continue
+        farthest = max(min(((x - gx) ** 2 + (y - gy) ** 2) ** 0.5 for gx, gy in centres)
+                       for x, y in (spare_centre(block, inst) for inst in cells))
+        report.figure(f"{level}.spare_reach.{region}", f"{farthest:.1f}", f"{limit} um, {len(cells)} cells",
+                      farthest <= limit)
 
 
 # top
@@ -575,6 +664,7 @@ def check_top(report, targets, top_def, lefs, settings, pin_table):
     report.figure("top.tile_abstract_above_m6", len(lane_high), "0", not lane_high)
 
     check_chains(report, "top", block, targets["core_chains"] + targets["fabric_chains"], targets["max_chain_length"])
+    check_spares(report, "top", block, targets["spares"])
 
 
 def main():

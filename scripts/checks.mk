@@ -10,7 +10,7 @@ FLOORPLAN_BAD_MISSES = tile.outline_um top.outline_um tile.fill_pins_off_track t
 	top.sram_orientations_off top.keepout_intrusions top.pins_off_side \
 	top.operand_result_pins_off_column top.ldw_pins_off_strip_m4_m6 top.fill_pins_off_track \
 	top.routing_top_layer tile.pins_missing tile.pins_off_table top.pins_extra top.pins_off_table \
-	top.pins_out_of_order
+	top.pins_out_of_order tile.spare_groups top.spare_groups
 
 .PHONY: check-floorplan check-floorplan-bad
 

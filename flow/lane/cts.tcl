@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
 source flow/lane/corners.tcl
 source $::env(LAYOUT_HOOKS)
 set_thread_count 4
@@ -60,6 +61,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 build_clock_tree {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} 20
 report_cts -out_file build/fma_lane/reports/cts.txt
+puts "cts: [hold_spare_flops] spare flops held out of the repairs"
 
 # port budgets
 # They count from the mean register arrival, which only the built tree gives.
@@ -72,7 +74,10 @@ set_propagated_clock [all_clocks]
 # in the top's flat timing.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+# Setup is repaired to 10 ps, so that the routed figure does not rest on the path that
+# happens to end nearest zero.
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement -verbose

@@ -24,7 +24,8 @@ report_corner_slack global_route build/fma_lane/reports/groute_slack_before.txt
 # repair on the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 6
 
 # shift mode

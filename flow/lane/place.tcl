@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/reports.tcl
 set_thread_count 4
 
@@ -12,6 +13,34 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # placement for the scan order
 global_placement -density 0.6
+
+# spare groups
+# Three by three over the core, so that every register of the tile lies within about 20 um
+# of a group (see the integration notes on spare cells). The flops are clocked behind the
+# lane's clock gate, as every register of the datapath.
+set block [ord::get_db_block]
+set gated_clock ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set gated_clock [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+}
+if {$gated_clock eq ""} {
+  error "place: no clock gate on core_clk for the spare flops"
+}
+set core [$block getCoreArea]
+set spare_points {}
+foreach row {1 3 5} {
+  foreach column {1 3 5} {
+    lappend spare_points [list \
+      [ord::dbu_to_microns [expr {[$core xMin] + [$core dx] * $column / 6}]] \
+      [ord::dbu_to_microns [expr {[$core yMin] + [$core dy] * $row / 6}]]]
+  }
+}
+set spare_count [place_spare_groups spare_lane $spare_points $gated_clock scan_en]
+detailed_placement
+fix_spare_cells
+puts "place: [llength $spare_points] spare groups of $spare_count cells"
 set lengths [stitch_scan_chains [scan_flops_of_clock core_clk] \
     {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 puts "place: scan chains of $lengths flops"
@@ -99,6 +128,7 @@ report_checks -path_delay max -group_path_count 200 -format end > build/fma_lane
 report_stage_paths build/fma_lane/reports/place_stage_paths.txt 500
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/fma_lane/reports/place_electrical.txt
 
+write_spare_table build/fma_lane/reports/spare_cells.csv
 write_db build/fma_lane/place.odb
 write_def build/fma_lane/place.def
 write_verilog build/fma_lane/place.v

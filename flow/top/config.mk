@@ -31,6 +31,9 @@ export TOP_PLACE_DENSITY = 0.6
 export TOP_TILE_BUDGET_MARGIN_PS = 30
 
 # clock tree and repair
+# Setup is repaired to 10 ps at SS, so that the routed figure does not rest on the long
+# port net that happens to end nearest zero.
+export TOP_SETUP_MARGIN_PS = 10
 # Hold is repaired to 5 ps. Each input port needs about 50 ps of delay at FF, so a larger
 # margin costs a delay cell on most of the 2,400 inputs.
 export TOP_HOLD_MARGIN_PS = 5
@@ -44,3 +47,7 @@ export TOP_ROUTING_ADJUSTMENT = 0.25
 # spare tracks there. At 0.25 the global route after the tree overflowed on 54 gcell edges,
 # 29 of them on M6 over macro 1 and along the back end's top edge, and at 0.15 on 2.
 export TOP_UPPER_ROUTING_ADJUSTMENT = 0.15
+
+# spare cells
+# 13 columns of two groups along the 610 um strip
+export TOP_SPARE_PITCH_UM = 47

@@ -1,4 +1,5 @@
 source flow/common/reports.tcl
+source flow/common/spares.tcl
 source flow/common/checks.tcl
 source flow/lane/corners.tcl
 source flow/top/read.tcl
@@ -410,6 +411,8 @@ foreach name $fabric_chain {
 puts [format "cts: fabric registers at %.1f ps after %d delay buffers, core control registers at %.1f ps" \
   $arrival [llength $fabric_chain] $target]
 
+puts "cts: [hold_spare_flops] spare flops held out of the repairs"
+
 # port budgets
 # They count from the mean register arrival, which only the built tree gives.
 set ::clock_tree_built 1
@@ -419,7 +422,7 @@ set_propagated_clock [all_clocks]
 # repair at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS)
 
 repair_hold_with_delay_cells $::env(TOP_HOLD_MARGIN_PS)
 join_fences

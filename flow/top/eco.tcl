@@ -27,7 +27,7 @@ report_corner_slack route $reports/route_slack.txt
 # repair on the routed database
 # Each round repairs setup and hold on extracted wires at SS and FF, routes the changed
 # nets again and keeps the round only if it gained.
-repair_routed_design $rules $::env(TOP_HOLD_MARGIN_PS)
+repair_routed_design $rules $::env(TOP_HOLD_MARGIN_PS) $::env(TOP_SETUP_MARGIN_PS)
 report_corner_slack eco $reports/eco_slack.txt
 
 write_db $::env(TOP_RESULTS)/7_eco.odb

@@ -31,7 +31,7 @@ report_corner_slack groute_first $reports/groute_slack_first.txt
 # repair on the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS)
 
 repair_hold_with_delay_cells $::env(TOP_HOLD_MARGIN_PS) -hold_missed_only
 join_fences

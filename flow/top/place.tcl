@@ -1,4 +1,5 @@
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/reports.tcl
 source flow/common/checks.tcl
 set_thread_count $::env(THREADS)
@@ -15,6 +16,44 @@ set reports $::env(TOP_RESULTS)/reports
 
 # placement for the scan order
 global_placement -density $::env(TOP_PLACE_DENSITY)
+
+# spare groups
+# Two rows of groups along the strip at a pitch of TOP_SPARE_PITCH_UM. A lower group that
+# falls on a load-buffer macro moves 12 um clear of its side, past the write registers'
+# fence. Every register of the strip then lies within about 30 um of a group (see the
+# integration notes on spare cells).
+set block [ord::get_db_block]
+set strip_top [ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] yMin]]
+set spare_rows [list [expr {$strip_top * 0.2}] [expr {$strip_top * 0.75}]]
+set spare_pitch $::env(TOP_SPARE_PITCH_UM)
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend srams $inst
+  }
+}
+set spare_points {}
+for {set x [expr {$spare_pitch / 2}]} {$x < $die_width} {set x [expr {$x + $spare_pitch}]} {
+  foreach y $spare_rows {
+    set point_x $x
+    foreach sram $srams {
+      set box [$sram getBBox]
+      set left [expr {[ord::dbu_to_microns [$box xMin]] - 12.0}]
+      set right [expr {[ord::dbu_to_microns [$box xMax]] + 12.0}]
+      set bottom [ord::dbu_to_microns [$box yMin]]
+      set top [expr {[ord::dbu_to_microns [$box yMax]] + 1.0}]
+      if {$point_x > $left && $point_x < $right && $y > $bottom && $y < $top} {
+        set point_x [expr {$point_x - $left < $right - $point_x ? $left : $right}]
+      }
+    }
+    lappend spare_points [list $point_x $y]
+  }
+}
+set spare_count [place_spare_groups spare_top $spare_points [[$block findBTerm core_clk] getNet] scan_en]
+detailed_placement
+fix_spare_cells
+puts "place: [llength $spare_points] spare groups of $spare_count cells"
 
 set inputs {}
 set outputs {}
@@ -70,6 +109,7 @@ report_checks -path_delay max -to [get_cells u_b128.*] -format full_clock_expand
   > $reports/place_setup_back_end.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
+write_spare_table $reports/spare_cells.csv
 write_db $::env(TOP_RESULTS)/3_place.odb
 write_def $::env(TOP_RESULTS)/3_place.def
 write_verilog $::env(TOP_RESULTS)/3_place.v

@@ -156,7 +156,7 @@ proc report_tile_clock_pins {file} {
 proc repair_hold_with_delay_cells {margin args} {
   set buffers {}
   foreach inst [get_cells -filter "ref_name =~ BUF*"] {
-    if {![string match clock_* [get_name $inst]]} {
+    if {![string match clock_* [get_name $inst]] && ![string match spare_* [get_name $inst]]} {
       lappend buffers $inst
     }
   }
@@ -180,7 +180,7 @@ proc join_fences {} {
     set joined 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$inst getGroup] != "NULL" || [$master isBlock] || [physical_only $master]} {
+      if {[$inst getGroup] != "NULL" || [$master isBlock] || [physical_only $master] || [string match spare_* [$inst getName]]} {
         continue
       }
       set groups {}
