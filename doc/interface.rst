@@ -583,7 +583,8 @@ Encodings
      - a + c. Operand b is not used.
    * - 6, 7
      - reserved
-     - Executed as FMADD, with the same result, flags and status.
+     - Executed as FMADD, with the same result, flags and STATUS bit 0. In
+       release 1.2 the op also sets STATUS bit 1 (RESERVED_OP).
 
 .. list-table:: ``iss_fmt`` and ``iss_rm``
    :header-rows: 1
@@ -905,7 +906,14 @@ Register map
      - Sticky. An op named a disabled lane. Cleared by a core reset.
    * - 0x08
      - STATUS
-     - 31:1
+     - 1
+     - W1C
+     - 0
+     - RESERVED_OP, release 1.2. Sticky. An op of code 6 or 7 was issued.
+       Cleared by a core reset.
+   * - 0x08
+     - STATUS
+     - 31:2
      - RO
      - 0
      - Reserved, read as 0, writes ignored.
@@ -925,11 +933,19 @@ Register map
    * - 4k+3
      - Inexact raised by a result of lane k
 
-binary128 results set bits 3:0. The flags of a result and its STATUS event
+binary128 results set bits 3:0. The flags of a result and its STATUS events
 are ORed into the registers at the edge that loads the result register (E9).
-Writing 1 to a FLAGS or STATUS bit clears it, writing 0 leaves it. When a
-flag is raised at the same core edge at which a write clears it, the flag
-stays set.
+STATUS bit 0 is set by an op that names a disabled lane (see `Active
+lanes`_). STATUS bit 1 is set by every op issued with ``iss_op`` 6 or 7,
+whatever its format, lane mask and LANE_DISABLE, and by no other op. An op
+that a core reset ignores or drops sets neither bit. Writing 1 to a FLAGS or
+STATUS bit clears it, writing 0 leaves it. When a flag or STATUS bit is
+raised at the same core edge at which a write clears it, the bit stays set.
+
+STATUS bit 1 belongs to release 1.2. Its top carries the bit as a metal-only
+ECO of the release's base layout, whose RTL (``rtl/``) has no such register
+and reads the bit as 0 like the reserved bits. The RTL of release 1.2 is ``rtl/``
+with ``eco/reserved_op.patch`` applied, which ``make eco-sources`` builds.
 
 
 Resets
