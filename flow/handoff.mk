@@ -1,40 +1,51 @@
 HANDOFF := $(BUILD)/handoff
+# The block is handed off as changed by its metal-only ECO.
+HANDOFF_TOP ?= $(ECO_RESULTS)
 HANDOFF_LANE_PINS ?= views/fma_lane/fma_lane_pins.csv
 HANDOFF_TOP_PINS ?= views/fma_pipe/fma_pipe_pins.csv
 
-.PHONY: top-views handoff views-commit
-top-views: $(TOP_RESULTS)/views/fma_pipe.lef $(TOP_RESULTS)/views/fma_pipe_ss.lib \
-	$(TOP_RESULTS)/views/fma_pipe_tt.lib $(TOP_RESULTS)/views/fma_pipe_ff.lib
+.PHONY: top-views eco-views handoff views-commit
+top-views: $(addprefix $(TOP_RESULTS)/views/,fma_pipe.lef fma_pipe_ss.lib fma_pipe_tt.lib fma_pipe_ff.lib)
+eco-views: $(addprefix $(ECO_RESULTS)/views/,fma_pipe.lef fma_pipe_ss.lib fma_pipe_tt.lib fma_pipe_ff.lib)
 
-# block abstract and timing views from the routed, extracted block, one corner a session
-TOP_VIEW_INPUTS = $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.spef $(TOP_SDC) \
-	$(LANE_VIEWS)_ss.lib $(LANE_VIEWS)_tt.lib $(LANE_VIEWS)_ff.lib \
-	flow/common/kit.tcl flow/common/views.tcl flow/top/views.tcl
-
-$(TOP_RESULTS)/stamps/views: $(TOP_VIEW_INPUTS) FORCE
-	$(call stamp,$@,$(TOP_VIEW_INPUTS))
-
-$(TOP_RESULTS)/views/fma_pipe_%.lib: export VIEW_CORNER = $(shell echo $* | tr a-z A-Z)
-$(TOP_RESULTS)/views/fma_pipe_%.lib: $(TOP_RESULTS)/stamps/views
-	$(call layout,flow/top/views.tcl,$(TOP_RESULTS)/logs/views_$*.log)
-
-# the abstract comes with the SS view, and each level's mode constraints with its DEF
-$(TOP_RESULTS)/views/fma_pipe.lef: $(TOP_RESULTS)/views/fma_pipe_ss.lib ;
 $(LANE)/final.v: $(LANE)/final.def ;
 
-# constraints of each level and mode as read on the routed layout, one session a mode
+# block abstract and timing views from the routed, extracted block, one corner a session,
+# and its constraints by mode as read on the routed layout, one session a mode, for the
+# base layout and for the ECO
+# $(call top_views,RESULTS)
+define top_views
+$(1)/stamps/views: $(1)/final.def $(1)/final.spef $$(TOP_SDC) \
+	$$(LANE_VIEWS)_ss.lib $$(LANE_VIEWS)_tt.lib $$(LANE_VIEWS)_ff.lib \
+	flow/common/kit.tcl flow/common/views.tcl flow/top/views.tcl FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(1)/views/fma_pipe_%.lib: export VIEW_CORNER = $$(shell echo $$* | tr a-z A-Z)
+$(1)/views/fma_pipe_%.lib: export TOP_RESULTS = $(1)
+$(1)/views/fma_pipe_%.lib: $(1)/stamps/views
+	@mkdir -p $(1)/views $(1)/logs
+	$$(call layout,flow/top/views.tcl,$(1)/logs/views_$$*.log)
+
+# the abstract comes with the SS view
+$(1)/views/fma_pipe.lef: $(1)/views/fma_pipe_ss.lib ;
+
+$(1)/final_%.sdc: export MODE_LEVEL = top
+$(1)/final_%.sdc: export MODE_NAME = $$*
+$(1)/final_%.sdc: export MODE_OUT = $$@
+$(1)/final_%.sdc: export TOP_RESULTS = $(1)
+$(1)/final_%.sdc: $(1)/final.def $(1)/final.spef $$(TOP_SDC) $$(LANE_LIB) flow/common/mode_sdc.tcl
+	$$(call layout,flow/common/mode_sdc.tcl,$(1)/logs/sdc_$$*.log)
+endef
+
+$(eval $(call top_views,$(TOP_RESULTS)))
+$(eval $(call top_views,$(ECO_RESULTS)))
+
+# constraints of the tile by mode as read on the routed layout, one session a mode
 $(LANE)/final_%.sdc: export MODE_LEVEL = lane
 $(LANE)/final_%.sdc: export MODE_NAME = $*
 $(LANE)/final_%.sdc: export MODE_OUT = $@
 $(LANE)/final_%.sdc: $(LANE)/final.def $(LANE)/final.spef $(LANE_SDC) flow/common/mode_sdc.tcl
 	$(call layout,flow/common/mode_sdc.tcl,$(LANE)/logs/sdc_$*.log)
-
-$(TOP_RESULTS)/final_%.sdc: export MODE_LEVEL = top
-$(TOP_RESULTS)/final_%.sdc: export MODE_NAME = $*
-$(TOP_RESULTS)/final_%.sdc: export MODE_OUT = $@
-$(TOP_RESULTS)/final_%.sdc: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.spef $(TOP_SDC) $(LANE_LIB) \
-	flow/common/mode_sdc.tcl
-	$(call layout,flow/common/mode_sdc.tcl,$(TOP_RESULTS)/logs/sdc_$*.log)
 
 # hand-off folder: one copy of each view under its level's name
 # $(call handoff_file,TARGET,SOURCE)
@@ -51,18 +62,18 @@ $(eval $(call handoff_file,$(HANDOFF)/fma_lane/fma_lane.gds,$(LANE)/final.gds))
 $(eval $(call handoff_file,$(HANDOFF)/fma_lane/fma_lane.lef,$(LANE)/views/fma_lane.lef))
 $(eval $(call handoff_file,$(HANDOFF)/fma_lane/fma_lane.v,$(LANE)/final.v))
 $(eval $(call handoff_file,$(HANDOFF)/fma_lane/fma_lane_pins.csv,$(HANDOFF_LANE_PINS)))
-$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe.gds,$(TOP_RESULTS)/final.gds))
-$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe.lef,$(TOP_RESULTS)/views/fma_pipe.lef))
-$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe.v,$(TOP_RESULTS)/final.v))
+$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe.gds,$(HANDOFF_TOP)/final.gds))
+$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe.lef,$(HANDOFF_TOP)/views/fma_pipe.lef))
+$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe.v,$(HANDOFF_TOP)/final.v))
 $(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe_pins.csv,$(HANDOFF_TOP_PINS)))
 $(foreach corner,$(HANDOFF_CORNERS), \
 	$(eval $(call handoff_file,$(HANDOFF)/fma_lane/fma_lane_$(corner).lib,$(LANE)/views/fma_lane_$(corner).lib)) \
 	$(eval $(call handoff_file,$(HANDOFF)/fma_lane/fma_lane_$(corner).spef,$(LANE)/final.spef)) \
-	$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe_$(corner).lib,$(TOP_RESULTS)/views/fma_pipe_$(corner).lib)) \
-	$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe_$(corner).spef,$(TOP_RESULTS)/final.spef)))
+	$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe_$(corner).lib,$(HANDOFF_TOP)/views/fma_pipe_$(corner).lib)) \
+	$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe_$(corner).spef,$(HANDOFF_TOP)/final.spef)))
 $(foreach mode,$(HANDOFF_MODES), \
 	$(eval $(call handoff_file,$(HANDOFF)/fma_lane/fma_lane_$(mode).sdc,$(LANE)/final_$(mode).sdc)) \
-	$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe_$(mode).sdc,$(TOP_RESULTS)/final_$(mode).sdc)))
+	$(eval $(call handoff_file,$(HANDOFF)/fma_pipe/fma_pipe_$(mode).sdc,$(HANDOFF_TOP)/final_$(mode).sdc)))
 
 # manifest rows: file, the step that made it, and a note
 # The kit has one set of extraction rules, so the three SPEF files of a level hold the same
@@ -80,17 +91,17 @@ fma_lane/fma_lane_ff.spef|make lane-final: flow/lane/finish.tcl|same extraction 
 fma_lane/fma_lane_func.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_lane.sdc in mode func as read on the routed tile
 fma_lane/fma_lane_shift.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_lane.sdc in mode shift as read on the routed tile
 fma_lane/fma_lane_pins.csv|$(HANDOFF_LANE_PINS)|pin order of the tile
-fma_pipe/fma_pipe.gds|make top-final: stream of the routed block's DEF merged with the kit's cell layouts and fma_lane.gds (flow/top.mk)|the load-buffer macro has no layout in the kit and stays an empty cell
-fma_pipe/fma_pipe.lef|make top-views: flow/top/views.tcl in the SS session|signal pins as placed; VDD and VSS pins on the M8 and M9 straps; M1 to M7 closed over the block
-fma_pipe/fma_pipe_ss.lib|make top-views: flow/top/views.tcl in the SS session|arcs count from the clock port; tiles timed by their views of the same corner; derates 0.95 early and 1.05 late, 1.0 on the tiles and 0.9 and 1.1 on the load-buffer macros; clock-to-output arcs scaled per output to the derated arrival; written without driving cells and without the scan enable's case analysis
-fma_pipe/fma_pipe_tt.lib|make top-views: flow/top/views.tcl in the TT session|as the SS view
-fma_pipe/fma_pipe_ff.lib|make top-views: flow/top/views.tcl in the FF session|as the SS view
-fma_pipe/fma_pipe.v|make top-final: flow/top/finish.tcl|routed netlist without taps and fill; fma_lane instances as cells
-fma_pipe/fma_pipe_ss.spef|make top-final: flow/top/finish.tcl|block wires only, one extraction for SS, TT and FF, since the kit has one set of extraction rules
+fma_pipe/fma_pipe.gds|make top-eco-reserved-op: stream of the ECO's DEF merged with the kit's cell layouts and fma_lane.gds (flow/eco.mk)|the load-buffer macro has no layout in the kit and stays an empty cell
+fma_pipe/fma_pipe.lef|make eco-views: flow/top/views.tcl in the SS session|signal pins as placed; VDD and VSS pins on the M8 and M9 straps; M1 to M7 closed over the block
+fma_pipe/fma_pipe_ss.lib|make eco-views: flow/top/views.tcl in the SS session|arcs count from the clock port; tiles timed by their views of the same corner; derates 0.95 early and 1.05 late, 1.0 on the tiles and 0.9 and 1.1 on the load-buffer macros; clock-to-output arcs scaled per output to the derated arrival; written without driving cells and without the scan enable's case analysis
+fma_pipe/fma_pipe_tt.lib|make eco-views: flow/top/views.tcl in the TT session|as the SS view
+fma_pipe/fma_pipe_ff.lib|make eco-views: flow/top/views.tcl in the FF session|as the SS view
+fma_pipe/fma_pipe.v|make top-eco-reserved-op: flow/top/reserved_op_eco.tcl|routed netlist without taps and fill; fma_lane instances as cells
+fma_pipe/fma_pipe_ss.spef|make top-eco-reserved-op: flow/top/reserved_op_eco.tcl|block wires only, one extraction for SS, TT and FF, since the kit has one set of extraction rules
 fma_pipe/fma_pipe_tt.spef|make top-final: flow/top/finish.tcl|same extraction as fma_pipe_ss.spef
 fma_pipe/fma_pipe_ff.spef|make top-final: flow/top/finish.tcl|same extraction as fma_pipe_ss.spef
-fma_pipe/fma_pipe_func.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_pipe.sdc in mode func as read on the routed block
-fma_pipe/fma_pipe_shift.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_pipe.sdc in mode shift as read on the routed block
+fma_pipe/fma_pipe_func.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_pipe.sdc in mode func as read on the block after its ECO
+fma_pipe/fma_pipe_shift.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_pipe.sdc in mode shift as read on the block after its ECO
 fma_pipe/fma_pipe_pins.csv|$(HANDOFF_TOP_PINS)|pin order of the block
 endef
 export HANDOFF_ROWS
@@ -116,7 +127,9 @@ handoff: $(HANDOFF_FILES)
 VIEWS_LANE = fma_lane.lef fma_lane_ss.lib fma_lane_tt.lib fma_lane_ff.lib
 VIEWS_TOP = fma_pipe.lef fma_pipe_ss.lib fma_pipe_tt.lib fma_pipe_ff.lib
 
-views-commit: $(addprefix $(LANE)/views/,$(VIEWS_LANE)) $(addprefix $(TOP_RESULTS)/views/,$(VIEWS_TOP))
-	@mkdir -p views/fma_lane views/fma_pipe
+views-commit: $(addprefix $(LANE)/views/,$(VIEWS_LANE)) $(addprefix $(TOP_RESULTS)/views/,$(VIEWS_TOP)) \
+	$(addprefix $(ECO_RESULTS)/views/,$(VIEWS_TOP))
+	@mkdir -p views/fma_lane views/fma_pipe views/fma_pipe_base
 	cp $(addprefix $(LANE)/views/,$(VIEWS_LANE)) views/fma_lane/
-	cp $(addprefix $(TOP_RESULTS)/views/,$(VIEWS_TOP)) views/fma_pipe/
+	cp $(addprefix $(TOP_RESULTS)/views/,$(VIEWS_TOP)) views/fma_pipe_base/
+	cp $(addprefix $(ECO_RESULTS)/views/,$(VIEWS_TOP)) views/fma_pipe/

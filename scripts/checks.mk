@@ -1,3 +1,10 @@
+# Checks of the top read the base layout, or with CHECK_PIPE and CHECKS set, the layout
+# after the ECO, with reports in a folder of their own.
+CHECK_PIPE ?= $(BUILD)/fma_pipe
+CHECKS ?= $(BUILD)/checks
+LIBERTY_DIR_fma_pipe = $(CHECK_PIPE)
+LIBERTY_DIR_fma_lane = $(BUILD)/fma_lane
+
 FLOORPLAN_KIT_LEF = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
@@ -16,37 +23,37 @@ FLOORPLAN_BAD_MISSES = tile.outline_um top.outline_um tile.fill_pins_off_track t
 
 # floorplan and scan targets of the placed tile and top
 check-floorplan: $(BUILD)/fma_lane/place.odb $(BUILD)/fma_lane/views/fma_lane_ss.lib $(BUILD)/fma_pipe/3_place.odb
-	@mkdir -p $(BUILD)/checks
+	@mkdir -p $(CHECKS)
 	$(FLOORPLAN_CHECK) --lane-lef $(BUILD)/fma_lane/views/fma_lane.lef \
 		--tile-def $(BUILD)/fma_lane/place.def --tile-settings flow/lane/place.tcl \
 		--tile-pins views/fma_lane/fma_lane_pins.csv \
 		--top-def $(BUILD)/fma_pipe/3_place.def --top-settings flow/top/config.mk \
 		--top-pins views/fma_pipe/fma_pipe_pins.csv \
-		> $(BUILD)/checks/floorplan.txt 2>&1 || { grep -v '^\[INFO' $(BUILD)/checks/floorplan.txt; exit 1; }
-	@grep -o 'strip_utilization_one_macro_high_pct .*' $(BUILD)/checks/floorplan.txt || { echo 'floorplan: no strip bound in the report'; exit 1; }
-	@sed -n '/^listed miss/,$$p' $(BUILD)/checks/floorplan.txt
+		> $(CHECKS)/floorplan.txt 2>&1 || { grep -v '^\[INFO' $(CHECKS)/floorplan.txt; exit 1; }
+	@grep -o 'strip_utilization_one_macro_high_pct .*' $(CHECKS)/floorplan.txt || { echo 'floorplan: no strip bound in the report'; exit 1; }
+	@sed -n '/^listed miss/,$$p' $(CHECKS)/floorplan.txt
 
 # the same check on a bad input, which it must fail for the planted faults alone
 check-floorplan-bad:
-	@mkdir -p $(BUILD)/checks
+	@mkdir -p $(CHECKS)
 	@if $(FLOORPLAN_CHECK) --lane-lef $(FLOORPLAN_BAD)/lane.lef \
 		--tile-def $(FLOORPLAN_BAD)/tile.def --tile-settings $(FLOORPLAN_BAD)/place.tcl \
 		--tile-pins $(FLOORPLAN_BAD)/tile_pins.csv \
 		--top-def $(FLOORPLAN_BAD)/top.def --top-settings $(FLOORPLAN_BAD)/config.mk \
 		--top-pins $(FLOORPLAN_BAD)/top_pins.csv \
-		> $(BUILD)/checks/floorplan_bad.txt 2>&1; then \
+		> $(CHECKS)/floorplan_bad.txt 2>&1; then \
 		echo "floorplan check passed its bad input"; exit 1; fi
-	@if grep -q 'could not run' $(BUILD)/checks/floorplan_bad.txt; then \
-		grep 'could not run' $(BUILD)/checks/floorplan_bad.txt; exit 1; fi
+	@if grep -q 'could not run' $(CHECKS)/floorplan_bad.txt; then \
+		grep 'could not run' $(CHECKS)/floorplan_bad.txt; exit 1; fi
 	@for key in $(FLOORPLAN_BAD_MISSES); do \
-		grep -q "^MISS $$key:" $(BUILD)/checks/floorplan_bad.txt || { echo "floorplan check let $$key pass"; exit 1; }; \
+		grep -q "^MISS $$key:" $(CHECKS)/floorplan_bad.txt || { echo "floorplan check let $$key pass"; exit 1; }; \
 	done
 	@echo "floorplan check failed its bad input on all $(words $(FLOORPLAN_BAD_MISSES)) planted faults"
 
 # scan shift through every chain
 # The block runs flat, with the tile's netlist in all eight instances and, until it is
 # routed, the placed top. Lengths are those that the stitching logged.
-SCAN := $(BUILD)/checks/scan
+SCAN := $(CHECKS)/scan
 SCAN_TILE_NETLIST ?= $(BUILD)/fma_lane/final.v
 SCAN_TOP_NETLIST ?= $(BUILD)/fma_pipe/3_place.v
 SCAN_TILE_LOG ?= $(BUILD)/fma_lane/logs/place.log
@@ -95,7 +102,7 @@ check-scan-bad:
 	echo "scan check failed its bad input with $$(grep -c ": MISS" $(SCAN)/bad/figures.txt) misses"
 
 # control outputs after reset, four-state from all-X
-XRESET := $(BUILD)/checks/xreset
+XRESET := $(CHECKS)/xreset
 XRESET_MODELS = tb/fakeregfile_64x64.sv $(sort $(wildcard tb/cells/*.sv))
 
 # $(call xreset,RUN,RTL_DIR)
@@ -107,9 +114,13 @@ xreset = mkdir -p $(XRESET)/$(1); \
 	grep -q '^xreset_unknown_control_samples' $(XRESET)/$(1)/run.log || { tail -20 $(XRESET)/$(1)/run.log; status=1; }; \
 	grep -E '^xreset' $(XRESET)/$(1)/run.log
 
-.PHONY: check-xreset check-xreset-bad
+.PHONY: check-xreset check-xreset-eco check-xreset-bad
 check-xreset:
 	@$(call xreset,rtl,rtl); exit $$status
+
+# the ECO's RTL, rtl/ with its patch
+check-xreset-eco: eco-sources
+	@$(call xreset,eco,$(ECO_SRC)/rtl); exit $$status
 
 # a copy of the RTL whose lane-disable register has lost its power-on clear, which must fail
 check-xreset-bad:
@@ -125,7 +136,7 @@ VT_LIMIT_PCT := 35
 VT_NETLISTS ?= fma_lane.synth $(BUILD)/fma_lane/synth/fma_lane.v fma_lane.place $(BUILD)/fma_lane/place.v \
 	fma_lane.final $(BUILD)/fma_lane/final.v \
 	fma_pipe.synth $(BUILD)/fma_pipe/synth/fma_pipe.v fma_pipe.place $(BUILD)/fma_pipe/3_place.v \
-	fma_pipe.final $(BUILD)/fma_pipe/final.v
+	fma_pipe.final $(CHECK_PIPE)/final.v
 
 .PHONY: check-vt check-vt-bad
 check-vt:
@@ -133,17 +144,17 @@ check-vt:
 
 # the placed tile with its RVT cells renamed to SLVT, which must fail
 check-vt-bad:
-	@mkdir -p $(BUILD)/checks/vt
+	@mkdir -p $(CHECKS)/vt
 	@test -f $(BUILD)/fma_lane/place.v || { echo "vt: could not run, no netlist $(BUILD)/fma_lane/place.v"; exit 1; }
-	@sed -f tests/cases/vt_bad.sed $(BUILD)/fma_lane/place.v > $(BUILD)/checks/vt/bad.v
-	@if tclsh scripts/check_vt.tcl $(VT_LIMIT_PCT) fma_lane.bad $(BUILD)/checks/vt/bad.v > $(BUILD)/checks/vt/bad.txt; then \
-		cat $(BUILD)/checks/vt/bad.txt; echo "vt check passed its bad input"; exit 1; fi
-	@cat $(BUILD)/checks/vt/bad.txt
-	@grep -q '^fma_lane.bad.slvt_pct .*: MISS' $(BUILD)/checks/vt/bad.txt || { echo "vt check failed its bad input without a miss"; exit 1; }
+	@sed -f tests/cases/vt_bad.sed $(BUILD)/fma_lane/place.v > $(CHECKS)/vt/bad.v
+	@if tclsh scripts/check_vt.tcl $(VT_LIMIT_PCT) fma_lane.bad $(CHECKS)/vt/bad.v > $(CHECKS)/vt/bad.txt; then \
+		cat $(CHECKS)/vt/bad.txt; echo "vt check passed its bad input"; exit 1; fi
+	@cat $(CHECKS)/vt/bad.txt
+	@grep -q '^fma_lane.bad.slvt_pct .*: MISS' $(CHECKS)/vt/bad.txt || { echo "vt check failed its bad input without a miss"; exit 1; }
 	@echo "vt check failed its bad input"
 
 # flat timing against the tile views
-FLAT := $(BUILD)/checks/flat
+FLAT := $(CHECKS)/flat
 FLAT_TOLERANCE_PS := 10
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
 FLAT_LANE_NETLIST ?= $(BUILD)/fma_lane/final.v
@@ -159,8 +170,8 @@ FLAT_TOP_SPEF ?= $(FLAT)/top_placed.spef
 FLAT_TOP_CLOCK := ideal
 FLAT_TOP_PARASITICS := $(FLAT_TOP_SPEF)
 else
-FLAT_TOP_NETLIST ?= $(BUILD)/fma_pipe/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/fma_pipe/final.spef
+FLAT_TOP_NETLIST ?= $(CHECK_PIPE)/final.v
+FLAT_TOP_SPEF ?= $(CHECK_PIPE)/final.spef
 FLAT_TOP_CLOCK := propagated
 FLAT_TOP_PARASITICS :=
 endif
@@ -212,15 +223,15 @@ check-flat-bad: $(FLAT)/func_ss_flat.txt $(FLAT)/func_ss_scaled.txt
 	@echo "flat check failed its bad input"
 
 # tile port budgets against what the routed top needs at SS, with the specification's margin
-BUDGETS := $(BUILD)/checks/budgets
+BUDGETS := $(CHECKS)/budgets
 BUDGET_MARGIN_PS := 25
 $(BUDGETS)/%.txt: export BUDGET_KIND = $*
 $(BUDGETS)/%.txt: export BUDGET_TABLE = $@
 $(BUDGETS)/%.txt: export BUDGET_LANE_NETLIST = $(BUILD)/fma_lane/final.v
 $(BUDGETS)/%.txt: export BUDGET_LANE_SPEF = $(BUILD)/fma_lane/final.spef
 $(BUDGETS)/%.txt: export BUDGET_LANE_VIEW = $(BUILD)/fma_lane/views/fma_lane_ss.lib
-$(BUDGETS)/%.txt: export BUDGET_TOP_NETLIST = $(BUILD)/fma_pipe/final.v
-$(BUDGETS)/%.txt: export BUDGET_TOP_SPEF = $(BUILD)/fma_pipe/final.spef
+$(BUDGETS)/%.txt: export BUDGET_TOP_NETLIST = $(CHECK_PIPE)/final.v
+$(BUDGETS)/%.txt: export BUDGET_TOP_SPEF = $(CHECK_PIPE)/final.spef
 $(BUDGETS)/%.txt: FORCE
 	$(call layout,scripts/port_slack.tcl,$(BUDGETS)/logs/$*.log)
 
@@ -242,7 +253,7 @@ check-budgets-bad: $(BUDGETS)/tile.txt $(BUDGETS)/top.txt
 
 # Liberty views against each level's own timing on the routed, extracted layout, the
 # block with the tiles by their views
-LIBERTY := $(BUILD)/checks/liberty
+LIBERTY := $(CHECKS)/liberty
 LIBERTY_TOLERANCE_PS := 10
 LIBERTY_RUNS := pipe_ss pipe_ff lane_ss lane_ff
 LIBERTY_KIT_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -253,16 +264,16 @@ $(LIBERTY)/%.txt: export LIBERTY_TOP = fma_$(word 1,$(subst _, ,$*))
 $(LIBERTY)/%.txt: export LIBERTY_CORNER = $(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z)
 $(LIBERTY)/%.txt: export LIBERTY_KIND = $(if $(filter layout,$(word 3,$(subst _, ,$*))),layout,model)
 $(LIBERTY)/%.txt: export LIBERTY_TABLE = $@
-$(LIBERTY)/%.txt: export LIBERTY_NETLIST = $(BUILD)/$(LIBERTY_TOP)/final.v
-$(LIBERTY)/%.txt: export LIBERTY_SPEF = $(BUILD)/$(LIBERTY_TOP)/final.spef
-$(LIBERTY)/%.txt: export LIBERTY_SDC = $(BUILD)/$(LIBERTY_TOP)/views/$(LIBERTY_TOP)_views_$(word 2,$(subst _, ,$*)).sdc
+$(LIBERTY)/%.txt: export LIBERTY_NETLIST = $(LIBERTY_DIR_$(LIBERTY_TOP))/final.v
+$(LIBERTY)/%.txt: export LIBERTY_SPEF = $(LIBERTY_DIR_$(LIBERTY_TOP))/final.spef
+$(LIBERTY)/%.txt: export LIBERTY_SDC = $(LIBERTY_DIR_$(LIBERTY_TOP))/views/$(LIBERTY_TOP)_views_$(word 2,$(subst _, ,$*)).sdc
 $(LIBERTY)/%.txt: export LIBERTY_LIBS = $(if $(filter pipe,$(word 1,$(subst _, ,$*))),$(LIBERTY_KIT_DIR)/fakeregfile_64x64.lib \
 	$(BUILD)/fma_lane/views/fma_lane_$(word 2,$(subst _, ,$*)).lib)
-$(LIBERTY)/%.txt: export LIBERTY_MODEL = $(if $(filter moved,$(word 3,$(subst _, ,$*))),$(LIBERTY)/moved,$(BUILD)/$(LIBERTY_TOP)/views/$(LIBERTY_TOP))_$(word 2,$(subst _, ,$*)).lib
+$(LIBERTY)/%.txt: export LIBERTY_MODEL = $(if $(filter moved,$(word 3,$(subst _, ,$*))),$(LIBERTY)/moved,$(LIBERTY_DIR_$(LIBERTY_TOP))/views/$(LIBERTY_TOP))_$(word 2,$(subst _, ,$*)).lib
 $(LIBERTY)/%.txt: FORCE
 	$(call layout,scripts/liberty_port_slack.tcl,$(LIBERTY)/logs/$*.log)
 
-LIBERTY_VIEWS = $(foreach corner,ss ff,$(BUILD)/fma_pipe/views/fma_pipe_$(corner).lib $(BUILD)/fma_lane/views/fma_lane_$(corner).lib)
+LIBERTY_VIEWS = $(foreach corner,ss ff,$(CHECK_PIPE)/views/fma_pipe_$(corner).lib $(BUILD)/fma_lane/views/fma_lane_$(corner).lib)
 LIBERTY_TABLES = $(foreach run,$(LIBERTY_RUNS),$(LIBERTY)/$(run)_layout.txt $(LIBERTY)/$(run)_model.txt)
 
 .PHONY: check-liberty check-liberty-bad
@@ -275,11 +286,11 @@ check-liberty: $(LIBERTY_VIEWS)
 # which must fail at that port
 $(LIBERTY)/moved_ss.lib: FORCE
 	@mkdir -p $(LIBERTY)
-	@tclsh tests/cases/liberty_bad.tcl $(BUILD)/fma_pipe/views/fma_pipe_ss.lib $@ 'res_data[36]' 20
+	@tclsh tests/cases/liberty_bad.tcl $(CHECK_PIPE)/views/fma_pipe_ss.lib $@ 'res_data[36]' 20
 
 $(LIBERTY)/pipe_ss_moved.txt: $(LIBERTY)/moved_ss.lib
 
-check-liberty-bad: $(BUILD)/fma_pipe/views/fma_pipe_ss.lib
+check-liberty-bad: $(CHECK_PIPE)/views/fma_pipe_ss.lib
 	@$(MAKE) --no-print-directory $(LIBERTY)/pipe_ss_layout.txt $(LIBERTY)/pipe_ss_moved.txt
 	@if tclsh scripts/check_liberty.tcl $(LIBERTY_TOLERANCE_PS) $(LIBERTY)/detail \
 		fma_pipe_ss_moved $(LIBERTY)/pipe_ss_layout.txt $(LIBERTY)/pipe_ss_moved.txt > $(LIBERTY)/bad.txt; then \
@@ -302,28 +313,28 @@ lef_check = LEF_TECH=$(LEF_TECH) LEF_MACRO=$(1) LEF_VIEW=$(2) LEF_PINS=$(3) LEF_
 	status=$$?; grep -v '^\[INFO' $(7)
 
 .PHONY: check-lef check-lef-bad
-check-lef: $(BUILD)/fma_lane/views/fma_lane.lef $(BUILD)/fma_pipe/views/fma_pipe.lef
-	@mkdir -p $(BUILD)/checks/lef
-	@$(call lef_check,fma_lane,$(BUILD)/fma_lane/views/fma_lane.lef,$(LEF_LANE_PINS),71.388 71.550,M1 M2 M3 M4 M5 M6,M6,$(BUILD)/checks/lef/fma_lane.txt); \
+check-lef: $(BUILD)/fma_lane/views/fma_lane.lef $(CHECK_PIPE)/views/fma_pipe.lef
+	@mkdir -p $(CHECKS)/lef
+	@$(call lef_check,fma_lane,$(BUILD)/fma_lane/views/fma_lane.lef,$(LEF_LANE_PINS),71.388 71.550,M1 M2 M3 M4 M5 M6,M6,$(CHECKS)/lef/fma_lane.txt); \
 	lane=$$status; \
-	$(call lef_check,fma_pipe,$(BUILD)/fma_pipe/views/fma_pipe.lef,$(LEF_TOP_PINS),609.984 117.720,M1 M2 M3 M4 M5 M6 M7,M8 M9,$(BUILD)/checks/lef/fma_pipe.txt); \
+	$(call lef_check,fma_pipe,$(CHECK_PIPE)/views/fma_pipe.lef,$(LEF_TOP_PINS),609.984 117.720,M1 M2 M3 M4 M5 M6 M7,M8 M9,$(CHECKS)/lef/fma_pipe.txt); \
 	[ $$lane -eq 0 ] && [ $$status -eq 0 ]
 
 # the block's abstract 1 um shorter and with one south pin on the west edge, which must fail
-check-lef-bad: $(BUILD)/fma_pipe/views/fma_pipe.lef
-	@mkdir -p $(BUILD)/checks/lef
-	@tclsh tests/cases/lef_bad.tcl $(BUILD)/fma_pipe/views/fma_pipe.lef $(BUILD)/checks/lef/bad.lef
-	@$(call lef_check,fma_pipe,$(BUILD)/checks/lef/bad.lef,$(LEF_TOP_PINS),609.984 117.720,M1 M2 M3 M4 M5 M6 M7,M8 M9,$(BUILD)/checks/lef/bad.txt); \
+check-lef-bad: $(CHECK_PIPE)/views/fma_pipe.lef
+	@mkdir -p $(CHECKS)/lef
+	@tclsh tests/cases/lef_bad.tcl $(CHECK_PIPE)/views/fma_pipe.lef $(CHECKS)/lef/bad.lef
+	@$(call lef_check,fma_pipe,$(CHECKS)/lef/bad.lef,$(LEF_TOP_PINS),609.984 117.720,M1 M2 M3 M4 M5 M6 M7,M8 M9,$(CHECKS)/lef/bad.txt); \
 	if [ $$status -eq 0 ]; then echo "lef check passed its bad input"; exit 1; fi
-	@if grep -q 'could not run' $(BUILD)/checks/lef/bad.txt; then exit 1; fi
+	@if grep -q 'could not run' $(CHECKS)/lef/bad.txt; then exit 1; fi
 	@for key in outline_um pin_sides pin_order; do \
-		grep -q "^fma_pipe.$$key .*: MISS" $(BUILD)/checks/lef/bad.txt || { echo "lef check let $$key pass"; exit 1; }; \
+		grep -q "^fma_pipe.$$key .*: MISS" $(CHECKS)/lef/bad.txt || { echo "lef check let $$key pass"; exit 1; }; \
 	done
 	@echo "lef check failed its bad input"
 
 # the routed top's five worst setup paths at SS and its worst hold path at FF in mode func,
 # with logic depth, wire share and place on the floorplan (a report, not a check)
-PATHS := $(BUILD)/checks/paths
+PATHS := $(CHECKS)/paths
 .PHONY: report-paths
 report-paths: $(PATHS)/setup_ss.txt $(PATHS)/hold_ff.txt
 	@cat $^
@@ -335,6 +346,7 @@ $(PATHS)/hold_ff.txt: export PATHS_COUNT = 1
 $(PATHS)/hold_ff.txt: export PATHS_CORNER = FF
 $(PATHS)/hold_ff.txt: export PATHS_CHECK = min
 $(PATHS)/%.txt: export PATHS_TABLE = $@
+$(PATHS)/%.txt: export TOP_RESULTS = $(CHECK_PIPE)
 $(PATHS)/%.txt: FORCE
 	@mkdir -p $(PATHS)
 	$(call layout,scripts/worst_paths.tcl,$(PATHS)/$*.log)

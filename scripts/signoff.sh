@@ -28,9 +28,14 @@ step() {
 step lane-layout make lane-final
 step lane-signoff signoff run signoff/fma_lane.toml -j 6 --record
 
-# top
+# top, base layout
 step top-layout make top-final top-views
 step pipe-signoff signoff run signoff/fma_pipe.toml -j 6 --record
+
+# top after its metal-only ECO, with the changed RTL's bench
+step eco-layout make top-eco-reserved-op eco-views top-eco-synth
+step eco-bench make eco-bench
+step eco-signoff signoff run signoff/fma_pipe_eco.toml -j 6 --record
 
 # own checks, each with the bad input that it must fail
 for check in floorplan scan xreset vt flat budgets liberty lef; do
@@ -42,8 +47,18 @@ step lane-clock-bad make lane-clock-bad
 step top-clock make top-clock
 step top-clock-bad make top-clock-bad
 
+# the same checks of the top after the ECO, in a folder of their own; the scan shift runs
+# the routed netlist, whose chains hold the registers that the ECO took into use
+eco_checks=(CHECK_PIPE=build/fma_pipe_eco CHECKS=build/checks_eco FLAT_STAGE=final)
+step check-scan-eco make check-scan "${eco_checks[@]}" SCAN_TOP_NETLIST=build/fma_pipe_eco/final.v
+step check-xreset-eco make check-xreset-eco "${eco_checks[@]}"
+for check in vt flat budgets liberty lef; do
+    step check-$check-eco make check-$check "${eco_checks[@]}"
+done
+
 # the top's worst paths, for the run's record
 step report-paths make report-paths
+step report-paths-eco make report-paths "${eco_checks[@]}"
 
 # hand-off views
 step handoff make handoff
