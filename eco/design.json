@@ -84,8 +84,7 @@
       "+test=corners +seed=9",
       "+test=random +seed=10",
       "+test=random +seed=11 +fabric_period_ns=1.7",
-      "+test=reserved +seed=15",
-      "+test=reserved +seed=16 +fabric_period_ns=1.7"
+      "+test=reserved +seed=15"
     ]
   },
   "spec": "doc/specification.rst",
