@@ -242,14 +242,54 @@ detailed_route -output_drc $reports/eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 
+# the scan output that a flop's chain ends at, through the flops behind it and the buffers,
+# inverters and delay cells that the repairs put between them
+proc chain_end {inst} {
+  for {set step 0} {$step < 5000} {incr step} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    set next ""
+    for {set depth 0} {$depth < 12 && $next eq "" && [llength $nets]} {incr depth} {
+      set following {}
+      foreach net $nets {
+        foreach bterm [$net getBTerms] {
+          if {[string match scan_out* [$bterm getName]]} {
+            return [$bterm getName]
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            set next $load
+          } elseif {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+            lappend following [[$load findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $following
+    }
+    if {$next eq ""} {
+      return "none"
+    }
+    set inst $next
+  }
+  return "none"
+}
+
 # spares taken and nets routed again
 set table [open $reports/eco_spares.csv w]
-puts $table "name,master,x_um,y_um,role"
+puts $table "name,master,x_um,y_um,role,chain"
 foreach name $taken {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  puts $table [format "%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-    [dict get $roles $name]]
+  set chain ""
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set chain [chain_end $inst]
+  }
+  puts $table [format "%s,%s,%.3f,%.3f,%s,%s" $name [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [dict get $roles $name] $chain]
 }
 close $table
 set table [open $reports/eco_nets.txt w]
