@@ -350,3 +350,8 @@ $(PATHS)/%.txt: export TOP_RESULTS = $(CHECK_PIPE)
 $(PATHS)/%.txt: FORCE
 	@mkdir -p $(PATHS)
 	$(call layout,scripts/worst_paths.tcl,$(PATHS)/$*.log)
+
+# the table of spare groups in the integration notes
+.PHONY: spare-table
+spare-table: $(BUILD)/fma_lane/place.odb $(BUILD)/fma_pipe/3_place.odb
+	@python3 scripts/spare_table.py $(BUILD)/fma_lane/reports/spare_cells.csv $(BUILD)/fma_pipe/reports/spare_cells.csv
