@@ -24,18 +24,50 @@ step() {
     fi
 }
 
-# tile
+# A sign-off run in the background, its output kept until the run is collected. Whole
+# sign-off runs take most of the time, so they run beside the layout and the own checks.
+background=build/signoff_steps
+rm -rf $background
+mkdir -p $background
+
+step_background() {
+    local name=$1
+    shift
+    ( start=$SECONDS; "$@" > $background/$name.log 2>&1; echo "$? $((SECONDS - start))" > $background/$name.status ) &
+    echo "=== $name started in the background"
+}
+
+collect() {
+    local name
+    wait
+    for name in "$@"; do
+        echo "=== $name"
+        cat $background/$name.log
+        read -r status seconds < $background/$name.status
+        if [ "$status" -eq 0 ]; then
+            passed=$((passed + 1))
+            echo "--- pass $name ($seconds s)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "--- FAIL $name ($seconds s)"
+        fi
+    done
+}
+
+# tile, whose sign-off runs beside the top's layout
 step lane-layout make lane-final
-step lane-signoff signoff run signoff/fma_lane.toml -j 6 --record
+step_background lane-signoff signoff run signoff/fma_lane.toml -j 6 --record
 
-# top, base layout
+# top, base layout and its metal-only ECO, with the changed RTL's bench
 step top-layout make top-final top-views
-step pipe-signoff signoff run signoff/fma_pipe.toml -j 6 --record
-
-# top after its metal-only ECO, with the changed RTL's bench
-step eco-layout make top-eco-reserved-op eco-views top-eco-synth
+step eco-layout make top-eco-reserved-op eco-views top-eco-synth top-eco-picture
 step eco-bench make eco-bench
-step eco-signoff signoff run signoff/fma_pipe_eco.toml -j 6 --record
+
+# The top's runs check the tile's verdict, so they start once the tile's run has ended.
+collect lane-signoff
+step_background pipe-signoff signoff run signoff/fma_pipe.toml -j 6 --record
+step_background eco-signoff signoff run signoff/fma_pipe_eco.toml -j 6 --record
 
 # own checks, each with the bad input that it must fail
 for check in floorplan scan xreset vt flat budgets liberty lef; do
@@ -62,6 +94,8 @@ step report-paths-eco make report-paths "${eco_checks[@]}"
 
 # hand-off views
 step handoff make handoff
+
+collect pipe-signoff eco-signoff
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
