@@ -18,7 +18,7 @@ ECO_INPUTS := $(ECO_BASE_RTL) $(ECO_BASE_TB) $(ECO_BASE_CELLS) $(ECO_RTL_PATCH) 
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(ECO_BASE_RTL))
 ECO_MODELS := $(ECO_SRC)/tb/fakeregfile_64x64.sv $(addprefix $(ECO_SRC)/,$(ECO_BASE_CELLS))
 ECO_SOURCES := $(ECO_SRC)/tb/ahb_lite_master.sv $(ECO_SRC)/tb/fma_pipe_tb.sv
-ECO_CHECKS := $(ECO_SRC)/tb/fma_pipe_gating.sv $(ECO_SRC)/tb/fma_pipe_status.sv
+ECO_CHECKS := $(ECO_SRC)/tb/fma_pipe_gating.sv $(ECO_SRC)/tb/fma_lane_window.sv $(ECO_SRC)/tb/fma_pipe_status.sv
 
 # the bench's machinery with the patched copies; BENCH_ONLY and BENCH_ARGS pass through
 ECO_BENCH = BENCH_DIR=$(ECO_DIR)/bench BENCH_RTL="$(ECO_RTL)" BENCH_MODELS="$(ECO_MODELS)" \

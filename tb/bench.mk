@@ -4,8 +4,8 @@ BENCH_DIR ?= $(BUILD)/bench
 BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 BENCH_MODELS ?= tb/fakeregfile_64x64.sv $(sort $(wildcard tb/cells/*.sv))
 BENCH_SOURCES ?= tb/ahb_lite_master.sv tb/fma_pipe_tb.sv
-# clock-gating checks bound into the design, for RTL runs only
-BENCH_CHECKS ?= tb/fma_pipe_gating.sv
+# checkers bound into the design, for RTL runs only
+BENCH_CHECKS ?= tb/fma_pipe_gating.sv tb/fma_lane_window.sv
 BENCH_RUNS ?= tb/runs.txt
 BENCH_PERIOD_NS ?= 0.943
 BENCH_ARGS ?=
@@ -67,3 +67,47 @@ bench-4state: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/fourstate
 	@printf "%s\n" $(BENCH_FILES) > $(BENCH_DIR)/fourstate/files.f
 	$(call bench_loop,fourstate,$(SIM_FOURSTATE) $(SIM_FOURSTATE_FLAGS) -f $(BENCH_DIR)/fourstate/files.f --top $(BENCH_TOP))
+
+# surviving mutants of the lane's normalization select, each proved against the original
+# from E5 to the packed result; the two bad inputs must be told apart
+SELECT_PROOFS = $(BUILD)/select_proofs
+SELECT_MUTANTS = $(basename $(notdir $(wildcard tests/cases/select_mutants/*.patch)))
+SELECT_SOURCES = rtl/lane_lza.sv rtl/lane_lzc.sv rtl/lane_select.sv rtl/lane_norm.sv rtl/lane_round.sv
+
+.PHONY: select-proofs
+
+select-proofs:
+	@rm -rf $(SELECT_PROOFS)
+	@mkdir -p $(SELECT_PROOFS)/rtl
+	@cp $(SELECT_SOURCES) $(SELECT_PROOFS)/rtl/
+	@cp tb/formal/select_miter.sv tb/formal/select_mutants.sby $(SELECT_PROOFS)/
+	@for name in $(SELECT_MUTANTS); do \
+	  grep -q "^$$name " tb/formal/select_mutants.sby || { echo "no proof task for $$name"; exit 1; }; \
+	  mkdir -p $(SELECT_PROOFS)/$$name/rtl; \
+	  cp rtl/lane_select.sv rtl/lane_lzc.sv $(SELECT_PROOFS)/$$name/rtl/; \
+	  patch -s -p1 -d $(SELECT_PROOFS)/$$name < tests/cases/select_mutants/$$name.patch || exit 1; \
+	  for file in lane_select lane_lzc; do \
+	    sed 's/\blane_select\b/lane_select_mutant/; s/\blane_lzc\b/lane_lzc_mutant/' \
+	      $(SELECT_PROOFS)/$$name/rtl/$$file.sv > $(SELECT_PROOFS)/$$name/$$file.sv; \
+	  done; \
+	done
+	@cd $(SELECT_PROOFS) && sby -j $(THREADS) select_mutants.sby > sby.log 2>&1; \
+	  status=$$?; \
+	  grep -E '\] DONE' sby.log | sed 's/.*\[select_mutants_//'; \
+	  if [ $$status -ne 0 ]; then echo "select proofs: sby exit $$status, see $(SELECT_PROOFS)/sby.log"; exit 1; fi
+	@echo "select proofs: $(words $(SELECT_MUTANTS)) tasks as expected"
+
+# a copy of the RTL whose addend loses its sign extension, on which the window check must fire
+WINDOW_BAD = $(BUILD)/bench_window_bad
+
+.PHONY: bench-window-bad
+
+bench-window-bad:
+	@rm -rf $(WINDOW_BAD) && mkdir -p $(WINDOW_BAD) && cp -r rtl $(WINDOW_BAD)/rtl
+	@patch -s -p1 -d $(WINDOW_BAD) < tests/cases/window_bad.patch
+	@echo "+test=random +seed=10" > $(WINDOW_BAD)/runs.txt
+	@if $(MAKE) --no-print-directory bench BENCH_DIR=$(WINDOW_BAD)/bench BENCH_RUNS=$(WINDOW_BAD)/runs.txt \
+	    BENCH_RTL="$(addprefix $(WINDOW_BAD)/,$(sort $(wildcard rtl/*.sv)))" > $(WINDOW_BAD)/make.log 2>&1; then \
+	  echo "window check passed its bad input"; exit 1; fi
+	@grep -m 1 'out of the window' $(WINDOW_BAD)/bench/verilator/*.log || { echo "window check failed its bad input without its message"; exit 1; }
+	@echo "window check failed its bad input"
