@@ -882,9 +882,9 @@ Each tile has M1 and M2 rails with M5 and M6 straps and its power pins on M6
 (13 straps of each net). The top has M1 and M2 rails, M5 straps, M6 straps at
 the pitch and phase of the tile's own M6 straps, M7 straps, and an M8 and M9
 mesh. The tiles connect from M7 to their M6 power pins. Each SRAM has a grid
-of its own over it, with M5 straps that meet its M4 supply pins and M7 straps
-joined to M8, because each macro draws about thirty times the strip's power
-density.
+of its own over it, with M5 straps that meet its M4 supply pins, M6 straps,
+and M7 straps joined to M8, because each macro draws about thirty times the
+strip's power density.
 
 .. list-table::
    :header-rows: 1
@@ -902,6 +902,9 @@ density.
    * - M6 (top)
      - 0.288 um
      - 5.4 um
+   * - M6 over the SRAMs
+     - 0.288 um
+     - 2.16 um
    * - M7 (top)
      - 0.544 um
      - 10.8 um
@@ -910,10 +913,10 @@ density.
      - 2.16 um
    * - M8 (top)
      - 2.0 um
-     - one pair every 6.67 um (a sixth of the bump pitch)
+     - one pair every 6.0 um, the first VSS strap on the south edge
    * - M9 (top)
      - 2.0 um
-     - one pair every 8 um (a fifth of the bump pitch)
+     - one pair every 6.67 um (a sixth of the bump pitch)
 
 The static IR drop of the tile and of the top grid add, so the 3% limit is
 shared out: 1.0% inside a tile and 2.0% in the top grid (7 mV and 14 mV at
@@ -948,21 +951,25 @@ analysis (``top_trial_place``).
      - 0.31% on VDD and 0.30% on VSS, against the 1.0% share
      - ``release_1_1_signoff``
    * - Block power at TT on the workload
-     - 186.9 mW, the eight tiles and SRAMs included
-     - ``release_1_1_signoff``
+     - 187.8 mW, the eight tiles and SRAMs included
+     - ``top_drop``
    * - Static IR drop, top
-     - 1.64% on VDD (11.5 mV at SRAM 0) and 1.94% on VSS (13.6 mV at SRAM 7),
+     - 1.44% on VDD (10.1 mV at SRAM 0) and 1.61% on VSS (11.3 mV at SRAM 7),
        against the 2.0% share
-     - ``release_1_1_signoff``
+     - ``top_drop``
 
 The tile's power comes from the testbench's workload run (``test=workload``)
 on the routed tile at TT, and the top counts each tile at that figure. In
 the block's power each SRAM counts with about 5.9 mW from its typical view
 plus the 3 mW taken for the drop analysis, so that figure is an estimate.
 The top's drop is largest at the SRAMs' supply pins, at the two ends of the
-strip, where the VSS margin is 0.4 mV. A grid with one M9 strap a pad and
-the SRAMs on the core's straps alone read 3.16% and 4.00% (``top_route``,
-design review finding 12).
+strip, where the VSS margin is 2.7 mV. SRAM 0 lies under a VSS pad and SRAM 7
+under a VDD pad, so the other net reaches each of them from pads 35 to 45 um
+away, and most of the drop builds up in the M8 and M9 mesh on that way. A grid
+with one M9 strap a pad and the SRAMs on the core's straps alone read 3.16%
+and 4.00% (``top_route``, design review finding 12). With M8 and M9 pairs at
+a sixth and a fifth of the bump pitch and the core's M6 straps alone over the
+SRAMs, it read 1.64% and 1.94% (``release_1_1_signoff``).
 
 
 Tile timing views

@@ -19,7 +19,7 @@ TOP_COMMON := $(filter-out flow/common/views.tcl flow/common/mode_sdc.tcl,$(wild
 
 export TOP_RESULTS TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB LANE_VIEWS LANE_BUDGET_VIEW THREADS
 
-.PHONY: top-synth top-budget-view top-floorplan top-place top-cts top-groute top-route top-eco top-shift top-final top-images top-picture
+.PHONY: top-synth top-budget-view top-floorplan top-place top-cts top-groute top-route top-eco top-shift top-final top-images top-picture top-drop-map
 top-synth: $(TOP_NETLIST)
 top-budget-view: $(LANE_BUDGET_VIEW)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -32,6 +32,7 @@ top-shift: $(TOP_RESULTS)/8_shift.odb
 top-final: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.gds
 top-images: $(TOP_RESULTS)/images/top_layout.png
 top-picture: $(TOP_RESULTS)/images/top_final.png
+top-drop-map: $(TOP_RESULTS)/images/top_drop.png
 
 # synthesis, with the lane as a black box
 $(TOP)/stamps/synth: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl FORCE
@@ -166,6 +167,16 @@ $(TOP_RESULTS)/images/top_layout.png: $(TOP_RESULTS)/5_groute.odb flow/top/image
 $(TOP_RESULTS)/images/top_final.png: $(TOP_RESULTS)/final.def flow/top/picture.tcl
 	@mkdir -p $(TOP_RESULTS)/images $(TOP_RESULTS)/logs
 	$(call picture,flow/top/picture.tcl,$(TOP_RESULTS)/logs/picture.log)
+
+# static drop map, drawn from the pin voltages of the top's sign-off in SIGNOFF_TOP
+# Sign-off's drop check runs at the typical corner, whose supply is 0.7 V.
+SIGNOFF_TOP ?= $(BUILD)/signoff/fma_pipe
+$(TOP_RESULTS)/images/top_drop.png: $(SIGNOFF_TOP)/ir/VDD.voltage.csv $(SIGNOFF_TOP)/ir/VSS.voltage.csv \
+		$(TOP_RESULTS)/final.def signoff/fma_pipe.common.toml scripts/drop_map.py
+	@mkdir -p $(TOP_RESULTS)/images
+	python3 scripts/drop_map.py --ir $(SIGNOFF_TOP)/ir --def $(TOP_RESULTS)/final.def \
+		--lef $(TOP_KIT)/lef/fakeregfile_64x64.lef $(LANE_LEF) --config signoff/fma_pipe.common.toml \
+		--limits signoff/fma_pipe.limits.toml --volts 0.7 -o $@
 
 # clock insertion and skew of the routed block at every corner, flat with the routed tile's
 # netlist and parasitics in all eight instances, against the specification's 595 ps from the

@@ -112,98 +112,98 @@ reason = "the register map decodes address bits 7 to 0 only and accepts every tr
 # points.
 [power]
 sources.VDD = [
-  ["M9", 30.992, 12.860], ["M9", 30.992, 16.860], ["M9", 30.992, 20.860], ["M9", 30.992, 24.860],
-  ["M9", 22.992, 12.860], ["M9", 22.992, 16.860], ["M9", 22.992, 20.860], ["M9", 22.992, 24.860],
-  ["M9", 110.992, 12.860], ["M9", 110.992, 16.860], ["M9", 110.992, 20.860], ["M9", 110.992, 24.860],
-  ["M9", 102.992, 12.860], ["M9", 102.992, 16.860], ["M9", 102.992, 20.860], ["M9", 102.992, 24.860],
-  ["M9", 190.992, 12.860], ["M9", 190.992, 16.860], ["M9", 190.992, 20.860], ["M9", 190.992, 24.860],
-  ["M9", 182.992, 12.860], ["M9", 182.992, 16.860], ["M9", 182.992, 20.860], ["M9", 182.992, 24.860],
-  ["M9", 270.992, 12.860], ["M9", 270.992, 16.860], ["M9", 270.992, 20.860], ["M9", 270.992, 24.860],
-  ["M9", 262.992, 12.860], ["M9", 262.992, 16.860], ["M9", 262.992, 20.860], ["M9", 262.992, 24.860],
-  ["M9", 350.992, 12.860], ["M9", 350.992, 16.860], ["M9", 350.992, 20.860], ["M9", 350.992, 24.860],
-  ["M9", 342.992, 12.860], ["M9", 342.992, 16.860], ["M9", 342.992, 20.860], ["M9", 342.992, 24.860],
-  ["M9", 430.992, 12.860], ["M9", 430.992, 16.860], ["M9", 430.992, 20.860], ["M9", 430.992, 24.860],
-  ["M9", 422.992, 12.860], ["M9", 422.992, 16.860], ["M9", 422.992, 20.860], ["M9", 422.992, 24.860],
-  ["M9", 510.992, 12.860], ["M9", 510.992, 16.860], ["M9", 510.992, 20.860], ["M9", 510.992, 24.860],
-  ["M9", 502.992, 12.860], ["M9", 502.992, 16.860], ["M9", 502.992, 20.860], ["M9", 502.992, 24.860],
-  ["M9", 590.992, 12.860], ["M9", 590.992, 16.860], ["M9", 590.992, 20.860], ["M9", 590.992, 24.860],
-  ["M9", 582.992, 12.860], ["M9", 582.992, 16.860], ["M9", 582.992, 20.860], ["M9", 582.992, 24.860],
-  ["M9", 70.992, 52.860], ["M9", 70.992, 56.860], ["M9", 70.992, 60.860], ["M9", 70.992, 64.860],
-  ["M9", 62.992, 52.860], ["M9", 62.992, 56.860], ["M9", 62.992, 60.860], ["M9", 62.992, 64.860],
-  ["M9", 150.992, 52.860], ["M9", 150.992, 56.860], ["M9", 150.992, 60.860], ["M9", 150.992, 64.860],
-  ["M9", 142.992, 52.860], ["M9", 142.992, 56.860], ["M9", 142.992, 60.860], ["M9", 142.992, 64.860],
-  ["M9", 230.992, 52.860], ["M9", 230.992, 56.860], ["M9", 230.992, 60.860], ["M9", 230.992, 64.860],
-  ["M9", 222.992, 52.860], ["M9", 222.992, 56.860], ["M9", 222.992, 60.860], ["M9", 222.992, 64.860],
-  ["M9", 310.992, 52.860], ["M9", 310.992, 56.860], ["M9", 310.992, 60.860], ["M9", 310.992, 64.860],
-  ["M9", 302.992, 52.860], ["M9", 302.992, 56.860], ["M9", 302.992, 60.860], ["M9", 302.992, 64.860],
-  ["M9", 390.992, 52.860], ["M9", 390.992, 56.860], ["M9", 390.992, 60.860], ["M9", 390.992, 64.860],
-  ["M9", 382.992, 52.860], ["M9", 382.992, 56.860], ["M9", 382.992, 60.860], ["M9", 382.992, 64.860],
-  ["M9", 470.992, 52.860], ["M9", 470.992, 56.860], ["M9", 470.992, 60.860], ["M9", 470.992, 64.860],
-  ["M9", 462.992, 52.860], ["M9", 462.992, 56.860], ["M9", 462.992, 60.860], ["M9", 462.992, 64.860],
-  ["M9", 550.992, 52.860], ["M9", 550.992, 56.860], ["M9", 550.992, 60.860], ["M9", 550.992, 64.860],
-  ["M9", 542.992, 52.860], ["M9", 542.992, 56.860], ["M9", 542.992, 60.860], ["M9", 542.992, 64.860],
-  ["M9", 30.992, 92.860], ["M9", 30.992, 96.860], ["M9", 30.992, 100.860], ["M9", 30.992, 104.860],
-  ["M9", 22.992, 92.860], ["M9", 22.992, 96.860], ["M9", 22.992, 100.860], ["M9", 22.992, 104.860],
-  ["M9", 110.992, 92.860], ["M9", 110.992, 96.860], ["M9", 110.992, 100.860], ["M9", 110.992, 104.860],
-  ["M9", 102.992, 92.860], ["M9", 102.992, 96.860], ["M9", 102.992, 100.860], ["M9", 102.992, 104.860],
-  ["M9", 190.992, 92.860], ["M9", 190.992, 96.860], ["M9", 190.992, 100.860], ["M9", 190.992, 104.860],
-  ["M9", 182.992, 92.860], ["M9", 182.992, 96.860], ["M9", 182.992, 100.860], ["M9", 182.992, 104.860],
-  ["M9", 270.992, 92.860], ["M9", 270.992, 96.860], ["M9", 270.992, 100.860], ["M9", 270.992, 104.860],
-  ["M9", 262.992, 92.860], ["M9", 262.992, 96.860], ["M9", 262.992, 100.860], ["M9", 262.992, 104.860],
-  ["M9", 350.992, 92.860], ["M9", 350.992, 96.860], ["M9", 350.992, 100.860], ["M9", 350.992, 104.860],
-  ["M9", 342.992, 92.860], ["M9", 342.992, 96.860], ["M9", 342.992, 100.860], ["M9", 342.992, 104.860],
-  ["M9", 430.992, 92.860], ["M9", 430.992, 96.860], ["M9", 430.992, 100.860], ["M9", 430.992, 104.860],
-  ["M9", 422.992, 92.860], ["M9", 422.992, 96.860], ["M9", 422.992, 100.860], ["M9", 422.992, 104.860],
-  ["M9", 510.992, 92.860], ["M9", 510.992, 96.860], ["M9", 510.992, 100.860], ["M9", 510.992, 104.860],
-  ["M9", 502.992, 92.860], ["M9", 502.992, 96.860], ["M9", 502.992, 100.860], ["M9", 502.992, 104.860],
-  ["M9", 590.992, 92.860], ["M9", 590.992, 96.860], ["M9", 590.992, 100.860], ["M9", 590.992, 104.860],
-  ["M9", 582.992, 92.860], ["M9", 582.992, 96.860], ["M9", 582.992, 100.860], ["M9", 582.992, 104.860],
+  ["M9", 29.993, 12.860], ["M9", 29.993, 16.860], ["M9", 29.993, 20.860], ["M9", 29.993, 24.860],
+  ["M9", 23.326, 12.860], ["M9", 23.326, 16.860], ["M9", 23.326, 20.860], ["M9", 23.326, 24.860],
+  ["M9", 109.997, 12.860], ["M9", 109.997, 16.860], ["M9", 109.997, 20.860], ["M9", 109.997, 24.860],
+  ["M9", 103.330, 12.860], ["M9", 103.330, 16.860], ["M9", 103.330, 20.860], ["M9", 103.330, 24.860],
+  ["M9", 190.001, 12.860], ["M9", 190.001, 16.860], ["M9", 190.001, 20.860], ["M9", 190.001, 24.860],
+  ["M9", 183.334, 12.860], ["M9", 183.334, 16.860], ["M9", 183.334, 20.860], ["M9", 183.334, 24.860],
+  ["M9", 270.005, 12.860], ["M9", 270.005, 16.860], ["M9", 270.005, 20.860], ["M9", 270.005, 24.860],
+  ["M9", 263.338, 12.860], ["M9", 263.338, 16.860], ["M9", 263.338, 20.860], ["M9", 263.338, 24.860],
+  ["M9", 350.009, 12.860], ["M9", 350.009, 16.860], ["M9", 350.009, 20.860], ["M9", 350.009, 24.860],
+  ["M9", 343.342, 12.860], ["M9", 343.342, 16.860], ["M9", 343.342, 20.860], ["M9", 343.342, 24.860],
+  ["M9", 430.013, 12.860], ["M9", 430.013, 16.860], ["M9", 430.013, 20.860], ["M9", 430.013, 24.860],
+  ["M9", 423.346, 12.860], ["M9", 423.346, 16.860], ["M9", 423.346, 20.860], ["M9", 423.346, 24.860],
+  ["M9", 510.017, 12.860], ["M9", 510.017, 16.860], ["M9", 510.017, 20.860], ["M9", 510.017, 24.860],
+  ["M9", 503.350, 12.860], ["M9", 503.350, 16.860], ["M9", 503.350, 20.860], ["M9", 503.350, 24.860],
+  ["M9", 590.021, 12.860], ["M9", 590.021, 16.860], ["M9", 590.021, 20.860], ["M9", 590.021, 24.860],
+  ["M9", 583.354, 12.860], ["M9", 583.354, 16.860], ["M9", 583.354, 20.860], ["M9", 583.354, 24.860],
+  ["M9", 69.995, 52.860], ["M9", 69.995, 56.860], ["M9", 69.995, 60.860], ["M9", 69.995, 64.860],
+  ["M9", 63.328, 52.860], ["M9", 63.328, 56.860], ["M9", 63.328, 60.860], ["M9", 63.328, 64.860],
+  ["M9", 149.999, 52.860], ["M9", 149.999, 56.860], ["M9", 149.999, 60.860], ["M9", 149.999, 64.860],
+  ["M9", 143.332, 52.860], ["M9", 143.332, 56.860], ["M9", 143.332, 60.860], ["M9", 143.332, 64.860],
+  ["M9", 230.003, 52.860], ["M9", 230.003, 56.860], ["M9", 230.003, 60.860], ["M9", 230.003, 64.860],
+  ["M9", 223.336, 52.860], ["M9", 223.336, 56.860], ["M9", 223.336, 60.860], ["M9", 223.336, 64.860],
+  ["M9", 310.007, 52.860], ["M9", 310.007, 56.860], ["M9", 310.007, 60.860], ["M9", 310.007, 64.860],
+  ["M9", 303.340, 52.860], ["M9", 303.340, 56.860], ["M9", 303.340, 60.860], ["M9", 303.340, 64.860],
+  ["M9", 390.011, 52.860], ["M9", 390.011, 56.860], ["M9", 390.011, 60.860], ["M9", 390.011, 64.860],
+  ["M9", 383.344, 52.860], ["M9", 383.344, 56.860], ["M9", 383.344, 60.860], ["M9", 383.344, 64.860],
+  ["M9", 470.015, 52.860], ["M9", 470.015, 56.860], ["M9", 470.015, 60.860], ["M9", 470.015, 64.860],
+  ["M9", 463.348, 52.860], ["M9", 463.348, 56.860], ["M9", 463.348, 60.860], ["M9", 463.348, 64.860],
+  ["M9", 550.019, 52.860], ["M9", 550.019, 56.860], ["M9", 550.019, 60.860], ["M9", 550.019, 64.860],
+  ["M9", 543.352, 52.860], ["M9", 543.352, 56.860], ["M9", 543.352, 60.860], ["M9", 543.352, 64.860],
+  ["M9", 29.993, 92.860], ["M9", 29.993, 96.860], ["M9", 29.993, 100.860], ["M9", 29.993, 104.860],
+  ["M9", 23.326, 92.860], ["M9", 23.326, 96.860], ["M9", 23.326, 100.860], ["M9", 23.326, 104.860],
+  ["M9", 109.997, 92.860], ["M9", 109.997, 96.860], ["M9", 109.997, 100.860], ["M9", 109.997, 104.860],
+  ["M9", 103.330, 92.860], ["M9", 103.330, 96.860], ["M9", 103.330, 100.860], ["M9", 103.330, 104.860],
+  ["M9", 190.001, 92.860], ["M9", 190.001, 96.860], ["M9", 190.001, 100.860], ["M9", 190.001, 104.860],
+  ["M9", 183.334, 92.860], ["M9", 183.334, 96.860], ["M9", 183.334, 100.860], ["M9", 183.334, 104.860],
+  ["M9", 270.005, 92.860], ["M9", 270.005, 96.860], ["M9", 270.005, 100.860], ["M9", 270.005, 104.860],
+  ["M9", 263.338, 92.860], ["M9", 263.338, 96.860], ["M9", 263.338, 100.860], ["M9", 263.338, 104.860],
+  ["M9", 350.009, 92.860], ["M9", 350.009, 96.860], ["M9", 350.009, 100.860], ["M9", 350.009, 104.860],
+  ["M9", 343.342, 92.860], ["M9", 343.342, 96.860], ["M9", 343.342, 100.860], ["M9", 343.342, 104.860],
+  ["M9", 430.013, 92.860], ["M9", 430.013, 96.860], ["M9", 430.013, 100.860], ["M9", 430.013, 104.860],
+  ["M9", 423.346, 92.860], ["M9", 423.346, 96.860], ["M9", 423.346, 100.860], ["M9", 423.346, 104.860],
+  ["M9", 510.017, 92.860], ["M9", 510.017, 96.860], ["M9", 510.017, 100.860], ["M9", 510.017, 104.860],
+  ["M9", 503.350, 92.860], ["M9", 503.350, 96.860], ["M9", 503.350, 100.860], ["M9", 503.350, 104.860],
+  ["M9", 590.021, 92.860], ["M9", 590.021, 96.860], ["M9", 590.021, 100.860], ["M9", 590.021, 104.860],
+  ["M9", 583.354, 92.860], ["M9", 583.354, 96.860], ["M9", 583.354, 100.860], ["M9", 583.354, 104.860],
 ]
 sources.VSS = [
-  ["M9", 66.992, 12.860], ["M9", 66.992, 16.860], ["M9", 66.992, 20.860], ["M9", 66.992, 24.860],
-  ["M9", 58.992, 12.860], ["M9", 58.992, 16.860], ["M9", 58.992, 20.860], ["M9", 58.992, 24.860],
-  ["M9", 146.992, 12.860], ["M9", 146.992, 16.860], ["M9", 146.992, 20.860], ["M9", 146.992, 24.860],
-  ["M9", 138.992, 12.860], ["M9", 138.992, 16.860], ["M9", 138.992, 20.860], ["M9", 138.992, 24.860],
-  ["M9", 226.992, 12.860], ["M9", 226.992, 16.860], ["M9", 226.992, 20.860], ["M9", 226.992, 24.860],
-  ["M9", 218.992, 12.860], ["M9", 218.992, 16.860], ["M9", 218.992, 20.860], ["M9", 218.992, 24.860],
-  ["M9", 306.992, 12.860], ["M9", 306.992, 16.860], ["M9", 306.992, 20.860], ["M9", 306.992, 24.860],
-  ["M9", 298.992, 12.860], ["M9", 298.992, 16.860], ["M9", 298.992, 20.860], ["M9", 298.992, 24.860],
-  ["M9", 386.992, 12.860], ["M9", 386.992, 16.860], ["M9", 386.992, 20.860], ["M9", 386.992, 24.860],
-  ["M9", 378.992, 12.860], ["M9", 378.992, 16.860], ["M9", 378.992, 20.860], ["M9", 378.992, 24.860],
-  ["M9", 466.992, 12.860], ["M9", 466.992, 16.860], ["M9", 466.992, 20.860], ["M9", 466.992, 24.860],
-  ["M9", 458.992, 12.860], ["M9", 458.992, 16.860], ["M9", 458.992, 20.860], ["M9", 458.992, 24.860],
-  ["M9", 546.992, 12.860], ["M9", 546.992, 16.860], ["M9", 546.992, 20.860], ["M9", 546.992, 24.860],
-  ["M9", 538.992, 12.860], ["M9", 538.992, 16.860], ["M9", 538.992, 20.860], ["M9", 538.992, 24.860],
-  ["M9", 26.992, 52.860], ["M9", 26.992, 56.860], ["M9", 26.992, 60.860], ["M9", 26.992, 64.860],
-  ["M9", 18.992, 52.860], ["M9", 18.992, 56.860], ["M9", 18.992, 60.860], ["M9", 18.992, 64.860],
-  ["M9", 106.992, 52.860], ["M9", 106.992, 56.860], ["M9", 106.992, 60.860], ["M9", 106.992, 64.860],
-  ["M9", 98.992, 52.860], ["M9", 98.992, 56.860], ["M9", 98.992, 60.860], ["M9", 98.992, 64.860],
-  ["M9", 186.992, 52.860], ["M9", 186.992, 56.860], ["M9", 186.992, 60.860], ["M9", 186.992, 64.860],
-  ["M9", 178.992, 52.860], ["M9", 178.992, 56.860], ["M9", 178.992, 60.860], ["M9", 178.992, 64.860],
-  ["M9", 266.992, 52.860], ["M9", 266.992, 56.860], ["M9", 266.992, 60.860], ["M9", 266.992, 64.860],
-  ["M9", 258.992, 52.860], ["M9", 258.992, 56.860], ["M9", 258.992, 60.860], ["M9", 258.992, 64.860],
-  ["M9", 346.992, 52.860], ["M9", 346.992, 56.860], ["M9", 346.992, 60.860], ["M9", 346.992, 64.860],
-  ["M9", 338.992, 52.860], ["M9", 338.992, 56.860], ["M9", 338.992, 60.860], ["M9", 338.992, 64.860],
-  ["M9", 426.992, 52.860], ["M9", 426.992, 56.860], ["M9", 426.992, 60.860], ["M9", 426.992, 64.860],
-  ["M9", 418.992, 52.860], ["M9", 418.992, 56.860], ["M9", 418.992, 60.860], ["M9", 418.992, 64.860],
-  ["M9", 506.992, 52.860], ["M9", 506.992, 56.860], ["M9", 506.992, 60.860], ["M9", 506.992, 64.860],
-  ["M9", 498.992, 52.860], ["M9", 498.992, 56.860], ["M9", 498.992, 60.860], ["M9", 498.992, 64.860],
-  ["M9", 586.992, 52.860], ["M9", 586.992, 56.860], ["M9", 586.992, 60.860], ["M9", 586.992, 64.860],
-  ["M9", 578.992, 52.860], ["M9", 578.992, 56.860], ["M9", 578.992, 60.860], ["M9", 578.992, 64.860],
-  ["M9", 66.992, 92.860], ["M9", 66.992, 96.860], ["M9", 66.992, 100.860], ["M9", 66.992, 104.860],
-  ["M9", 58.992, 92.860], ["M9", 58.992, 96.860], ["M9", 58.992, 100.860], ["M9", 58.992, 104.860],
-  ["M9", 146.992, 92.860], ["M9", 146.992, 96.860], ["M9", 146.992, 100.860], ["M9", 146.992, 104.860],
-  ["M9", 138.992, 92.860], ["M9", 138.992, 96.860], ["M9", 138.992, 100.860], ["M9", 138.992, 104.860],
-  ["M9", 226.992, 92.860], ["M9", 226.992, 96.860], ["M9", 226.992, 100.860], ["M9", 226.992, 104.860],
-  ["M9", 218.992, 92.860], ["M9", 218.992, 96.860], ["M9", 218.992, 100.860], ["M9", 218.992, 104.860],
-  ["M9", 306.992, 92.860], ["M9", 306.992, 96.860], ["M9", 306.992, 100.860], ["M9", 306.992, 104.860],
-  ["M9", 298.992, 92.860], ["M9", 298.992, 96.860], ["M9", 298.992, 100.860], ["M9", 298.992, 104.860],
-  ["M9", 386.992, 92.860], ["M9", 386.992, 96.860], ["M9", 386.992, 100.860], ["M9", 386.992, 104.860],
-  ["M9", 378.992, 92.860], ["M9", 378.992, 96.860], ["M9", 378.992, 100.860], ["M9", 378.992, 104.860],
-  ["M9", 466.992, 92.860], ["M9", 466.992, 96.860], ["M9", 466.992, 100.860], ["M9", 466.992, 104.860],
-  ["M9", 458.992, 92.860], ["M9", 458.992, 96.860], ["M9", 458.992, 100.860], ["M9", 458.992, 104.860],
-  ["M9", 546.992, 92.860], ["M9", 546.992, 96.860], ["M9", 546.992, 100.860], ["M9", 546.992, 104.860],
-  ["M9", 538.992, 92.860], ["M9", 538.992, 96.860], ["M9", 538.992, 100.860], ["M9", 538.992, 104.860],
+  ["M9", 66.661, 12.860], ["M9", 66.661, 16.860], ["M9", 66.661, 20.860], ["M9", 66.661, 24.860],
+  ["M9", 59.994, 12.860], ["M9", 59.994, 16.860], ["M9", 59.994, 20.860], ["M9", 59.994, 24.860],
+  ["M9", 146.665, 12.860], ["M9", 146.665, 16.860], ["M9", 146.665, 20.860], ["M9", 146.665, 24.860],
+  ["M9", 139.998, 12.860], ["M9", 139.998, 16.860], ["M9", 139.998, 20.860], ["M9", 139.998, 24.860],
+  ["M9", 226.669, 12.860], ["M9", 226.669, 16.860], ["M9", 226.669, 20.860], ["M9", 226.669, 24.860],
+  ["M9", 220.002, 12.860], ["M9", 220.002, 16.860], ["M9", 220.002, 20.860], ["M9", 220.002, 24.860],
+  ["M9", 306.673, 12.860], ["M9", 306.673, 16.860], ["M9", 306.673, 20.860], ["M9", 306.673, 24.860],
+  ["M9", 300.006, 12.860], ["M9", 300.006, 16.860], ["M9", 300.006, 20.860], ["M9", 300.006, 24.860],
+  ["M9", 386.677, 12.860], ["M9", 386.677, 16.860], ["M9", 386.677, 20.860], ["M9", 386.677, 24.860],
+  ["M9", 380.010, 12.860], ["M9", 380.010, 16.860], ["M9", 380.010, 20.860], ["M9", 380.010, 24.860],
+  ["M9", 466.681, 12.860], ["M9", 466.681, 16.860], ["M9", 466.681, 20.860], ["M9", 466.681, 24.860],
+  ["M9", 460.014, 12.860], ["M9", 460.014, 16.860], ["M9", 460.014, 20.860], ["M9", 460.014, 24.860],
+  ["M9", 546.685, 12.860], ["M9", 546.685, 16.860], ["M9", 546.685, 20.860], ["M9", 546.685, 24.860],
+  ["M9", 540.018, 12.860], ["M9", 540.018, 16.860], ["M9", 540.018, 20.860], ["M9", 540.018, 24.860],
+  ["M9", 26.659, 52.860], ["M9", 26.659, 56.860], ["M9", 26.659, 60.860], ["M9", 26.659, 64.860],
+  ["M9", 19.992, 52.860], ["M9", 19.992, 56.860], ["M9", 19.992, 60.860], ["M9", 19.992, 64.860],
+  ["M9", 106.663, 52.860], ["M9", 106.663, 56.860], ["M9", 106.663, 60.860], ["M9", 106.663, 64.860],
+  ["M9", 99.996, 52.860], ["M9", 99.996, 56.860], ["M9", 99.996, 60.860], ["M9", 99.996, 64.860],
+  ["M9", 186.667, 52.860], ["M9", 186.667, 56.860], ["M9", 186.667, 60.860], ["M9", 186.667, 64.860],
+  ["M9", 180.000, 52.860], ["M9", 180.000, 56.860], ["M9", 180.000, 60.860], ["M9", 180.000, 64.860],
+  ["M9", 266.671, 52.860], ["M9", 266.671, 56.860], ["M9", 266.671, 60.860], ["M9", 266.671, 64.860],
+  ["M9", 260.004, 52.860], ["M9", 260.004, 56.860], ["M9", 260.004, 60.860], ["M9", 260.004, 64.860],
+  ["M9", 346.675, 52.860], ["M9", 346.675, 56.860], ["M9", 346.675, 60.860], ["M9", 346.675, 64.860],
+  ["M9", 340.008, 52.860], ["M9", 340.008, 56.860], ["M9", 340.008, 60.860], ["M9", 340.008, 64.860],
+  ["M9", 426.679, 52.860], ["M9", 426.679, 56.860], ["M9", 426.679, 60.860], ["M9", 426.679, 64.860],
+  ["M9", 420.012, 52.860], ["M9", 420.012, 56.860], ["M9", 420.012, 60.860], ["M9", 420.012, 64.860],
+  ["M9", 506.683, 52.860], ["M9", 506.683, 56.860], ["M9", 506.683, 60.860], ["M9", 506.683, 64.860],
+  ["M9", 500.016, 52.860], ["M9", 500.016, 56.860], ["M9", 500.016, 60.860], ["M9", 500.016, 64.860],
+  ["M9", 586.687, 52.860], ["M9", 586.687, 56.860], ["M9", 586.687, 60.860], ["M9", 586.687, 64.860],
+  ["M9", 580.020, 52.860], ["M9", 580.020, 56.860], ["M9", 580.020, 60.860], ["M9", 580.020, 64.860],
+  ["M9", 66.661, 92.860], ["M9", 66.661, 96.860], ["M9", 66.661, 100.860], ["M9", 66.661, 104.860],
+  ["M9", 59.994, 92.860], ["M9", 59.994, 96.860], ["M9", 59.994, 100.860], ["M9", 59.994, 104.860],
+  ["M9", 146.665, 92.860], ["M9", 146.665, 96.860], ["M9", 146.665, 100.860], ["M9", 146.665, 104.860],
+  ["M9", 139.998, 92.860], ["M9", 139.998, 96.860], ["M9", 139.998, 100.860], ["M9", 139.998, 104.860],
+  ["M9", 226.669, 92.860], ["M9", 226.669, 96.860], ["M9", 226.669, 100.860], ["M9", 226.669, 104.860],
+  ["M9", 220.002, 92.860], ["M9", 220.002, 96.860], ["M9", 220.002, 100.860], ["M9", 220.002, 104.860],
+  ["M9", 306.673, 92.860], ["M9", 306.673, 96.860], ["M9", 306.673, 100.860], ["M9", 306.673, 104.860],
+  ["M9", 300.006, 92.860], ["M9", 300.006, 96.860], ["M9", 300.006, 100.860], ["M9", 300.006, 104.860],
+  ["M9", 386.677, 92.860], ["M9", 386.677, 96.860], ["M9", 386.677, 100.860], ["M9", 386.677, 104.860],
+  ["M9", 380.010, 92.860], ["M9", 380.010, 96.860], ["M9", 380.010, 100.860], ["M9", 380.010, 104.860],
+  ["M9", 466.681, 92.860], ["M9", 466.681, 96.860], ["M9", 466.681, 100.860], ["M9", 466.681, 104.860],
+  ["M9", 460.014, 92.860], ["M9", 460.014, 96.860], ["M9", 460.014, 100.860], ["M9", 460.014, 104.860],
+  ["M9", 546.685, 92.860], ["M9", 546.685, 96.860], ["M9", 546.685, 100.860], ["M9", 546.685, 104.860],
+  ["M9", 540.018, 92.860], ["M9", 540.018, 96.860], ["M9", 540.018, 100.860], ["M9", 540.018, 104.860],
 ]
 
 [timing]

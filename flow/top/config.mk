@@ -18,8 +18,10 @@ export TAP_DISTANCE_UM = 25
 # power grid
 export TOP_BUMP_PITCH_UM = 40
 export TOP_BUMP_PAD_UM = 16
-# M8 and M9 straps at the widest that the technology allows
+# M8 and M9 straps at the widest that the technology allows, and the spacing that it asks
+# between straps this wide
 export TOP_MESH_WIDTH_UM = 2.0
+export TOP_MESH_SPACING_UM = 1.0
 
 # placement
 export TOP_PLACE_DENSITY = 0.6

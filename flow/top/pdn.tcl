@@ -41,21 +41,19 @@ puts [format "power: M6 straps %.3f um wide at %.3f um pitch from the tile abstr
 
 # bump pattern
 # The grid is fed from bumps on a square grid, VDD and VSS alternating as on a checkerboard, with
-# square pads centred on the die. M9 carries a pair at every fifth of the bump pitch, placed so
-# that every pad covers two whole straps of its own net. M8 carries a pair at every sixth of the
-# pitch, the densest fraction that keeps the 1 um spacing that the kit asks between straps this
-# wide. Neither layer carries signals. With one M9 strap a pad and M8 pairs at a quarter pitch,
-# the strip's bottom row at the east end, about 45 um from the nearest VSS pad, read 23 mV in
-# the drop analysis.
+# square pads centred on the die. M8 and M9 pairs stand as close as the kit's spacing between
+# straps this wide allows, M9 at the nearest whole fraction of the bump pitch, so that every pad
+# covers two whole straps of its own net. Neither layer carries signals.
 set bump_pitch $::env(TOP_BUMP_PITCH_UM)
 set bump_pad $::env(TOP_BUMP_PAD_UM)
 set mesh_width $::env(TOP_MESH_WIDTH_UM)
+set m8_pitch [expr {2 * ($mesh_width + $::env(TOP_MESH_SPACING_UM))}]
+set m9_pitch [expr {$bump_pitch / floor($bump_pitch / $m8_pitch)}]
 set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
 set bump_rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
-set m9_first [expr {fmod($bump_x0 - $bump_pitch / 20 - $strap_end, $bump_pitch / 5)}]
-set m8_first [expr {fmod($bump_y0 - $bump_pitch / 12, $bump_pitch / 6)}]
+set m9_first [expr {fmod($bump_x0 - $m9_pitch / 4 - $strap_end, $m9_pitch)}]
 puts [format "power: %d x %d bumps at %.1f um pitch, %.1f um pads, first at %.3f %.3f" \
   $bump_columns $bump_rows $bump_pitch $bump_pad $bump_x0 $bump_y0]
 
@@ -69,10 +67,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset \
   -starts_with $m6_first_net
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_pitch / 12 - $mesh_width}] \
-  -pitch [expr {$bump_pitch / 6}] -offset $m8_first
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 10 - $mesh_width}] \
-  -pitch [expr {$bump_pitch / 5}] -offset $m9_first
+# The lowest M8 pair lies on the south edge, VSS first, so that the macros' M7 straps reach M8 at
+# their lower end too. SRAM 7 lies under a VDD pad, about 45 um from the nearest VSS pads.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2 - $mesh_width}] \
+  -pitch $m8_pitch -offset [expr {$mesh_width / 2}] -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$m9_pitch / 2 - $mesh_width}] \
+  -pitch $m9_pitch -offset $m9_first
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -89,13 +89,16 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.08
 
 # load-buffer macros, whose supply pins run along M4
 # Each macro draws about 9 mW on 234 um2, some thirty times the strip's density. Its grid
-# carries M5 straps at 1.08 um, so that every pin meets seven or eight straps of its net, and M7
-# straps at 2.16 um, so that the current leaves M6 within 1 um. With M5 at 2.16 um and the core's
-# M7 alone, 10.8 um apart, the macros read 3 to 8 mV above the logic beside them. The M5 straps
-# stay 0.12 um wide, because at 0.216 um the generated via takes an M4 pad of the pin's 96 nm,
-# which the kit's deck flags (M4.W.3). Over the macros M5 and M7 carry little else.
+# carries M5 straps at 1.08 um, so that every pin meets seven or eight straps of its net, and M6
+# and M7 straps at 2.16 um, so that the current passes between M5 and M7 within about 1 um. With
+# M5 at 2.16 um and the core's M7 alone, 10.8 um apart, the macros read 3 to 8 mV above the logic
+# beside them, and with the core's M6 alone, 5.4 um apart, 0.7 mV more than with these. The M5
+# straps stay 0.12 um wide, because at 0.216 um the generated via takes an M4 pad of the pin's
+# 96 nm, which the kit's deck flags (M4.W.3). The M6 straps stay 0.288 um wide, the one width
+# for which the kit has a V5 as wide as the strap. Over the macros M5 and M7 carry little else.
 define_pdn_grid -name buffers -macro -cells fakeregfile_64x64 -halo $::env(TOP_MACRO_HALO_UM)
 add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid buffers -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
