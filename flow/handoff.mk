@@ -13,6 +13,8 @@ $(LANE)/final.v: $(LANE)/final.def ;
 # block abstract and timing views from the routed, extracted block, one corner a session,
 # and its constraints by mode as read on the routed layout, one session a mode, for the
 # base layout and for the ECO
+# The scripts take the folder as VIEW_RESULTS, since a target-specific TOP_RESULTS would
+# reach the prerequisites too and send the ECO's own stage to the ECO's folder.
 # $(call top_views,RESULTS)
 define top_views
 $(1)/stamps/views: $(1)/final.def $(1)/final.spef $$(TOP_SDC) \
@@ -21,7 +23,7 @@ $(1)/stamps/views: $(1)/final.def $(1)/final.spef $$(TOP_SDC) \
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 
 $(1)/views/fma_pipe_%.lib: export VIEW_CORNER = $$(shell echo $$* | tr a-z A-Z)
-$(1)/views/fma_pipe_%.lib: export TOP_RESULTS = $(1)
+$(1)/views/fma_pipe_%.lib: export VIEW_RESULTS = $(1)
 $(1)/views/fma_pipe_%.lib: $(1)/stamps/views
 	@mkdir -p $(1)/views $(1)/logs
 	$$(call layout,flow/top/views.tcl,$(1)/logs/views_$$*.log)
@@ -32,7 +34,7 @@ $(1)/views/fma_pipe.lef: $(1)/views/fma_pipe_ss.lib ;
 $(1)/final_%.sdc: export MODE_LEVEL = top
 $(1)/final_%.sdc: export MODE_NAME = $$*
 $(1)/final_%.sdc: export MODE_OUT = $$@
-$(1)/final_%.sdc: export TOP_RESULTS = $(1)
+$(1)/final_%.sdc: export VIEW_RESULTS = $(1)
 $(1)/final_%.sdc: $(1)/final.def $(1)/final.spef $$(TOP_SDC) $$(LANE_LIB) flow/common/mode_sdc.tcl
 	$$(call layout,flow/common/mode_sdc.tcl,$(1)/logs/sdc_$$*.log)
 endef

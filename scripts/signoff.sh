@@ -99,6 +99,9 @@ step handoff make handoff
 
 collect pipe-signoff eco-signoff
 
+# the top's drop map, from the base's sign-off run
+step drop-map make top-drop-map
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done

@@ -12,9 +12,9 @@ if {$::env(MODE_LEVEL) eq "lane"} {
 } else {
     source flow/top/read.tcl
     read_top_liberty
-    read_db $::env(TOP_RESULTS)/final.odb
+    read_db $::env(VIEW_RESULTS)/final.odb
     set sdc $::env(TOP_SDC)
-    set spef $::env(TOP_RESULTS)/final.spef
+    set spef $::env(VIEW_RESULTS)/final.spef
 }
 read_spef $spef
 set ::clock_tree_built 1

@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 # same corner, and the load-buffer macros by their typical view under its 10% derates.
 set corner $::env(VIEW_CORNER)
 set suffix [string tolower $corner]
-set results $::env(TOP_RESULTS)
+set results $::env(VIEW_RESULTS)
 read_kit_liberty $corner
 read_liberty $kit_dir/lib/NLDM/fakeregfile_64x64.lib
 read_liberty $::env(LANE_VIEWS)_$suffix.lib
