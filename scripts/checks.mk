@@ -63,14 +63,15 @@ SCAN_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcel
 
 # $(call scan_files,RUN,NETLISTS)
 # The kit ships cell models for RVT alone, so the netlists are copied with every cell
-# renamed to its RVT twin, which has the same function.
+# renamed to its RVT twin, which has the same function. Each copy is named after its whole
+# path, since both levels' routed netlists are called final.v.
 define scan_files
 	@mkdir -p $(SCAN)/$(1)
 	@for netlist in $(2); do \
 		test -f $$netlist || { echo "scan: could not run, no netlist $$netlist"; exit 1; }; \
-		sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $$netlist > $(SCAN)/$(1)/$$(basename $$netlist); \
+		sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $$netlist > $(SCAN)/$(1)/$$(echo $$netlist | tr / _); \
 	done
-	@printf "%s\n" $(SCAN_CELL_MODELS) tb/fakeregfile_64x64.sv $(addprefix $(SCAN)/$(1)/,$(notdir $(2))) \
+	@printf "%s\n" $(SCAN_CELL_MODELS) tb/fakeregfile_64x64.sv $(addprefix $(SCAN)/$(1)/,$(subst /,_,$(2))) \
 		scripts/scan_shift_tb.sv > $(SCAN)/$(1)/files.f
 endef
 
@@ -92,8 +93,8 @@ check-scan:
 # the tile with one chain cut and two scan inputs swapped, which must fail
 check-scan-bad:
 	$(call scan_files,bad,$(SCAN_TILE_NETLIST))
-	@tclsh tests/cases/scan_bad.tcl $(SCAN)/bad/$(notdir $(SCAN_TILE_NETLIST)) $(SCAN)/bad/broken.v
-	@mv $(SCAN)/bad/broken.v $(SCAN)/bad/$(notdir $(SCAN_TILE_NETLIST))
+	@tclsh tests/cases/scan_bad.tcl $(SCAN)/bad/$(subst /,_,$(SCAN_TILE_NETLIST)) $(SCAN)/bad/broken.v
+	@mv $(SCAN)/bad/broken.v $(SCAN)/bad/$(subst /,_,$(SCAN_TILE_NETLIST))
 	@$(call scan_shift,bad,$(SCAN_TILE_LOG),) > $(SCAN)/bad/figures.txt; \
 	cat $(SCAN)/bad/figures.txt; \
 	if [ $$status -eq 0 ]; then echo "scan check passed its bad input"; exit 1; fi; \
