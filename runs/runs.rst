@@ -200,3 +200,13 @@ the stage does not give.
      - 0
      - 5,209.2
      - 38,795
+   * - `top_drop <top_drop.rst>`_ (M8 and M9 pitch, M6 over the SRAMs, M8 from the south edge; sign-off's power, ir, slack, routing, grid and drc alone; func setup at SS, hold at FF)
+     - fma_pipe
+     - sign-off, in part
+     - +26.2
+     - 0
+     - +8.0
+     - 40
+     - 0
+     - 5,223.5
+     - 39,125
