@@ -395,6 +395,98 @@ results are kept in ``runs/`` and in the sign-off reports.
      - Fixed. The README has a release table and the sign-off statement in
        the specification's terms, with the picture of the run that gave it.
      - README (``release_1_1_signoff``).
+   * - 26
+     - No spare cells
+     - Release 1.1 had no spare cells, so any change after the base layers
+       were fixed in the chip's masks needed a new layout of the block.
+     - medium
+     - Fixed. Nine groups of 27 spare cells in each tile and 26 in the strip
+       (inverters, buffers, a delay cell, NAND/NOR, AND/OR, AOI/OAI, AO22 as
+       multiplexers, XOR/XNOR, three scan flops and a tie cell each), placed
+       after the first global placement, held in place and out of every
+       repair. The flops are on the clock tree and in a scan chain from the
+       start. ``make check-floorplan`` holds the groups, their mix, share,
+       tie-offs and reach (20 um in the tile, 30 um in the strip).
+     - ``make check-floorplan`` (``release_1_2_signoff``)
+   * - 27
+     - Base layout with spares signed off
+     - The spares add registers that the RTL lacks, unread outputs and tied
+       inputs, which sign-off's structure, equivalence and crossing checks
+       might reject, and cells that change the layouts' timing.
+     - medium
+     - Checked. Both levels pass sign-off with the spares and no entry for
+       them in either configuration: the tied inputs and unread spare
+       outputs raise no structure item, and the equivalence checks compare
+       the spare flops' unread outputs in functional mode only.
+     - Sign-off of both levels (``release_1_2_signoff``)
+   * - 28
+     - A change of the specification after the base layers are fixed
+     - STATUS bit 1 (RESERVED_OP) is added to the specification after the
+       base layout is signed off, and must not change any cell or its place.
+     - high
+     - Fixed as a metal-only ECO of the top: ``flow/top/reserved_op_eco.tcl``
+       takes 9 spare flops and 19 spare gates near the control registers and
+       the result tracking, and routes again only the nets whose pins
+       changed. The ECO's own configuration holds base layers, pins, pin
+       order, outline and ports with ``[frozen]``, and proves the ECO's
+       netlist equal to the changed RTL resynthesized and to the changed
+       RTL. The bench's reserved runs and STATUS checker cover every clause,
+       and two faults that no port shows are sign-off faults of the ECO.
+     - Sign-off of ``fma_pipe_eco``, ``make eco-bench``, ``make eco-faults``
+       (``release_1_2_signoff``)
+   * - 29
+     - Top VSS drop at its limit
+     - The top's VSS drop read 1.94% at SRAM 7 against the top's 2.0% share,
+       so a small rise in the workload's power or another feed pattern would
+       have used up the margin. Three quarters of it lay in the M8 and M9 mesh
+       between the pads and the SRAM, which sits under a VDD pad 43 to 45 um
+       from the nearest VSS pads, and the rest between M8 and the SRAM's pins.
+     - medium
+     - Fixed in the top grid: M8 and M9 pairs at the kit's closest spacing
+       for 2 um straps (M8 every 6.0 um from the south edge, VSS first, M9
+       every 6.67 um, each pad still over two straps of its net) and M6 straps
+       every 2.16 um in the SRAMs' own grid. The best of three attempts,
+       recorded with the drop maps in ``top_drop``, and its figure in the
+       release run: VDD 1.44% and VSS 1.61% (10.1 and 11.3 mV) on the top
+       after its ECO.
+     - Sign-off's drop check of the top (``release_1_2_signoff``)
+   * - 30
+     - Setup repaired to zero
+     - The repairs aimed at zero setup slack, so the sign-off figure of each
+       level rested on whichever path ended nearest zero: the tile at
+       +4.6 ps, the top between +0.4 and +45.5 ps across layouts of one RTL.
+     - low
+     - Fixed where the ports allow. Both levels repair setup to a 10 ps
+       margin at SS before and after global routing, and the tile gained a
+       repair on its routed, extracted wires. The top reached +54.3 ps at sign-off after the ECO. The
+       tile reached +5.9 ps, short of the 10 ps aimed at: its registers on
+       the input ports take hold buffers for FF that fill their budget at SS,
+       and a routed repair for every gain did not move it.
+     - Final slack of both levels and the ECO (``release_1_2_signoff``)
+   * - 31
+     - Tile control mutants on the bar
+     - The lane's control mutants stood at 14 of 20, on the 70% bar, with six
+       survivors argued in words only.
+     - low
+     - Answered, with the count unchanged. The select survivors (six in two
+       draws) are proved equal to the original from the E5 inputs by
+       ``make select-proofs`` under the window that the new checker
+       ``tb/fma_lane_window.sv`` asserts in every bench run; two bad inputs
+       give counterexamples. The three clock-gating survivors change only
+       gated clocks and registers that no result uses; 84 runs with random
+       start states passed on each, and the clock-gating checks catch them.
+       No port-level test can kill them, so none was added.
+     - ``make select-proofs``, ``make bench-window-bad``, ``tb/README.rst``
+       (``release_1_2_signoff``)
+   * - 32
+     - Release record of 1.2
+     - The README named release 1.1 only, with no spare cells or ECO.
+     - low
+     - Fixed. The release table names 1.2 with its commit and runs, the
+       sign-off statement covers the base and the ECO, the picture is the
+       ECO's layout with the spare groups marked, and the README says what
+       ``make signoff`` builds and how long it takes.
+     - README (``release_1_2_signoff``)
 
 Findings 9 to 14 come from a review of the floorplan as built after the trial
 placement, against the same requirements. Later changes to the architecture
@@ -403,4 +495,5 @@ Findings 15 to 18 come from a second review of the plan, each checked by the
 directed test, bench run or check named in its row. Findings 19 to 21 come
 from a review of the landed design after both levels had passed sign-off,
 and findings 22 to 25 from a review of release 1.0 against the specification's
-definition of signed off.
+definition of signed off. Findings 26 to 32 come with release 1.2: its spare
+cells, its metal-only change and the review of release 1.1.

@@ -12,10 +12,11 @@ the south edge. The fill bus crosses the row from west to east. Function and
 port behaviour are given in the Mantid-FMA pipe interface and are not
 repeated here.
 
-Both levels were built and run through sign-off in the run
-``release_1_1_signoff`` of the run table (``runs/runs.rst``), on the frozen RTL
-with one later change, the reset synchronizer's test-mode bypass as a placed
-cell, and both passed. Every
+Both levels, with spare cells, and the top after its metal-only ECO were
+built and run through sign-off in the run ``release_1_2_signoff`` of the run
+table (``runs/runs.rst``), on the frozen RTL with one later change, the reset
+synchronizer's test-mode bypass as a placed cell, and on that RTL with the
+patch of release 1.2 for the ECO, and all three passed. Every
 measured figure in this document stands in the tables under `Measured
 figures`_, each with the run that gave it.
 
@@ -130,12 +131,12 @@ straps to a mesh on M8 and M9, to which the chip connects.
      - Arrangement
    * - M8
      - 2.0 um
-     - horizontal VDD and VSS pairs, one pair every 6.67 um, a sixth of the
-       bump pitch
+     - horizontal VDD and VSS pairs, one pair every 6.0 um with 1.0 um
+       between straps, the first VSS strap on the south edge
    * - M9
      - 2.0 um
-     - vertical VDD and VSS pairs over the full height, one pair every 8 um,
-       a fifth of the bump pitch
+     - vertical VDD and VSS pairs over the full height, one pair every
+       6.67 um, a sixth of the bump pitch
 
 The grid is designed for bumps on a 40 um grid, 15 columns by 3 rows, with
 pads 16 um square. Counted from the block's lower-left corner, the first pad
@@ -305,6 +306,13 @@ still passes the fill bus. A binary128 op runs on lanes 0 to 3, so it is
 inactive while any of them is disabled. An op that names a disabled lane
 sets STATUS bit 0.
 
+In release 1.2 an op issued with code 6 or 7 also sets STATUS bit 1
+(RESERVED_OP, offset 0x08), whatever its format and lanes. Like bit 0 it is
+cleared by a core reset and by writing 1, and kept by a fabric reset alone.
+The top of release 1.2 carries the bit as a metal-only ECO of its base
+layout (see `Metal-only change of release 1.2`_). The base layout and a
+block of release 1.1 read it as 0.
+
 
 Scan and test
 =============
@@ -423,15 +431,162 @@ Known limits of the views:
   mode's timing, and the clock-to-output arcs are scaled to the derated
   arrival of each output.
 * DRC ran with the kit's deck, and LVS traced the layout without device
-  extraction, which the kit does not provide (``release_1_1_signoff``).
+  extraction, which the kit does not provide (``release_1_2_signoff``).
 
+
+Spare cells and metal-only changes
+==================================
+
+Both levels carry groups of spare cells, placed before routing, so that a
+later change of the logic can be made in the metal layers alone. Every group
+holds the same 27 cells, all RVT:
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 4
+     - inversion, select of a multiplexer
+   * - ``BUFx2``, ``HB2xp67``
+     - 2, 1
+     - repeater, hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - two-input logic
+   * - ``NAND3x1``, ``NOR3x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - decodes and enables
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - complex gates
+   * - ``AO22x1``
+     - 2
+     - two-input multiplexer with an inverter on its select, since the
+       library has no multiplexer cell
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - parity and compare
+   * - ``SDFHx1``
+     - 3
+     - registers, already on the clock tree and in a scan chain
+   * - ``TIELOx1``
+     - 1
+     - holds every spare input low
+
+Spare cells are named ``spare_lane_gNN_KIND_N`` in the tile and
+``spare_top_gNN_KIND_N`` in the top, and the layout scripts keep every
+repair, resize and removal off them. The tile has nine groups on a three by
+three grid over its core, and the top has 26 groups in two rows along the
+strip at a pitch of 47 um, each lower group that would fall on a
+load-buffer SRAM being moved 12 um clear of its side. Each region is held
+within a stated distance of the nearest group's centre by ``make
+check-floorplan``: 20 um in the tile and 30 um in the strip. A fix that
+takes a spare adds up to twice that distance of wire to a path, about
+20 ps and 30 ps at SS on M2 and M3, which the repairs' 10 ps setup margin
+and the slack of most paths can take.
+
+.. list-table:: Spare groups and their reach
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - Groups and cells
+     - Farthest register or cell of each region from a group
+   * - Tile
+     - 9 groups, 243 cells (32.2 um2), 1.35% of the tile's 17,953 placed cells;
+       17,710 cells and a routed utilization of 51.7% without them, 52.4% with
+     - multiplier 16.4 um, aligner 16.4 um, adder and LZA 16.5 um, normalizer
+       and rounder 15.6 um, control 14.9 um, fill-bus registers 15.5 um
+   * - Top
+     - 26 groups, 702 cells (92.9 um2), 1.76% of the top's 39,986 placed cells;
+       39,284 cells and a placed strip utilization of 26.0% without them,
+       26.3% with
+     - feeders (the cells that drive the tiles' operand pins) 25.3 um,
+       load-buffer control 27.2 um, binary128 back end 26.2 um, control
+       registers 22.5 um, issue and result registers 26.9 um
+
+A spare flop becomes a working register by metal alone. Its clock pin is on
+the tree from the start: in the tile it hangs on the lane's gated clock
+behind the lane clock gate, like every datapath register, and in the top on
+the ungated ``core_clk`` below the column tap of its column. The tree was
+built with it as a sink, so taking it into use changes no clock net. The
+library's scan flop has no reset, and neither does a spare, so a reset is
+built as logic on its D input from the nearest net of the synchronized core
+reset, as synthesis does for every register with a synchronous reset. Its
+scan input and enable are stitched into a chain of its own level at
+placement, so a flop taken into use still shifts in its chain at its place.
+Only its D input and the wires of its output change. Spares in the top clock
+only on ``core_clk``; a change that needs a ``fabric_clk`` register needs a
+new layout.
+
+Release 1.2 uses the spares once, for STATUS bit 1 (RESERVED_OP) of the
+interface: see `Metal-only change of release 1.2`_.
+
+Metal-only change of release 1.2
+--------------------------------
+
+STATUS bit 1 was added to the base layout of release 1.2 as a metal-only
+ECO of the top, which the tiles do not take part in. ``make
+top-eco-reserved-op`` runs ``flow/top/reserved_op_eco.tcl`` on the base's
+final database. The changed RTL is ``rtl/`` with ``eco/reserved_op.patch``
+applied to a copy. The script takes the nearest free spare cells, wires
+them and routes only the nets whose pins changed; the cells, their places,
+the fill, the pins and the outline stay those of the base layout, which the
+ECO's sign-off configuration holds with a ``[frozen]`` table.
+
+The change took 28 spare cells of five groups and routed 44 nets again:
+the 19 new nets, the nine taken flops' outputs, which gained a load, the
+seven register outputs, the two op-port nets and the synchronized reset net
+that the new logic reads, the old read-data term of
+``u_ctrl_core.acknowledge_data[1]``, and the tie nets of the five groups,
+which lost loads.
+
+.. list-table:: Spares taken by the ECO of release 1.2 (``release_1_2_signoff``)
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Group
+     - Cells taken
+     - Function
+   * - g11 (x 258, y 34)
+     - 1 ``SDFHx1``, 1 ``AND2x2``
+     - the reserved-code bit at E1 (``iss_op[2]`` and ``iss_op[1]``, read
+       behind their hold buffers), on chain 37
+   * - g14 (x 345, y 9)
+     - 3 ``SDFHx1``, 3 ``INVx2``, 1 ``NOR2x1``
+     - its copies at E2 to E4 on chain 38, and the set (valid and reserved
+       at E8)
+   * - g15 (x 352, y 35)
+     - 3 ``SDFHx1``, 3 ``INVx2``
+     - its copies at E5 to E7, on chain 38
+   * - g12 (x 305, y 9)
+     - 2 ``SDFHx1``, 3 ``INVx2``, ``NOR2x1``, ``NOR3x1``, ``NAND3x1``,
+       ``AO22x1``, ``AND2x2``, ``OR2x2``
+     - the copy at E8 and the sticky bit on chain 37, the access and the
+       write-one-to-clear decode, the hold and set term, the synchronous
+       reset
+   * - g13 (x 305, y 34)
+     - ``NOR3x1``, ``OR2x2``
+     - the read term of STATUS bit 1 ORed into the D input of
+       ``u_ctrl_core.acknowledge_data[1]``
+
+Each stage flop takes its D through an inverter from the QN of the stage
+before, so every new register holds the RTL's polarity, and the sticky bit's
+reset is an AND with the synchronized core reset, taken from the reset net
+nearest the status register. The new registers are on scan chains 37 and 38,
+which ``make check-scan`` shifts on the ECO's routed netlist.
 
 Measured figures
 ================
 
-All figures below come from ``release_1_1_signoff``, the clean run of
-``make signoff`` of both levels, unless the table names another run. Timing
-is with the 5% derates and the extracted layout.
+All figures below come from ``release_1_2_signoff``, the clean run of
+``make signoff`` of both levels and of the ECO, unless the table names
+another run. They are those of the block after its ECO, which changes no
+clock net. Timing is with the 5% derates and the extracted layout.
 
 .. list-table:: Clocks, by corner
    :header-rows: 1
@@ -444,45 +599,45 @@ is with the 5% derates and the extracted layout.
      - Limit
    * - ``core_clk`` insertion, block port to the latest register, with
        derates
-     - 338.0 ps
-     - 258.2 ps
-     - 215.5 ps
+     - 341.4 ps
+     - 260.0 ps
+     - 217.1 ps
      - 595 ps
    * - ``core_clk`` skew across the block, without derates
-     - 55.6 ps
-     - 43.9 ps
-     - 36.9 ps
+     - 58.0 ps
+     - 45.1 ps
+     - 37.9 ps
      - 100 ps
    * - Spread of the eight tile clock pins
-     - 7.3 ps
-     - 6.6 ps
-     - 6.1 ps
+     - 6.8 ps
+     - 6.3 ps
+     - 5.9 ps
      -
    * - Insertion inside a tile, from its clock pin, with derates
-     - 158.3 ps
-     - 115.3 ps
-     - 94.6 ps
+     - 158.6 ps
+     - 118.2 ps
+     - 97.7 ps
      - 350 ps
-   * - ``fabric_clk`` insertion with derates, including the chain of twelve
-       buffers, and skew without derates
-     - 319.6 and 7.8 ps
-     - 244.4 and 5.4 ps
-     - 202.9 and 4.3 ps
+   * - ``fabric_clk`` insertion with derates, including its delay chain,
+       and skew without derates
+     - 337.6 and 7.9 ps
+     - 258.5 and 5.5 ps
+     - 214.6 and 4.3 ps
      -
    * - Worst setup slack in mode ``func``, block and tile
-     - +40.5 and +4.6 ps
-     - +166.5 and +55.5 ps
-     - +230.2 and +74.5 ps
+     - +54.3 and +5.9 ps
+     - +174.5 and +56.1 ps
+     - +223.7 and +82.6 ps
      - 0
    * - Worst hold slack in mode ``func``, block and tile
-     - +33.8 and +23.1 ps
-     - +18.5 and +15.3 ps
-     - +7.8 and +6.2 ps
+     - +24.3 and +23.6 ps
+     - +15.3 and +14.9 ps
+     - +8.0 and +8.2 ps
      - 0
    * - Worst setup slack in mode ``shift``, block and tile
-     - +1,112.7 and +2,105.7 ps
-     - +1,686.2 and +2,321.3 ps
-     - +2,016.6 and +2,440.6 ps
+     - +1,054.6 and +1,759.5 ps
+     - see the run record
+     - see the run record
      - 0
 
 .. list-table:: Other figures
@@ -493,42 +648,44 @@ is with the 5% derates and the extracted layout.
      - Value
      - Run
    * - Static drop in the top grid, VDD and VSS
-     - 1.64% (11.5 mV at SRAM 0) and 1.94% (13.6 mV at SRAM 7), against
+     - 1.44% (10.1 mV at SRAM 0) and 1.61% (11.3 mV at SRAM 7), against
        2.0%
-     - ``release_1_1_signoff``
+     - ``release_1_2_signoff``
    * - Static drop inside a tile, VDD and VSS
-     - 0.31% and 0.30%, against 1.0%
-     - ``release_1_1_signoff``
+     - 0.31%, against 1.0%
+     - ``release_1_2_signoff``
    * - Power at TT on the testbench's workload run
-     - 186.9 mW for the block, with 10.34 mW for each tile and about 8.9 mW
+     - 189.9 mW for the block, with 10.58 mW for each tile and about 8.9 mW
        for each SRAM (5.9 mW from its typical view and the 3 mW taken for
        the drop analysis), an estimate
-     - ``release_1_1_signoff``
+     - ``release_1_2_signoff``
    * - Clock slew at TT, block
-     - 48.4 ps, against 60 ps
-     - ``release_1_1_signoff``
+     - 50.7 ps, against 60 ps
+     - ``release_1_2_signoff``
    * - Port registers from their mean arrival at SS, block
-     - 12.8 ps, against the 30 ps tolerance
-     - ``release_1_1_signoff``
+     - 10.8 ps, against the 30 ps tolerance
+     - ``release_1_2_signoff``
    * - Tile views against flat timing, SS and FF, both modes
-     - within 4.7 ps on every path through a tile port, against 10 ps
-     - ``release_1_1_signoff`` (final top)
+     - within 5.0 ps on every path through a tile port, against 10 ps, on
+       the base and after the ECO
+     - ``release_1_2_signoff`` (final top)
    * - Tile port budgets over the top's need at SS
-     - 76.3 ps or more in every port group (``pp_data``, lane 1), against
+     - 89.0 ps or more in every port group (``in_b``, lane 2), against
        25 ps
-     - ``release_1_1_signoff``
-   * - Flops per chain, tile chains
-     - 543 or 544
-     - ``release_1_1_signoff``
-   * - Flops per chain, top core chains
-     - 811 or 812
-     - ``release_1_1_signoff``
+     - ``release_1_2_signoff``
+   * - Flops per chain, tile chains, with the 27 spare flops
+     - 550 or 551
+     - ``release_1_2_signoff``
+   * - Flops per chain, top core chains, with the 78 spare flops
+     - 821 or 822
+     - ``release_1_2_signoff``
    * - Flops in the top fabric chain
      - 73
-     - ``release_1_1_signoff``
+     - ``release_1_2_signoff``
    * - Placed cells after routing, without taps and fill
-     - 179,099 (8 x 17,538 in the tiles and 38,795 in the top)
-     - ``release_1_1_signoff``
+     - 183,610 (8 x 17,953 in the tiles and 39,986 in the top), of which
+       2,646 are spare cells
+     - ``release_1_2_signoff``
 
 
 Open items
@@ -545,21 +702,21 @@ The current state is kept in the run table and in ``signoff/pending``.
      - State
      - Reference
    * - Strip utilization
-     - 25.9% against the specification's 54%, a listed miss of the floorplan
-       check in ``signoff/pending``. The SRAM height and the routing above
-       the SRAMs set the strip's height; a strip one macro high would still
-       be only 42.7% full.
+     - 26.3% against the specification's 54% (26.0% without the spare
+       cells), a listed miss of the floorplan check in ``signoff/pending``.
+       The SRAM height and the routing above the SRAMs set the strip's
+       height; a strip one macro high would still be only 43.3% full.
      - Specification, section "Strip utilization"
    * - Placed cells
-     - 179,099 against the requirements' 220,000. No logic is added to reach
-       a size.
+     - 183,610 with 2,646 spare cells against the requirements' 220,000. No
+       logic is added to reach a size.
      - Specification, section "Sizing"
    * - SRAM figures
      - Timing through the SRAMs and drop at their pins rest on a typical
        view and on 3 mW per SRAM, and are estimates. The top's VSS drop
-       leaves 0.4 mV of its 2.0% share at SRAM 7.
+       leaves 2.7 mV of its 2.0% share at SRAM 7.
      - Specification, section "Power"
    * - DRC markers in the top
-     - 190,002 markers in 15 rules that stock blocks also break, on 147 of
-       732 windows, were not judged.
-     - ``release_1_1_signoff``
+     - 202,777 markers in 15 rules that stock blocks also break, on 147 of
+       732 windows of the top after its ECO, were not judged.
+     - ``release_1_2_signoff``
