@@ -210,3 +210,33 @@ the stage does not give.
      - 0
      - 5,223.5
      - 39,125
+   * - `release_1_2_signoff <release_1_2_signoff.rst>`_ (make signoff on a clean checkout of c4118f6, with spare cells; SIGNOFF PASS; hold at FF)
+     - fma_lane
+     - sign-off
+     - +5.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 2,594.5
+     - 17,953
+   * - `release_1_2_signoff <release_1_2_signoff.rst>`_ (base layout with spare cells; its run in make signoff killed for memory; the same command run again on that build, SIGNOFF PASS; func setup at SS, hold at FF)
+     - fma_pipe
+     - sign-off
+     - +54.3
+     - 0
+     - +7.9
+     - 39
+     - 0
+     - 5,388.7
+     - 39,986
+   * - `release_1_2_signoff <release_1_2_signoff.rst>`_ (after the metal-only ECO; SIGNOFF PASS; func setup at SS, hold at FF)
+     - fma_pipe_eco
+     - sign-off
+     - +54.3
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 5,388.7
+     - 39,970

@@ -4,33 +4,51 @@ fma_lane,bench_fp128_latency_cycles,9
 fma_lane,bench_fp128_ops_per_cycle,1
 fma_lane,bench_fp64_latency_cycles,9
 fma_lane,bench_fp64_ops_per_cycle,1
-fma_lane,cell_area_um2,2538.29
+fma_lane,cell_area_um2,2594.48
 fma_lane,core_area_um2,4954.6
 fma_lane,die_area_um2,5107.81
 fma_lane,excepted_endpoints,0
 fma_lane,exceptions,1
-fma_lane,hold_slack_ns,0.006195
+fma_lane,hold_slack_ns,0.008176
 fma_lane,period_ns,0.943
-fma_lane,power_mw,10.3354
-fma_lane,setup_slack_ns,0.004593
+fma_lane,power_mw,10.5772
+fma_lane,setup_slack_ns,0.005911
 fma_lane,synth_cells,14999
-fma_lane,timed_endpoints,11828
-fma_lane,wire_length_um,111661
+fma_lane,timed_endpoints,11909
+fma_lane,wire_length_um,113730
 fma_pipe,bench_fill_latency_cycles,8
 fma_pipe,bench_fp128_latency_cycles,9
 fma_pipe,bench_fp128_ops_per_cycle,1
 fma_pipe,bench_fp64_latency_cycles,9
 fma_pipe,bench_fp64_ops_per_cycle,1
-fma_pipe,cell_area_um2,5209.2
+fma_pipe,cell_area_um2,5388.7
 fma_pipe,core_area_um2,71680.2
 fma_pipe,die_area_um2,71807.3
 fma_pipe,excepted_endpoints,234
 fma_pipe,exceptions,9
-fma_pipe,hold_slack_ns,0.007835
+fma_pipe,hold_slack_ns,0.007923
 fma_pipe,max_delays_ns,0.943
 fma_pipe,period_ns,0.943
-fma_pipe,power_mw,186.946
-fma_pipe,setup_slack_ns,0.040519
+fma_pipe,power_mw,189.929
+fma_pipe,setup_slack_ns,0.054329
 fma_pipe,synth_cells,25067
-fma_pipe,timed_endpoints,44820
-fma_pipe,wire_length_um,630795
+fma_pipe,timed_endpoints,45054
+fma_pipe,wire_length_um,656772
+fma_pipe_eco,bench_fill_latency_cycles,8
+fma_pipe_eco,bench_fp128_latency_cycles,9
+fma_pipe_eco,bench_fp128_ops_per_cycle,1
+fma_pipe_eco,bench_fp64_latency_cycles,9
+fma_pipe_eco,bench_fp64_ops_per_cycle,1
+fma_pipe_eco,cell_area_um2,5388.7
+fma_pipe_eco,core_area_um2,71680.2
+fma_pipe_eco,die_area_um2,71807.3
+fma_pipe_eco,excepted_endpoints,236
+fma_pipe_eco,exceptions,9
+fma_pipe_eco,hold_slack_ns,0.007969
+fma_pipe_eco,max_delays_ns,0.943
+fma_pipe_eco,period_ns,0.943
+fma_pipe_eco,power_mw,189.949
+fma_pipe_eco,setup_slack_ns,0.054329
+fma_pipe_eco,synth_cells,25131
+fma_pipe_eco,timed_endpoints,45072
+fma_pipe_eco,wire_length_um,657446
