@@ -87,6 +87,8 @@ module fma_pipe (
   logic [3:0]          wide_flags;
   logic [7:0]          narrow_active;
   logic                disabled_hit;
+  logic                issue_reserved;
+  logic                reserved_set;
 
   logic [6:0]          fill_link_valid;
   logic [6:0][255:0]   fill_link_data;
@@ -161,7 +163,8 @@ module fma_pipe (
     .mem_a           (issue_mem_a),
     .mem_b           (issue_mem_b),
     .mem_c           (issue_mem_c),
-    .lane_disabled   (issue_lane_disabled)
+    .lane_disabled   (issue_lane_disabled),
+    .reserved        (issue_reserved)
   );
 
   // load-operand buffer
@@ -426,6 +429,7 @@ module fma_pipe (
     .narrow_active   (narrow_active),
     .wide_active     (wide_valid),
     .disabled_hit    (disabled_hit),
+    .issue_reserved  (issue_reserved),
     .lane_data       (lane_data),
     .lane_flags      (lane_flags),
     .wide_data       (wide_data),
@@ -435,7 +439,8 @@ module fma_pipe (
     .res_data        (res_data),
     .res_flags       (res_flags),
     .flag_set        (flag_set),
-    .status_set      (status_set)
+    .status_set      (status_set),
+    .reserved_set    (reserved_set)
   );
 
   // control registers
@@ -472,6 +477,7 @@ module fma_pipe (
     .acknowledge_data  (acknowledge_data),
     .flag_set          (flag_set),
     .status_set        (status_set),
+    .reserved_set      (reserved_set),
     .lane_disable      (lane_disable),
     .core_ready        (core_ready)
   );

@@ -10,6 +10,7 @@ module pipe_ctrl_core (
   output logic [31:0] acknowledge_data,
   input  logic [31:0] flag_set,
   input  logic        status_set,
+  input  logic        reserved_set,
   output logic [7:0]  lane_disable,
   output logic        core_ready
 );
@@ -26,8 +27,10 @@ module pipe_ctrl_core (
   logic        write_status;
   logic [31:0] flags;
   logic        status;
+  logic        status_reserved;
   logic [31:0] flag_clear;
   logic        status_clear;
+  logic        reserved_clear;
 
   cdc_sync u_request_sync (
     .clk (core_clk),
@@ -60,7 +63,7 @@ module pipe_ctrl_core (
       case (request_select)
         SELECT_LANE_DISABLE: acknowledge_data <= {24'd0, lane_disable};
         SELECT_FLAGS: acknowledge_data <= flags;
-        default: acknowledge_data <= {31'd0, status};
+        default: acknowledge_data <= {30'd0, status_reserved, status};
       endcase
     end
   end
@@ -77,14 +80,17 @@ module pipe_ctrl_core (
   // sticky flags and status, a new event wins over its clear
   assign flag_clear = write_flags ? request_data : 32'd0;
   assign status_clear = write_status & request_data[0];
+  assign reserved_clear = write_status & request_data[1];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       flags <= 32'd0;
       status <= 1'b0;
+      status_reserved <= 1'b0;
     end else begin
       flags <= (flags & ~flag_clear) | flag_set;
       status <= (status & ~status_clear) | status_set;
+      status_reserved <= (status_reserved & ~reserved_clear) | reserved_set;
     end
   end
 

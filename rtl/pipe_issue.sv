@@ -27,7 +27,8 @@ module pipe_issue (
   output logic [7:0]   mem_a,
   output logic [7:0]   mem_b,
   output logic [7:0]   mem_c,
-  output logic [7:0]   lane_disabled
+  output logic [7:0]   lane_disabled,
+  output logic         reserved
 );
 
   localparam logic [2:0] OP_FMSUB = 3'd1;
@@ -52,6 +53,7 @@ module pipe_issue (
     negate_c <= {8{(iss_op == OP_FMSUB) || (iss_op == OP_FNMSUB)}};
     multiply_only <= iss_op == OP_FMUL;
     add_only <= {8{iss_op == OP_FADD}};
+    reserved <= iss_op[2] & iss_op[1];
     fmt <= {8{iss_fmt}};
     rm <= iss_rm;
     lane_mask <= iss_lane_mask;

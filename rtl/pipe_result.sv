@@ -6,6 +6,7 @@ module pipe_result (
   input  logic [7:0]      narrow_active,
   input  logic            wide_active,
   input  logic            disabled_hit,
+  input  logic            issue_reserved,
   input  logic [7:0][63:0] lane_data,
   input  logic [7:0][3:0] lane_flags,
   input  logic [127:0]    wide_data,
@@ -15,7 +16,8 @@ module pipe_result (
   output logic [511:0]    res_data,
   output logic [31:0]     res_flags,
   output logic [31:0]     flag_set,
-  output logic            status_set
+  output logic            status_set,
+  output logic            reserved_set
 );
 
   // op tracking, indexed by the edge that loads each stage
@@ -24,6 +26,7 @@ module pipe_result (
   logic [8:2][7:0]      stage_narrow;
   logic [8:2]           stage_wide;
   logic [8:2]           stage_hit;
+  logic [8:2]           stage_reserved;
   logic [7:0]           narrow_select;
   logic                 wide_select;
   logic [511:0]         data_next;
@@ -42,6 +45,7 @@ module pipe_result (
     stage_narrow <= {stage_narrow[7:2], narrow_active};
     stage_wide <= {stage_wide[7:2], wide_active};
     stage_hit <= {stage_hit[7:2], disabled_hit};
+    stage_reserved <= {stage_reserved[7:2], issue_reserved};
   end
 
   // result selection at E8
@@ -59,6 +63,7 @@ module pipe_result (
 
   assign flag_set = flags_next;
   assign status_set = stage_valid[8] & stage_hit[8];
+  assign reserved_set = stage_valid[8] & stage_reserved[8];
 
   // result register (E9)
   always_ff @(posedge core_clk) begin
