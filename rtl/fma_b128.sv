@@ -1,5 +1,7 @@
 module fma_b128 (
   input  logic         core_clk,
+  input  logic         core_rst_sync_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [1:0]   in_rm,
   input  logic         in_add_off,
@@ -31,6 +33,31 @@ module fma_b128 (
     end
   end
 
+  // stage clock gates
+  // A stage loads only when the stage ahead of it holds a binary128 op. Reset opens every
+  // gate, so that each register is flushed.
+  logic [7:2] wide_stage;
+  logic       clock_e3;
+  logic       clock_e4;
+  logic       clock_e6;
+  logic       clock_e7;
+  logic       clock_e8;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      wide_stage <= '0;
+    end else begin
+      wide_stage <= {wide_stage[6:2], in_valid};
+    end
+  end
+
+  clk_gate u_clk_gate_e3 (.clk(core_clk), .enable(wide_stage[2] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e3));
+  clk_gate u_clk_gate_e4 (.clk(core_clk), .enable(wide_stage[3] | wide_stage[4] | ~core_rst_sync_n), .scan_en(scan_en),
+                          .gclk(clock_e4));
+  clk_gate u_clk_gate_e6 (.clk(core_clk), .enable(wide_stage[5] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e6));
+  clk_gate u_clk_gate_e7 (.clk(core_clk), .enable(wide_stage[6] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e7));
+  clk_gate u_clk_gate_e8 (.clk(core_clk), .enable(wide_stage[7] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e8));
+
   logic [112:0] addend_e3;
   logic [8:0]   addend_floor_e3;
   logic [8:0]   shift_e3;
@@ -46,7 +73,7 @@ module fma_b128 (
   logic         special_sign_e3;
 
   b128_classify u_classify (
-    .core_clk          (core_clk),
+    .core_clk          (clock_e3),
     .a                 (a_e2),
     .b                 (b_e2),
     .c                 (c_e2),
@@ -81,7 +108,7 @@ module fma_b128 (
   logic         special_sign_e5;
 
   b128_align u_align (
-    .core_clk          (core_clk),
+    .core_clk          (clock_e4),
     .addend            (addend_e3),
     .addend_floor      (addend_floor_e3),
     .shift             (shift_e3),
@@ -124,7 +151,7 @@ module fma_b128 (
   logic         special_sign_e6;
 
   b128_merge u_merge (
-    .core_clk          (core_clk),
+    .core_clk          (clock_e6),
     .pp0               (pp0),
     .pp1               (pp1),
     .pp2               (pp2),
@@ -166,7 +193,7 @@ module fma_b128 (
   logic         special_sign_e7;
 
   b128_select u_select (
-    .core_clk          (core_clk),
+    .core_clk          (clock_e7),
     .sum0              (sum0_e6),
     .sum1              (sum1_e6),
     .carry0            (carry0_e6),
@@ -199,7 +226,7 @@ module fma_b128 (
   logic         special_sign_e8;
 
   b128_normalize u_normalize (
-    .core_clk          (core_clk),
+    .core_clk          (clock_e8),
     .magnitude         (magnitude_e7),
     .count             (count_e7),
     .sign              (sign_e7),

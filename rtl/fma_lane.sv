@@ -25,6 +25,15 @@ module fma_lane (
   logic gclk;
   logic clock_enable;
   logic [7:2] stage_valid;
+  logic [7:4] stage_narrow;
+  logic clock_e2;
+  logic clock_e3;
+  logic clock_e4;
+  logic clock_e5;
+  logic clock_e5_narrow;
+  logic clock_e6;
+  logic clock_e7;
+  logic clock_e8;
 
   // E2 operands
   logic [63:0] op_a_e2;
@@ -33,6 +42,7 @@ module fma_lane (
   logic [1:0]  rm_e2;
   logic        add_off_e2;
   logic        fp128_e2;
+  logic        fp128_e3;
 
   // E3 combinational
   logic [56:0]        multiplicand;
@@ -156,13 +166,29 @@ module fma_lane (
   always_ff @(posedge gclk) begin
     if (!core_rst_sync_n) begin
       stage_valid <= '0;
+      stage_narrow <= '0;
     end else begin
       stage_valid <= {stage_valid[6:2], in_valid};
+      stage_narrow <= {stage_narrow[6:4], stage_valid[3] & ~fp128_e3};
     end
   end
 
+  // stage clock gates
+  // Each stage loads only when the stage ahead of it holds an op, and the stages that only
+  // a binary64 result needs (the E5 side registers to E8) skip binary128 ops, whose lane
+  // part ends in the E5 sum. Reset opens every gate, so that each register is flushed.
+  clk_gate u_clk_gate_e2 (.clk(gclk), .enable(in_valid | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e2));
+  clk_gate u_clk_gate_e3 (.clk(gclk), .enable(stage_valid[2] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e3));
+  clk_gate u_clk_gate_e4 (.clk(gclk), .enable(stage_valid[3] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e4));
+  clk_gate u_clk_gate_e5 (.clk(gclk), .enable(stage_valid[4] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e5));
+  clk_gate u_clk_gate_e5_narrow (.clk(gclk), .enable(stage_narrow[4] | ~core_rst_sync_n), .scan_en(scan_en),
+                                 .gclk(clock_e5_narrow));
+  clk_gate u_clk_gate_e6 (.clk(gclk), .enable(stage_narrow[5] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e6));
+  clk_gate u_clk_gate_e7 (.clk(gclk), .enable(stage_narrow[6] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e7));
+  clk_gate u_clk_gate_e8 (.clk(gclk), .enable(stage_narrow[7] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e8));
+
   // E2 input register
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clock_e2) begin
     op_a_e2 <= in_a;
     op_b_e2 <= in_b;
     op_c_e2 <= in_c;
@@ -208,7 +234,7 @@ module fma_lane (
 
   // only the bits that can toggle are registered, since each row's lowest bit is followed
   // by a constant zero and four rows carry a constant one, which E4 puts back
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clock_e3) begin
     tree0_e3 <= first_rows[0][86:0];
     tree1_e3 <= {first_rows[1][76:6], first_rows[1][4]};
     tree2_e3 <= {first_rows[2][104:19], first_rows[2][17]};
@@ -227,6 +253,7 @@ module fma_lane (
     subtract_e3 <= subtract;
     rm_e3 <= rm_e2;
     special_e3 <= {special, special_nan, special_sign, invalid};
+    fp128_e3 <= fp128_e2;
   end
 
   // E4 alignment by multiples of 8, compression to carry-save, 3:2 with the addend
@@ -271,7 +298,7 @@ module fma_lane (
 
   assign limit_wide = {base_e3[12], base_e3} + 14'd161;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clock_e4) begin
     sum_e4 <= carry_save_sum;
     carry_e4 <= carry_save_carry[164:3];
     sticky_e4 <= addend_sticky;
@@ -290,8 +317,11 @@ module fma_lane (
     .indicator (indicator)
   );
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clock_e5) begin
     sum_e5 <= sum_e4 + {carry_e4, 3'b0};
+  end
+
+  always_ff @(posedge clock_e5_narrow) begin
     indicator_e5 <= indicator;
     sticky_e5 <= sticky_e4;
     top_exponent_e5 <= top_exponent_e4;
@@ -323,7 +353,7 @@ module fma_lane (
     .fine_limit     (fine_limit)
   );
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clock_e6) begin
     magnitude_e6 <= magnitude;
     coarse_shift_e6 <= coarse_shift;
     fine_limit_e6 <= fine_limit;
@@ -350,7 +380,7 @@ module fma_lane (
     .exponent     (normal_exponent)
   );
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clock_e7) begin
     significand_e7 <= significand;
     round_e7 <= round_bit;
     next_e7 <= next_bit;
@@ -382,7 +412,7 @@ module fma_lane (
     .flags         (result_flags)
   );
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clock_e8) begin
     out_data <= result;
     out_flags <= result_flags;
   end

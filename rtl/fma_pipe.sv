@@ -137,6 +137,7 @@ module fma_pipe (
   pipe_issue u_issue (
     .core_clk        (core_clk),
     .core_rst_sync_n (core_rst_sync_n),
+    .scan_en         (scan_en),
     .iss_valid       (iss_valid),
     .iss_op          (iss_op),
     .iss_fmt         (iss_fmt),
@@ -171,6 +172,7 @@ module fma_pipe (
   lbuf u_lbuf (
     .core_clk        (core_clk),
     .core_rst_sync_n (core_rst_sync_n),
+    .scan_en         (scan_en),
     .iss_valid       (iss_valid),
     .iss_mem_sel     (iss_mem_sel),
     .iss_mem_entry   (iss_mem_entry),
@@ -405,25 +407,28 @@ module fma_pipe (
 
   // binary128 back end
   fma_b128 u_b128 (
-    .core_clk   (core_clk),
-    .in_valid   (wide_valid),
-    .in_rm      (issue_rm),
-    .in_add_off (issue_multiply_only),
-    .in_a       (wide_a),
-    .in_b       (wide_b),
-    .in_c       (wide_c),
-    .pp0        (product[0]),
-    .pp1        (product[1]),
-    .pp2        (product[2]),
-    .pp3        (product[3]),
-    .out_data   (wide_data),
-    .out_flags  (wide_flags)
+    .core_clk        (core_clk),
+    .core_rst_sync_n (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .in_valid        (wide_valid),
+    .in_rm           (issue_rm),
+    .in_add_off      (issue_multiply_only),
+    .in_a            (wide_a),
+    .in_b            (wide_b),
+    .in_c            (wide_c),
+    .pp0             (product[0]),
+    .pp1             (product[1]),
+    .pp2             (product[2]),
+    .pp3             (product[3]),
+    .out_data        (wide_data),
+    .out_flags       (wide_flags)
   );
 
   // op tracking and result register (E9)
   pipe_result u_result (
     .core_clk        (core_clk),
     .core_rst_sync_n (core_rst_sync_n),
+    .scan_en         (scan_en),
     .issue_valid     (issue_valid),
     .issue_tag       (issue_tag),
     .narrow_active   (narrow_active),

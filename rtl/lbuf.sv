@@ -1,6 +1,7 @@
 module lbuf (
   input  logic         core_clk,
   input  logic         core_rst_sync_n,
+  input  logic         scan_en,
   input  logic         iss_valid,
   input  logic [1:0]   iss_mem_sel,
   input  logic [5:0]   iss_mem_entry,
@@ -34,7 +35,14 @@ module lbuf (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // load and column registers load only with a write on its way, and hold otherwise
+  logic       load_clock;
+  logic [7:0] column_clock;
+
+  clk_gate u_clk_gate_load (.clk(core_clk), .enable(ldw_valid | ~core_rst_sync_n), .scan_en(scan_en),
+                            .gclk(load_clock));
+
+  always_ff @(posedge load_clock) begin
     load_entry <= ldw_entry;
     load_data <= ldw_data;
     load_mask <= ldw_mask;
@@ -49,8 +57,11 @@ module lbuf (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int k = 0; k < 8; k++) begin
+  for (genvar k = 0; k < 8; k++) begin : g_column
+    clk_gate u_clk_gate (.clk(core_clk), .enable(load_valid | ~core_rst_sync_n), .scan_en(scan_en),
+                         .gclk(column_clock[k]));
+
+    always_ff @(posedge column_clock[k]) begin
       column_entry[k] <= load_entry;
       column_data[k] <= load_data[64*k +: 64];
       column_byte_mask[k] <= load_mask[8*k +: 8];

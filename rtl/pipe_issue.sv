@@ -1,6 +1,7 @@
 module pipe_issue (
   input  logic         core_clk,
   input  logic         core_rst_sync_n,
+  input  logic         scan_en,
   input  logic         iss_valid,
   input  logic [2:0]   iss_op,
   input  logic         iss_fmt,
@@ -58,12 +59,39 @@ module pipe_issue (
     rm <= iss_rm;
     lane_mask <= iss_lane_mask;
     tag <= iss_tag;
-    src_a <= iss_src_a;
-    src_b <= iss_src_b;
-    src_c <= iss_src_c;
     mem_a <= {8{iss_mem_sel == 2'd1}};
     mem_b <= {8{iss_mem_sel == 2'd2}};
     mem_c <= {8{iss_mem_sel == 2'd3}};
+  end
+
+  // source operands, column by column
+  // A column loads only for an op that one of its lanes or the binary128 back end takes,
+  // by the rule of the operand feeders, and holds otherwise to keep the buses quiet.
+  logic [7:0] column_used;
+  logic [7:0] column_clock;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (iss_fmt)
+        column_used[k] = (k < 2) && iss_lane_mask[0] && (lane_disable[3:0] == 4'd0);
+      else
+        column_used[k] = iss_lane_mask[k] && !lane_disable[k];
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_column
+    clk_gate u_clk_gate (
+      .clk     (core_clk),
+      .enable  ((iss_valid & column_used[k]) | ~core_rst_sync_n),
+      .scan_en (scan_en),
+      .gclk    (column_clock[k])
+    );
+
+    always_ff @(posedge column_clock[k]) begin
+      src_a[64*k +: 64] <= iss_src_a[64*k +: 64];
+      src_b[64*k +: 64] <= iss_src_b[64*k +: 64];
+      src_c[64*k +: 64] <= iss_src_c[64*k +: 64];
+    end
   end
 
   // lane disable travels with the op from here on

@@ -1,6 +1,7 @@
 module pipe_result (
   input  logic            core_clk,
   input  logic            core_rst_sync_n,
+  input  logic            scan_en,
   input  logic            issue_valid,
   input  logic [6:0]      issue_tag,
   input  logic [7:0]      narrow_active,
@@ -76,8 +77,37 @@ module pipe_result (
 
   always_ff @(posedge core_clk) begin
     res_tag <= stage_tag[8];
-    res_data <= data_next;
-    res_flags <= flags_next;
+  end
+
+  // result columns
+  // A column loads when it takes a result, and once more after it to return to zero, so
+  // that the outputs are as if it loaded every cycle.
+  logic [7:0] column_select;
+  logic [7:0] column_shown;
+  logic [7:0] column_clock;
+
+  assign column_select = narrow_select | {6'd0, {2{wide_select}}};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      column_shown <= '0;
+    end else begin
+      column_shown <= column_select;
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_column
+    clk_gate u_clk_gate (
+      .clk     (core_clk),
+      .enable  (column_select[k] | column_shown[k] | ~core_rst_sync_n),
+      .scan_en (scan_en),
+      .gclk    (column_clock[k])
+    );
+
+    always_ff @(posedge column_clock[k]) begin
+      res_data[64*k +: 64] <= data_next[64*k +: 64];
+      res_flags[4*k +: 4] <= flags_next[4*k +: 4];
+    end
   end
 
 endmodule

@@ -12,46 +12,68 @@ kit_wire_rc
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
-# clock gate
-# The placer leaves the lane's gate beside its enable logic. It is moved to the middle of
-# the registers that it drives, so that the gated tree grows from there, and it stays the
-# RTL's cell.
+# clock gates
+# The placer leaves each gate beside its enable logic. Each is moved to the middle of the
+# cells that it drives, the stage gates first and then the lane's gate, which drives them,
+# so that every gated tree grows from the middle of its registers. They stay the RTL's cells.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
-set gates {}
+set root_gates {}
 set ungated 0
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates $inst
+        lappend root_gates $inst
     } elseif {![string match fill_out_* [$inst getName]]} {
         error "cts: [$inst getName] is on the ungated clock, which only the fill bus may use"
     } else {
         incr ungated
     }
 }
-if {[llength $gates] != 1} {
-    error "cts: [llength $gates] clock gates on core_clk, one expected"
+if {[llength $root_gates] != 1} {
+    error "cts: [llength $root_gates] clock gates on core_clk, one expected"
 }
-set gate [lindex $gates 0]
-set sum_x 0
-set sum_y 0
-set gated 0
-foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] eq $gate} {
-        continue
+
+proc gate_loads {gate} {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate} {
+            lappend loads [$iterm getInst]
+        }
     }
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr gated
+    return $loads
 }
-$gate setLocation [expr {$sum_x / $gated}] [expr {$sum_y / $gated}]
+
+proc centre_gate {gate} {
+    set sum_x 0
+    set sum_y 0
+    set loads [gate_loads $gate]
+    foreach inst $loads {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    return [llength $loads]
+}
+
+set stage_gates {}
+foreach gate $root_gates {
+    foreach inst [gate_loads $gate] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend stage_gates $inst
+        }
+    }
+}
+foreach gate [concat $stage_gates $root_gates] {
+    set loads [centre_gate $gate]
+    set_dont_touch [$gate getName]
+    lassign [$gate getLocation] x y
+    puts [format "cts: gate %s at %.2f %.2f um drives %d cells" \
+        [$gate getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $loads]
+}
 detailed_placement
-set_dont_touch [$gate getName]
-lassign [$gate getLocation] x y
-puts [format "cts: gate %s at %.2f %.2f um, %d registers behind it, %d on the ungated branch" \
-    [$gate getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $gated $ungated]
+puts "cts: [llength $stage_gates] stage gates, $ungated registers on the ungated branch"
 
 # clock tree
 # Clock wires are priced as M5, on which the trunks are routed. SLVT buffers keep the

@@ -201,6 +201,7 @@ proc mean_x {lanes} {
 
 set tile_drivers {}
 set column_taps {}
+set column_gates {}
 foreach half {0 1} {
   set half_lanes [list [expr {4 * $half}] [expr {4 * $half + 1}] [expr {4 * $half + 2}] [expr {4 * $half + 3}]]
   set half_net [clock_net clock_half_$half]
@@ -232,7 +233,12 @@ foreach half {0 1} {
         $pair_net $column_net]
       foreach iterm [dict get $column_sinks $lane] {
         $iterm disconnect
-        $iterm connect $column_net
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          $iterm connect $pair_net
+          dict lappend column_gates $lane [$iterm getInst]
+        } else {
+          $iterm connect $column_net
+        }
       }
     }
   }
@@ -243,6 +249,32 @@ foreach name {clock_root_buffer clock_half_buffer_0 clock_half_buffer_1 clock_pa
 dict for {lane driver} $tile_drivers {
   set_dont_touch [$driver getName]
 }
+# clock gates of the strip
+# Each gate hangs on its column tap's input, beside the tap, and sits in the middle of its
+# registers, so that the gated registers see the gate and their own tree where the others
+# see the tap and the column's tree. Hung on the column's tree, they came a gate and a tree
+# level late.
+set gated_nets {}
+dict for {lane gates} $column_gates {
+  foreach gate $gates {
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $gate} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    $gate setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    set_dont_touch [$gate getName]
+    lappend gated_nets [[$gate findITerm GCLK] getNet]
+    puts "cts: gate [$gate getName] in column $lane drives $loads registers"
+  }
+}
+
 route_on_layers [concat $trunk_nets [lmap lane [dict keys $tile_drivers] {string cat clock_tile_ $lane}]] M6-M7
 # Double spacing only, since the router keeps wide wires on M6 and M7 at the least width.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
@@ -261,7 +293,8 @@ dict for {lane iterms} $column_sinks {
 # keep the top's tree and the tile's own tree alike over the corners.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set tree_nets [concat [lmap lane [dict keys $column_taps] {string cat clock_column_ $lane}] fabric_clk]
+set tree_nets [concat [lmap lane [dict keys $column_taps] {string cat clock_column_ $lane}] fabric_clk \
+  [lmap net $gated_nets {$net getName}]]
 build_clock_subtrees $tree_nets {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} 15
 report_cts -out_file $reports/cts.txt
 join_fences
@@ -278,6 +311,9 @@ foreach sram $srams {
   set nearest ""
   set best 1e9
   foreach iterm [dict get $column_sinks $column] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
     lassign [box_centre [[$iterm getInst] getBBox]] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {
@@ -334,6 +370,12 @@ for {set round 0} {$round < 12} {incr round} {
       set delay [clock_cell clock_column_delay_buffer_${lane}_$round BUFx4_ASAP7_75t_SL [expr {$x - 1.0}] $y $input $delay_net]
       [$tap findITerm A] disconnect
       [$tap findITerm A] connect $delay_net
+      if {[dict exists $column_gates $lane]} {
+        foreach gate [dict get $column_gates $lane] {
+          [$gate findITerm CLK] disconnect
+          [$gate findITerm CLK] connect $delay_net
+        }
+      }
       set_dont_touch [$delay getName]
       incr added
     }
