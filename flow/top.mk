@@ -10,7 +10,7 @@ LANE_LIB ?= $(BUILD)/fma_lane/views/fma_lane_ss.lib
 LANE_VIEWS ?= $(BUILD)/fma_lane/views/fma_lane
 LANE_BUDGET_VIEW ?= $(TOP_RESULTS)/budget/fma_lane_budget_ss.lib
 TOP_RTL = rtl/fma_pipe.sv $(sort $(wildcard rtl/pipe_*.sv rtl/b128_*.sv)) rtl/fma_b128.sv \
-	rtl/lbuf.sv rtl/lbuf_ram.sv rtl/cdc_sync.sv rtl/rst_sync.sv rtl/fma_lane.sv
+	rtl/lbuf.sv rtl/lbuf_ram.sv rtl/cdc_sync.sv rtl/rst_sync.sv rtl/clk_gate.sv rtl/fma_lane.sv
 # The view procs and the mode constraints serve the hand-off alone, so the layout stages
 # leave them out.
 # Every stage reads the constraints, so they are an input of each.

@@ -154,6 +154,26 @@ dict for {lane tile} $tiles {
   dict set tile_pins $lane [box_centre [[$tile findITerm core_clk] getBBox]]
 }
 
+# clock gates of the strip, each in the middle of its registers
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load getInst] ne $gate} {
+      lassign [[$load getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  $gate setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+}
+
 # registers by column
 set column_sinks {}
 set fabric_sinks 0
@@ -250,28 +270,14 @@ dict for {lane driver} $tile_drivers {
   set_dont_touch [$driver getName]
 }
 # clock gates of the strip
-# Each gate hangs on its column tap's input, beside the tap, and sits in the middle of its
-# registers, so that the gated registers see the gate and their own tree where the others
-# see the tap and the column's tree. Hung on the column's tree, they came a gate and a tree
-# level late.
+# Each gate hangs on its column tap's input, beside the tap, so that the gated registers see
+# the gate and their own tree where the others see the tap and the column's tree. Hung on
+# the column's tree, they would come a gate and a tree level late.
 set gated_nets {}
 dict for {lane gates} $column_gates {
   foreach gate $gates {
-    set sum_x 0
-    set sum_y 0
-    set loads 0
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm getInst] ne $gate} {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr loads
-      }
-    }
-    $gate setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
-    set_dont_touch [$gate getName]
     lappend gated_nets [[$gate findITerm GCLK] getNet]
-    puts "cts: gate [$gate getName] in column $lane drives $loads registers"
+    puts "cts: gate [$gate getName] in column $lane"
   }
 }
 
@@ -385,6 +391,11 @@ for {set round 0} {$round < 12} {incr round} {
   }
   detailed_placement
   estimate_parasitics -placement
+}
+dict for {lane gates} $column_gates {
+  foreach gate $gates {
+    set_dont_touch [$gate getName]
+  }
 }
 dict for {lane figures} $balance {
   lassign $figures target arrival
