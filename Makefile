@@ -13,8 +13,6 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/lane.mk
 -include flow/top.mk
--include eco/eco.mk
--include flow/eco.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 

@@ -83,7 +83,8 @@
       "+test=ahb +seed=8",
       "+test=corners +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11 +fabric_period_ns=1.7"
+      "+test=random +seed=11 +fabric_period_ns=1.7",
+      "+test=reserved +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

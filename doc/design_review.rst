@@ -424,16 +424,15 @@ results are kept in ``runs/`` and in the sign-off reports.
      - STATUS bit 1 (RESERVED_OP) is added to the specification after the
        base layout is signed off, and must not change any cell or its place.
      - high
-     - Fixed as a metal-only ECO of the top: ``flow/top/reserved_op_eco.tcl``
-       takes 9 spare flops and 19 spare gates near the control registers and
-       the result tracking, and routes again only the nets whose pins
-       changed. The ECO's own configuration holds base layers, pins, pin
-       order, outline and ports with ``[frozen]``, and proves the ECO's
-       netlist equal to the changed RTL resynthesized and to the changed
-       RTL. The bench's reserved runs and STATUS checker cover every clause,
-       and two faults that no port shows are sign-off faults of the ECO.
-     - Sign-off of ``fma_pipe_eco``, ``make eco-bench``, ``make eco-faults``
-       (``release_1_2_signoff``)
+     - Fixed in release 1.2 as a change of the routed top in the metal
+       layers alone, on 9 spare flops and 19 spare gates near the control
+       registers and the result tracking, with its own sign-off that held
+       the base layers, pins, pin order, outline and ports (commit c4118f6).
+       The RTL has since taken in the change, and the top is built from it.
+       The bench's reserved runs and STATUS checker cover every clause, and
+       two faults that no port shows are sign-off faults of ``fma_pipe``.
+     - ``make bench`` (runs ``test=reserved``), sign-off faults of
+       ``fma_pipe``; release 1.2: ``release_1_2_signoff``
    * - 29
      - Top VSS drop at its limit
      - The top's VSS drop read 1.94% at SRAM 7 against the top's 2.0% share,
@@ -448,7 +447,7 @@ results are kept in ``runs/`` and in the sign-off reports.
        every 2.16 um in the SRAMs' own grid. The best of three attempts,
        recorded with the drop maps in ``top_drop``, and its figure in the
        release run: VDD 1.44% and VSS 1.61% (10.1 and 11.3 mV) on the top
-       after its ECO.
+       of release 1.2.
      - Sign-off's drop check of the top (``release_1_2_signoff``)
    * - 30
      - Setup repaired to zero
@@ -458,11 +457,11 @@ results are kept in ``runs/`` and in the sign-off reports.
      - low
      - Fixed where the ports allow. Both levels repair setup to a 10 ps
        margin at SS before and after global routing, and the tile gained a
-       repair on its routed, extracted wires. The top reached +54.3 ps at sign-off after the ECO. The
-       tile reached +5.9 ps, short of the 10 ps aimed at: its registers on
+       repair on its routed, extracted wires. The top of release 1.2
+       reached +54.3 ps at sign-off. The tile reached +5.9 ps, short of the 10 ps aimed at: its registers on
        the input ports take hold buffers for FF that fill their budget at SS,
        and a routed repair for every gain did not move it.
-     - Final slack of both levels and the ECO (``release_1_2_signoff``)
+     - Final slack of both levels (``release_1_2_signoff``)
    * - 31
      - Tile control mutants on the bar
      - The lane's control mutants stood at 14 of 20, on the 70% bar, with six
@@ -480,12 +479,12 @@ results are kept in ``runs/`` and in the sign-off reports.
        (``release_1_2_signoff``)
    * - 32
      - Release record of 1.2
-     - The README named release 1.1 only, with no spare cells or ECO.
+     - The README named release 1.1 only, with no spare cells or
+       metal-only change.
      - low
      - Fixed. The release table names 1.2 with its commit and runs, the
-       sign-off statement covers the base and the ECO, the picture is the
-       ECO's layout with the spare groups marked, and the README says what
-       ``make signoff`` builds and how long it takes.
+       picture is release 1.2's top with the spare groups marked, and the
+       README says what ``make signoff`` builds and how long it takes.
      - README (``release_1_2_signoff``)
 
 Findings 9 to 14 come from a review of the floorplan as built after the trial
@@ -496,4 +495,5 @@ directed test, bench run or check named in its row. Findings 19 to 21 come
 from a review of the landed design after both levels had passed sign-off,
 and findings 22 to 25 from a review of release 1.0 against the specification's
 definition of signed off. Findings 26 to 32 come with release 1.2: its spare
-cells, its metal-only change and the review of release 1.1.
+cells, its metal-only change, which the RTL has since taken in, and the
+review of release 1.1.

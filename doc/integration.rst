@@ -12,13 +12,13 @@ the south edge. The fill bus crosses the row from west to east. Function and
 port behaviour are given in the Mantid-FMA pipe interface and are not
 repeated here.
 
-Both levels, with spare cells, and the top after its metal-only ECO were
-built and run through sign-off in the run ``release_1_2_signoff`` of the run
-table (``runs/runs.rst``), on the frozen RTL with one later change, the reset
-synchronizer's test-mode bypass as a placed cell, and on that RTL with the
-patch of release 1.2 for the ECO, and all three passed. Every
-measured figure in this document stands in the tables under `Measured
-figures`_, each with the run that gave it.
+Every measured figure in this document stands in the tables under `Measured
+figures`_ or beside the spare groups, each with the run that gave it. They
+come from the run ``release_1_2_signoff`` of the run table
+(``runs/runs.rst``), in which both levels, with spare cells, passed sign-off.
+The RTL has since taken in STATUS bit 1 (RESERVED_OP), which release 1.2 had
+added to its routed top by a change in the metal layers alone, so the next
+closing run refreshes these figures.
 
 
 Outline and pins
@@ -306,12 +306,10 @@ still passes the fill bus. A binary128 op runs on lanes 0 to 3, so it is
 inactive while any of them is disabled. An op that names a disabled lane
 sets STATUS bit 0.
 
-In release 1.2 an op issued with code 6 or 7 also sets STATUS bit 1
-(RESERVED_OP, offset 0x08), whatever its format and lanes. Like bit 0 it is
-cleared by a core reset and by writing 1, and kept by a fabric reset alone.
-The top of release 1.2 carries the bit as a metal-only ECO of its base
-layout (see `Metal-only change of release 1.2`_). The base layout and a
-block of release 1.1 read it as 0.
+An op issued with code 6 or 7 also sets STATUS bit 1 (RESERVED_OP, offset
+0x08), whatever its format and lanes. Like bit 0 it is cleared by a core
+reset and by writing 1, and kept by a fabric reset alone. Blocks of releases
+1.0 and 1.1 read it as 0.
 
 
 Scan and test
@@ -489,7 +487,7 @@ takes a spare adds up to twice that distance of wire to a path, about
 20 ps and 30 ps at SS on M2 and M3, which the repairs' 10 ps setup margin
 and the slack of most paths can take.
 
-.. list-table:: Spare groups and their reach
+.. list-table:: Spare groups and their reach (``release_1_2_signoff``)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -523,70 +521,20 @@ Only its D input and the wires of its output change. Spares in the top clock
 only on ``core_clk``; a change that needs a ``fabric_clk`` register needs a
 new layout.
 
-Release 1.2 uses the spares once, for STATUS bit 1 (RESERVED_OP) of the
-interface: see `Metal-only change of release 1.2`_.
-
-Metal-only change of release 1.2
---------------------------------
-
-STATUS bit 1 was added to the base layout of release 1.2 as a metal-only
-ECO of the top, which the tiles do not take part in. ``make
-top-eco-reserved-op`` runs ``flow/top/reserved_op_eco.tcl`` on the base's
-final database. The changed RTL is ``rtl/`` with ``eco/reserved_op.patch``
-applied to a copy. The script takes the nearest free spare cells, wires
-them and routes only the nets whose pins changed; the cells, their places,
-the fill, the pins and the outline stay those of the base layout, which the
-ECO's sign-off configuration holds with a ``[frozen]`` table.
-
-The change took 28 spare cells of five groups and routed 44 nets again:
-the 19 new nets, the nine taken flops' outputs, which gained a load, the
-seven register outputs, the two op-port nets and the synchronized reset net
-that the new logic reads, the old read-data term of
-``u_ctrl_core.acknowledge_data[1]``, and the tie nets of the five groups,
-which lost loads.
-
-.. list-table:: Spares taken by the ECO of release 1.2 (``release_1_2_signoff``)
-   :header-rows: 1
-   :widths: 12 34 54
-
-   * - Group
-     - Cells taken
-     - Function
-   * - g11 (x 258, y 34)
-     - 1 ``SDFHx1``, 1 ``AND2x2``
-     - the reserved-code bit at E1 (``iss_op[2]`` and ``iss_op[1]``, read
-       behind their hold buffers), on chain 37
-   * - g14 (x 345, y 9)
-     - 3 ``SDFHx1``, 3 ``INVx2``, 1 ``NOR2x1``
-     - its copies at E2 to E4 on chain 38, and the set (valid and reserved
-       at E8)
-   * - g15 (x 352, y 35)
-     - 3 ``SDFHx1``, 3 ``INVx2``
-     - its copies at E5 to E7, on chain 38
-   * - g12 (x 305, y 9)
-     - 2 ``SDFHx1``, 3 ``INVx2``, ``NOR2x1``, ``NOR3x1``, ``NAND3x1``,
-       ``AO22x1``, ``AND2x2``, ``OR2x2``
-     - the copy at E8 and the sticky bit on chain 37, the access and the
-       write-one-to-clear decode, the hold and set term, the synchronous
-       reset
-   * - g13 (x 305, y 34)
-     - ``NOR3x1``, ``OR2x2``
-     - the read term of STATUS bit 1 ORed into the D input of
-       ``u_ctrl_core.acknowledge_data[1]``
-
-Each stage flop takes its D through an inverter from the QN of the stage
-before, so every new register holds the RTL's polarity, and the sticky bit's
-reset is an AND with the synchronized core reset, taken from the reset net
-nearest the status register. The new registers are on scan chains 37 and 38,
-which ``make check-scan`` shifts on the ECO's routed netlist.
+The figures of the table of spare groups are those of ``release_1_2_signoff``
+and will be refreshed by the next closing run. That release took 28 spares of five top
+groups for STATUS bit 1, as a change of its routed top in the metal layers
+alone. The bit is now part of the RTL, so every spare of both levels is free
+again in the next layout.
 
 Measured figures
 ================
 
 All figures below come from ``release_1_2_signoff``, the clean run of
-``make signoff`` of both levels and of the ECO, unless the table names
-another run. They are those of the block after its ECO, which changes no
-clock net. Timing is with the 5% derates and the extracted layout.
+``make signoff`` of release 1.2, unless the table names another run. Its top
+is the one handed off in that release, with STATUS bit 1 built on spare
+cells, which changed no clock net. Timing is with the 5% derates and the
+extracted layout.
 
 .. list-table:: Clocks, by corner
    :header-rows: 1
@@ -666,8 +614,7 @@ clock net. Timing is with the 5% derates and the extracted layout.
      - 10.8 ps, against the 30 ps tolerance
      - ``release_1_2_signoff``
    * - Tile views against flat timing, SS and FF, both modes
-     - within 5.0 ps on every path through a tile port, against 10 ps, on
-       the base and after the ECO
+     - within 5.0 ps on every path through a tile port, against 10 ps
      - ``release_1_2_signoff`` (final top)
    * - Tile port budgets over the top's need at SS
      - 89.0 ps or more in every port group (``in_b``, lane 2), against
@@ -718,5 +665,5 @@ The current state is kept in the run table and in ``signoff/pending``.
      - Specification, section "Power"
    * - DRC markers in the top
      - 202,777 markers in 15 rules that stock blocks also break, on 147 of
-       732 windows of the top after its ECO, were not judged.
+       732 windows of the top as handed off in release 1.2, were not judged.
      - ``release_1_2_signoff``

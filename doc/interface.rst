@@ -583,8 +583,8 @@ Encodings
      - a + c. Operand b is not used.
    * - 6, 7
      - reserved
-     - Executed as FMADD, with the same result, flags and STATUS bit 0. In
-       release 1.2 the op also sets STATUS bit 1 (RESERVED_OP).
+     - Executed as FMADD, with the same result, flags and STATUS bit 0. The
+       op also sets STATUS bit 1 (RESERVED_OP).
 
 .. list-table:: ``iss_fmt`` and ``iss_rm``
    :header-rows: 1
@@ -909,7 +909,7 @@ Register map
      - 1
      - W1C
      - 0
-     - RESERVED_OP, release 1.2. Sticky. An op of code 6 or 7 was issued.
+     - RESERVED_OP. Sticky. An op of code 6 or 7 was issued.
        Cleared by a core reset.
    * - 0x08
      - STATUS
@@ -942,10 +942,8 @@ that a core reset ignores or drops sets neither bit. Writing 1 to a FLAGS or
 STATUS bit clears it, writing 0 leaves it. When a flag or STATUS bit is
 raised at the same core edge at which a write clears it, the bit stays set.
 
-STATUS bit 1 belongs to release 1.2. Its top carries the bit as a metal-only
-ECO of the release's base layout, whose RTL (``rtl/``) has no such register
-and reads the bit as 0 like the reserved bits. The RTL of release 1.2 is ``rtl/``
-with ``eco/reserved_op.patch`` applied, which ``make eco-sources`` builds.
+STATUS bit 1 is present from release 1.2 on. Releases 1.0 and 1.1 read it as
+0, like the reserved bits.
 
 
 Resets

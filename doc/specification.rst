@@ -148,9 +148,9 @@ Lane disable is a yield setting. A disabled lane behaves as masked, and an op
 that names a disabled lane sets a sticky status bit. A binary128 op is
 disabled as a whole when any of lanes 0 to 3 is disabled.
 
-The two remaining op codes, 6 and 7, are reserved and run as FMADD. In
-release 1.2 such an op also sets a second sticky status bit, RESERVED_OP,
-whatever its format and lanes (see `Release 1.2`_).
+The two remaining op codes, 6 and 7, are reserved and run as FMADD. Such an
+op also sets a second sticky status bit, RESERVED_OP, whatever its format and
+lanes.
 
 
 Pipeline
@@ -368,9 +368,9 @@ The result register (``pipe_result``) is loaded at E9. For binary64, lane k's
 ``out_data`` and ``out_flags`` are masked with the lane's active bit for that
 op. For binary128 the back end's result goes to bits [127:0] and all other
 bits are zero. The valid bit, tag, format and active bits travel from E1 to
-E9 in the top's control pipeline, and in release 1.2 so does a bit that marks
-the reserved codes. The sticky flags and the status bits are ORed into the
-control registers at the same E9 edge.
+E9 in the top's control pipeline, and so does a bit that marks the reserved
+codes. The sticky flags and the status bits are ORed into the control
+registers at the same E9 edge.
 
 Control
 -------
@@ -1302,9 +1302,9 @@ are selected by ``+test=``:
      - Sustained traffic that measures throughput, both latencies and the
        fill latency, and gives the activity for power.
    * - ``test=reserved``
-     - Release 1.2 only. STATUS bit 1 from ops of codes 6 and 7 in both
-       formats, on masked and disabled lanes, its write-one-to-clear and
-       reset behaviour, and the FMADD results of both codes.
+     - STATUS bit 1 from ops of codes 6 and 7 in both formats, on masked
+       and disabled lanes, its write-one-to-clear and reset behaviour, and
+       the FMADD results of both codes.
 
 The workload run prints ``FIGURE fp64_ops_per_cycle``,
 ``FIGURE fp128_ops_per_cycle``, ``FIGURE fp64_latency_cycles``,
@@ -1342,22 +1342,17 @@ placed cell (design review, finding 19), because synthesis had
 built the written multiplexer with a consensus term through which
 ``core_rst_n`` reached the synchronized reset in functional mode.
 
-Release 1.2
------------
+Reserved-op status bit
+----------------------
 
-Release 1.2 adds STATUS bit 1 (RESERVED_OP), which every op of the reserved
-codes 6 and 7 sets at its E9 edge. Its behaviour at the ports is given in the
-Mantid-FMA pipe interface, section "Register map". The frozen RTL in ``rtl/``
-stays unchanged and reads the bit as 0. The change is the patch
-``eco/reserved_op.patch``, which ``make eco-sources`` applies to a copy of
-``rtl/`` under ``build/eco/src/``. It registers a reserved-code bit with the
-op at E1 (``pipe_issue``), carries it beside the valid bit up to E8
-(``pipe_result``), and adds the register bit with its clear and read path
-(``pipe_ctrl_core``). The top of release 1.2 carries this change as a
-metal-only ECO of the release's base layout, built from ``rtl/`` with spare
-cells at both levels, and the tiles are not changed.
+STATUS bit 1 (RESERVED_OP) was added after freeze, for release 1.2. Every op
+of the reserved codes 6 and 7 sets it at its E9 edge, and its behaviour at the
+ports is given in the Mantid-FMA pipe interface, section "Register map". The
+RTL registers a reserved-code bit with the op at E1 (``pipe_issue``), carries
+it beside the valid bit up to E8 (``pipe_result``), and holds the register bit
+with its clear and read path in ``pipe_ctrl_core``. The tiles are not changed.
 
-The testbench of release 1.2 is ``tb/`` with ``eco/reserved_op_tb.patch``,
-run by ``make eco-bench`` and ``make eco-bench-4state``, and
-``eco/design.json`` describes the changed design for sign-off. The measured
+Release 1.2 delivered the bit as a metal-only change of its routed top, made
+on spare cells while ``rtl/`` stayed frozen. The bit is now part of the RTL and
+is synthesized, placed and routed with the rest of the top. The measured
 figures of this document are those of release 1.1.

@@ -1,46 +1,37 @@
 HANDOFF := $(BUILD)/handoff
-# The block is handed off as changed by its metal-only ECO.
-HANDOFF_TOP ?= $(ECO_RESULTS)
+HANDOFF_TOP ?= $(TOP_RESULTS)
 HANDOFF_LANE_PINS ?= views/fma_lane/fma_lane_pins.csv
 HANDOFF_TOP_PINS ?= views/fma_pipe/fma_pipe_pins.csv
 
-.PHONY: top-views eco-views handoff views-commit
+.PHONY: top-views handoff views-commit
 top-views: $(addprefix $(TOP_RESULTS)/views/,fma_pipe.lef fma_pipe_ss.lib fma_pipe_tt.lib fma_pipe_ff.lib)
-eco-views: $(addprefix $(ECO_RESULTS)/views/,fma_pipe.lef fma_pipe_ss.lib fma_pipe_tt.lib fma_pipe_ff.lib)
 
 $(LANE)/final.v: $(LANE)/final.def ;
 
 # block abstract and timing views from the routed, extracted block, one corner a session,
-# and its constraints by mode as read on the routed layout, one session a mode, for the
-# base layout and for the ECO
+# and its constraints by mode as read on the routed layout, one session a mode
 # The scripts take the folder as VIEW_RESULTS, since a target-specific TOP_RESULTS would
-# reach the prerequisites too and send the ECO's own stage to the ECO's folder.
-# $(call top_views,RESULTS)
-define top_views
-$(1)/stamps/views: $(1)/final.def $(1)/final.spef $$(TOP_SDC) \
-	$$(LANE_VIEWS)_ss.lib $$(LANE_VIEWS)_tt.lib $$(LANE_VIEWS)_ff.lib \
+# reach the prerequisites too.
+$(TOP_RESULTS)/stamps/views: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.spef $(TOP_SDC) \
+	$(LANE_VIEWS)_ss.lib $(LANE_VIEWS)_tt.lib $(LANE_VIEWS)_ff.lib \
 	flow/common/kit.tcl flow/common/views.tcl flow/top/views.tcl FORCE
-	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
+	$(call stamp,$@,$(filter-out FORCE,$^))
 
-$(1)/views/fma_pipe_%.lib: export VIEW_CORNER = $$(shell echo $$* | tr a-z A-Z)
-$(1)/views/fma_pipe_%.lib: export VIEW_RESULTS = $(1)
-$(1)/views/fma_pipe_%.lib: $(1)/stamps/views
-	@mkdir -p $(1)/views $(1)/logs
-	$$(call layout,flow/top/views.tcl,$(1)/logs/views_$$*.log)
+$(TOP_RESULTS)/views/fma_pipe_%.lib: export VIEW_CORNER = $(shell echo $* | tr a-z A-Z)
+$(TOP_RESULTS)/views/fma_pipe_%.lib: export VIEW_RESULTS = $(TOP_RESULTS)
+$(TOP_RESULTS)/views/fma_pipe_%.lib: $(TOP_RESULTS)/stamps/views
+	@mkdir -p $(TOP_RESULTS)/views $(TOP_RESULTS)/logs
+	$(call layout,flow/top/views.tcl,$(TOP_RESULTS)/logs/views_$*.log)
 
 # the abstract comes with the SS view
-$(1)/views/fma_pipe.lef: $(1)/views/fma_pipe_ss.lib ;
+$(TOP_RESULTS)/views/fma_pipe.lef: $(TOP_RESULTS)/views/fma_pipe_ss.lib ;
 
-$(1)/final_%.sdc: export MODE_LEVEL = top
-$(1)/final_%.sdc: export MODE_NAME = $$*
-$(1)/final_%.sdc: export MODE_OUT = $$@
-$(1)/final_%.sdc: export VIEW_RESULTS = $(1)
-$(1)/final_%.sdc: $(1)/final.def $(1)/final.spef $$(TOP_SDC) $$(LANE_LIB) flow/common/mode_sdc.tcl
-	$$(call layout,flow/common/mode_sdc.tcl,$(1)/logs/sdc_$$*.log)
-endef
-
-$(eval $(call top_views,$(TOP_RESULTS)))
-$(eval $(call top_views,$(ECO_RESULTS)))
+$(TOP_RESULTS)/final_%.sdc: export MODE_LEVEL = top
+$(TOP_RESULTS)/final_%.sdc: export MODE_NAME = $*
+$(TOP_RESULTS)/final_%.sdc: export MODE_OUT = $@
+$(TOP_RESULTS)/final_%.sdc: export VIEW_RESULTS = $(TOP_RESULTS)
+$(TOP_RESULTS)/final_%.sdc: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.spef $(TOP_SDC) $(LANE_LIB) flow/common/mode_sdc.tcl
+	$(call layout,flow/common/mode_sdc.tcl,$(TOP_RESULTS)/logs/sdc_$*.log)
 
 # constraints of the tile by mode as read on the routed layout, one session a mode
 $(LANE)/final_%.sdc: export MODE_LEVEL = lane
@@ -93,17 +84,17 @@ fma_lane/fma_lane_ff.spef|make lane-final: flow/lane/finish.tcl|same extraction 
 fma_lane/fma_lane_func.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_lane.sdc in mode func as read on the routed tile
 fma_lane/fma_lane_shift.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_lane.sdc in mode shift as read on the routed tile
 fma_lane/fma_lane_pins.csv|$(HANDOFF_LANE_PINS)|pin order of the tile
-fma_pipe/fma_pipe.gds|make top-eco-reserved-op: stream of the ECO's DEF merged with the kit's cell layouts and fma_lane.gds (flow/eco.mk)|the load-buffer macro has no layout in the kit and stays an empty cell
-fma_pipe/fma_pipe.lef|make eco-views: flow/top/views.tcl in the SS session|signal pins as placed; VDD and VSS pins on the M8 and M9 straps; M1 to M7 closed over the block
-fma_pipe/fma_pipe_ss.lib|make eco-views: flow/top/views.tcl in the SS session|arcs count from the clock port; tiles timed by their views of the same corner; derates 0.95 early and 1.05 late, 1.0 on the tiles and 0.9 and 1.1 on the load-buffer macros; clock-to-output arcs scaled per output to the derated arrival; written without driving cells and without the scan enable's case analysis
-fma_pipe/fma_pipe_tt.lib|make eco-views: flow/top/views.tcl in the TT session|as the SS view
-fma_pipe/fma_pipe_ff.lib|make eco-views: flow/top/views.tcl in the FF session|as the SS view
-fma_pipe/fma_pipe.v|make top-eco-reserved-op: flow/top/reserved_op_eco.tcl|routed netlist without taps and fill; fma_lane instances as cells
-fma_pipe/fma_pipe_ss.spef|make top-eco-reserved-op: flow/top/reserved_op_eco.tcl|block wires only, one extraction for SS, TT and FF, since the kit has one set of extraction rules
+fma_pipe/fma_pipe.gds|make top-final: stream of the routed block's DEF merged with the kit's cell layouts and fma_lane.gds (flow/top.mk)|the load-buffer macro has no layout in the kit and stays an empty cell
+fma_pipe/fma_pipe.lef|make top-views: flow/top/views.tcl in the SS session|signal pins as placed; VDD and VSS pins on the M8 and M9 straps; M1 to M7 closed over the block
+fma_pipe/fma_pipe_ss.lib|make top-views: flow/top/views.tcl in the SS session|arcs count from the clock port; tiles timed by their views of the same corner; derates 0.95 early and 1.05 late, 1.0 on the tiles and 0.9 and 1.1 on the load-buffer macros; clock-to-output arcs scaled per output to the derated arrival; written without driving cells and without the scan enable's case analysis
+fma_pipe/fma_pipe_tt.lib|make top-views: flow/top/views.tcl in the TT session|as the SS view
+fma_pipe/fma_pipe_ff.lib|make top-views: flow/top/views.tcl in the FF session|as the SS view
+fma_pipe/fma_pipe.v|make top-final: flow/top/finish.tcl|routed netlist without taps and fill; fma_lane instances as cells
+fma_pipe/fma_pipe_ss.spef|make top-final: flow/top/finish.tcl|block wires only, one extraction for SS, TT and FF, since the kit has one set of extraction rules
 fma_pipe/fma_pipe_tt.spef|make top-final: flow/top/finish.tcl|same extraction as fma_pipe_ss.spef
 fma_pipe/fma_pipe_ff.spef|make top-final: flow/top/finish.tcl|same extraction as fma_pipe_ss.spef
-fma_pipe/fma_pipe_func.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_pipe.sdc in mode func as read on the block after its ECO
-fma_pipe/fma_pipe_shift.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_pipe.sdc in mode shift as read on the block after its ECO
+fma_pipe/fma_pipe_func.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_pipe.sdc in mode func as read on the routed block
+fma_pipe/fma_pipe_shift.sdc|make handoff: flow/common/mode_sdc.tcl|constraints/fma_pipe.sdc in mode shift as read on the routed block
 fma_pipe/fma_pipe_pins.csv|$(HANDOFF_TOP_PINS)|pin order of the block
 endef
 export HANDOFF_ROWS
@@ -129,9 +120,7 @@ handoff: $(HANDOFF_FILES)
 VIEWS_LANE = fma_lane.lef fma_lane_ss.lib fma_lane_tt.lib fma_lane_ff.lib
 VIEWS_TOP = fma_pipe.lef fma_pipe_ss.lib fma_pipe_tt.lib fma_pipe_ff.lib
 
-views-commit: $(addprefix $(LANE)/views/,$(VIEWS_LANE)) $(addprefix $(TOP_RESULTS)/views/,$(VIEWS_TOP)) \
-	$(addprefix $(ECO_RESULTS)/views/,$(VIEWS_TOP))
-	@mkdir -p views/fma_lane views/fma_pipe views/fma_pipe_base
+views-commit: $(addprefix $(LANE)/views/,$(VIEWS_LANE)) $(addprefix $(TOP_RESULTS)/views/,$(VIEWS_TOP))
+	@mkdir -p views/fma_lane views/fma_pipe
 	cp $(addprefix $(LANE)/views/,$(VIEWS_LANE)) views/fma_lane/
-	cp $(addprefix $(TOP_RESULTS)/views/,$(VIEWS_TOP)) views/fma_pipe_base/
-	cp $(addprefix $(ECO_RESULTS)/views/,$(VIEWS_TOP)) views/fma_pipe/
+	cp $(addprefix $(TOP_RESULTS)/views/,$(VIEWS_TOP)) views/fma_pipe/

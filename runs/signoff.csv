@@ -34,21 +34,3 @@ fma_pipe,setup_slack_ns,0.054329
 fma_pipe,synth_cells,25067
 fma_pipe,timed_endpoints,45054
 fma_pipe,wire_length_um,656772
-fma_pipe_eco,bench_fill_latency_cycles,8
-fma_pipe_eco,bench_fp128_latency_cycles,9
-fma_pipe_eco,bench_fp128_ops_per_cycle,1
-fma_pipe_eco,bench_fp64_latency_cycles,9
-fma_pipe_eco,bench_fp64_ops_per_cycle,1
-fma_pipe_eco,cell_area_um2,5388.7
-fma_pipe_eco,core_area_um2,71680.2
-fma_pipe_eco,die_area_um2,71807.3
-fma_pipe_eco,excepted_endpoints,236
-fma_pipe_eco,exceptions,9
-fma_pipe_eco,hold_slack_ns,0.007969
-fma_pipe_eco,max_delays_ns,0.943
-fma_pipe_eco,period_ns,0.943
-fma_pipe_eco,power_mw,189.949
-fma_pipe_eco,setup_slack_ns,0.054329
-fma_pipe_eco,synth_cells,25131
-fma_pipe_eco,timed_endpoints,45072
-fma_pipe_eco,wire_length_um,657446

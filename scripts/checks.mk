@@ -1,9 +1,4 @@
-# Checks of the top read the base layout, or with CHECK_PIPE and CHECKS set, the layout
-# after the ECO, with reports in a folder of their own.
-CHECK_PIPE ?= $(BUILD)/fma_pipe
-CHECKS ?= $(BUILD)/checks
-LIBERTY_DIR_fma_pipe = $(CHECK_PIPE)
-LIBERTY_DIR_fma_lane = $(BUILD)/fma_lane
+CHECKS := $(BUILD)/checks
 
 FLOORPLAN_KIT_LEF = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -115,13 +110,9 @@ xreset = mkdir -p $(XRESET)/$(1); \
 	grep -q '^xreset_unknown_control_samples' $(XRESET)/$(1)/run.log || { tail -20 $(XRESET)/$(1)/run.log; status=1; }; \
 	grep -E '^xreset' $(XRESET)/$(1)/run.log
 
-.PHONY: check-xreset check-xreset-eco check-xreset-bad
+.PHONY: check-xreset check-xreset-bad
 check-xreset:
 	@$(call xreset,rtl,rtl); exit $$status
-
-# the ECO's RTL, rtl/ with its patch
-check-xreset-eco: eco-sources
-	@$(call xreset,eco,$(ECO_SRC)/rtl); exit $$status
 
 # a copy of the RTL whose lane-disable register has lost its power-on clear, which must fail
 check-xreset-bad:
@@ -137,7 +128,7 @@ VT_LIMIT_PCT := 35
 VT_NETLISTS ?= fma_lane.synth $(BUILD)/fma_lane/synth/fma_lane.v fma_lane.place $(BUILD)/fma_lane/place.v \
 	fma_lane.final $(BUILD)/fma_lane/final.v \
 	fma_pipe.synth $(BUILD)/fma_pipe/synth/fma_pipe.v fma_pipe.place $(BUILD)/fma_pipe/3_place.v \
-	fma_pipe.final $(CHECK_PIPE)/final.v
+	fma_pipe.final $(BUILD)/fma_pipe/final.v
 
 .PHONY: check-vt check-vt-bad
 check-vt:
@@ -171,8 +162,8 @@ FLAT_TOP_SPEF ?= $(FLAT)/top_placed.spef
 FLAT_TOP_CLOCK := ideal
 FLAT_TOP_PARASITICS := $(FLAT_TOP_SPEF)
 else
-FLAT_TOP_NETLIST ?= $(CHECK_PIPE)/final.v
-FLAT_TOP_SPEF ?= $(CHECK_PIPE)/final.spef
+FLAT_TOP_NETLIST ?= $(BUILD)/fma_pipe/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/fma_pipe/final.spef
 FLAT_TOP_CLOCK := propagated
 FLAT_TOP_PARASITICS :=
 endif
@@ -231,8 +222,8 @@ $(BUDGETS)/%.txt: export BUDGET_TABLE = $@
 $(BUDGETS)/%.txt: export BUDGET_LANE_NETLIST = $(BUILD)/fma_lane/final.v
 $(BUDGETS)/%.txt: export BUDGET_LANE_SPEF = $(BUILD)/fma_lane/final.spef
 $(BUDGETS)/%.txt: export BUDGET_LANE_VIEW = $(BUILD)/fma_lane/views/fma_lane_ss.lib
-$(BUDGETS)/%.txt: export BUDGET_TOP_NETLIST = $(CHECK_PIPE)/final.v
-$(BUDGETS)/%.txt: export BUDGET_TOP_SPEF = $(CHECK_PIPE)/final.spef
+$(BUDGETS)/%.txt: export BUDGET_TOP_NETLIST = $(BUILD)/fma_pipe/final.v
+$(BUDGETS)/%.txt: export BUDGET_TOP_SPEF = $(BUILD)/fma_pipe/final.spef
 $(BUDGETS)/%.txt: FORCE
 	$(call layout,scripts/port_slack.tcl,$(BUDGETS)/logs/$*.log)
 
@@ -265,16 +256,16 @@ $(LIBERTY)/%.txt: export LIBERTY_TOP = fma_$(word 1,$(subst _, ,$*))
 $(LIBERTY)/%.txt: export LIBERTY_CORNER = $(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z)
 $(LIBERTY)/%.txt: export LIBERTY_KIND = $(if $(filter layout,$(word 3,$(subst _, ,$*))),layout,model)
 $(LIBERTY)/%.txt: export LIBERTY_TABLE = $@
-$(LIBERTY)/%.txt: export LIBERTY_NETLIST = $(LIBERTY_DIR_$(LIBERTY_TOP))/final.v
-$(LIBERTY)/%.txt: export LIBERTY_SPEF = $(LIBERTY_DIR_$(LIBERTY_TOP))/final.spef
-$(LIBERTY)/%.txt: export LIBERTY_SDC = $(LIBERTY_DIR_$(LIBERTY_TOP))/views/$(LIBERTY_TOP)_views_$(word 2,$(subst _, ,$*)).sdc
+$(LIBERTY)/%.txt: export LIBERTY_NETLIST = $(BUILD)/$(LIBERTY_TOP)/final.v
+$(LIBERTY)/%.txt: export LIBERTY_SPEF = $(BUILD)/$(LIBERTY_TOP)/final.spef
+$(LIBERTY)/%.txt: export LIBERTY_SDC = $(BUILD)/$(LIBERTY_TOP)/views/$(LIBERTY_TOP)_views_$(word 2,$(subst _, ,$*)).sdc
 $(LIBERTY)/%.txt: export LIBERTY_LIBS = $(if $(filter pipe,$(word 1,$(subst _, ,$*))),$(LIBERTY_KIT_DIR)/fakeregfile_64x64.lib \
 	$(BUILD)/fma_lane/views/fma_lane_$(word 2,$(subst _, ,$*)).lib)
-$(LIBERTY)/%.txt: export LIBERTY_MODEL = $(if $(filter moved,$(word 3,$(subst _, ,$*))),$(LIBERTY)/moved,$(LIBERTY_DIR_$(LIBERTY_TOP))/views/$(LIBERTY_TOP))_$(word 2,$(subst _, ,$*)).lib
+$(LIBERTY)/%.txt: export LIBERTY_MODEL = $(if $(filter moved,$(word 3,$(subst _, ,$*))),$(LIBERTY)/moved,$(BUILD)/$(LIBERTY_TOP)/views/$(LIBERTY_TOP))_$(word 2,$(subst _, ,$*)).lib
 $(LIBERTY)/%.txt: FORCE
 	$(call layout,scripts/liberty_port_slack.tcl,$(LIBERTY)/logs/$*.log)
 
-LIBERTY_VIEWS = $(foreach corner,ss ff,$(CHECK_PIPE)/views/fma_pipe_$(corner).lib $(BUILD)/fma_lane/views/fma_lane_$(corner).lib)
+LIBERTY_VIEWS = $(foreach corner,ss ff,$(BUILD)/fma_pipe/views/fma_pipe_$(corner).lib $(BUILD)/fma_lane/views/fma_lane_$(corner).lib)
 LIBERTY_TABLES = $(foreach run,$(LIBERTY_RUNS),$(LIBERTY)/$(run)_layout.txt $(LIBERTY)/$(run)_model.txt)
 
 .PHONY: check-liberty check-liberty-bad
@@ -287,11 +278,11 @@ check-liberty: $(LIBERTY_VIEWS)
 # which must fail at that port
 $(LIBERTY)/moved_ss.lib: FORCE
 	@mkdir -p $(LIBERTY)
-	@tclsh tests/cases/liberty_bad.tcl $(CHECK_PIPE)/views/fma_pipe_ss.lib $@ 'res_data[36]' 20
+	@tclsh tests/cases/liberty_bad.tcl $(BUILD)/fma_pipe/views/fma_pipe_ss.lib $@ 'res_data[36]' 20
 
 $(LIBERTY)/pipe_ss_moved.txt: $(LIBERTY)/moved_ss.lib
 
-check-liberty-bad: $(CHECK_PIPE)/views/fma_pipe_ss.lib
+check-liberty-bad: $(BUILD)/fma_pipe/views/fma_pipe_ss.lib
 	@$(MAKE) --no-print-directory $(LIBERTY)/pipe_ss_layout.txt $(LIBERTY)/pipe_ss_moved.txt
 	@if tclsh scripts/check_liberty.tcl $(LIBERTY_TOLERANCE_PS) $(LIBERTY)/detail \
 		fma_pipe_ss_moved $(LIBERTY)/pipe_ss_layout.txt $(LIBERTY)/pipe_ss_moved.txt > $(LIBERTY)/bad.txt; then \
@@ -314,17 +305,17 @@ lef_check = LEF_TECH=$(LEF_TECH) LEF_MACRO=$(1) LEF_VIEW=$(2) LEF_PINS=$(3) LEF_
 	status=$$?; grep -v '^\[INFO' $(7)
 
 .PHONY: check-lef check-lef-bad
-check-lef: $(BUILD)/fma_lane/views/fma_lane.lef $(CHECK_PIPE)/views/fma_pipe.lef
+check-lef: $(BUILD)/fma_lane/views/fma_lane.lef $(BUILD)/fma_pipe/views/fma_pipe.lef
 	@mkdir -p $(CHECKS)/lef
 	@$(call lef_check,fma_lane,$(BUILD)/fma_lane/views/fma_lane.lef,$(LEF_LANE_PINS),71.388 71.550,M1 M2 M3 M4 M5 M6,M6,$(CHECKS)/lef/fma_lane.txt); \
 	lane=$$status; \
-	$(call lef_check,fma_pipe,$(CHECK_PIPE)/views/fma_pipe.lef,$(LEF_TOP_PINS),609.984 117.720,M1 M2 M3 M4 M5 M6 M7,M8 M9,$(CHECKS)/lef/fma_pipe.txt); \
+	$(call lef_check,fma_pipe,$(BUILD)/fma_pipe/views/fma_pipe.lef,$(LEF_TOP_PINS),609.984 117.720,M1 M2 M3 M4 M5 M6 M7,M8 M9,$(CHECKS)/lef/fma_pipe.txt); \
 	[ $$lane -eq 0 ] && [ $$status -eq 0 ]
 
 # the block's abstract 1 um shorter and with one south pin on the west edge, which must fail
-check-lef-bad: $(CHECK_PIPE)/views/fma_pipe.lef
+check-lef-bad: $(BUILD)/fma_pipe/views/fma_pipe.lef
 	@mkdir -p $(CHECKS)/lef
-	@tclsh tests/cases/lef_bad.tcl $(CHECK_PIPE)/views/fma_pipe.lef $(CHECKS)/lef/bad.lef
+	@tclsh tests/cases/lef_bad.tcl $(BUILD)/fma_pipe/views/fma_pipe.lef $(CHECKS)/lef/bad.lef
 	@$(call lef_check,fma_pipe,$(CHECKS)/lef/bad.lef,$(LEF_TOP_PINS),609.984 117.720,M1 M2 M3 M4 M5 M6 M7,M8 M9,$(CHECKS)/lef/bad.txt); \
 	if [ $$status -eq 0 ]; then echo "lef check passed its bad input"; exit 1; fi
 	@if grep -q 'could not run' $(CHECKS)/lef/bad.txt; then exit 1; fi
@@ -347,7 +338,7 @@ $(PATHS)/hold_ff.txt: export PATHS_COUNT = 1
 $(PATHS)/hold_ff.txt: export PATHS_CORNER = FF
 $(PATHS)/hold_ff.txt: export PATHS_CHECK = min
 $(PATHS)/%.txt: export PATHS_TABLE = $@
-$(PATHS)/%.txt: export TOP_RESULTS = $(CHECK_PIPE)
+$(PATHS)/%.txt: export TOP_RESULTS = $(BUILD)/fma_pipe
 $(PATHS)/%.txt: FORCE
 	@mkdir -p $(PATHS)
 	$(call layout,scripts/worst_paths.tcl,$(PATHS)/$*.log)

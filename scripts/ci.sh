@@ -24,7 +24,6 @@ step() {
 
 step model make model-test
 step bench-checks make bench-4state
-step eco-bench make eco-bench-4state
 step lane-function signoff run signoff/fma_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/lane-function
 step pipe-function signoff run signoff/fma_pipe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/pipe-function
 step lane-flow make lane-ci lane-views

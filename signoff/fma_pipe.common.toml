@@ -1,5 +1,5 @@
-# Settings that the base layout and its ECO share: modes, macros, crossings, supplies,
-# port budgets and faults.
+# Modes, macros, crossings, supplies, port budgets and clock-gating faults of the block.
+# fma_pipe.toml adds its files, its committed views and the reserved-op faults.
 
 # The tester drives both clocks from one source in scan shift and capture, and the
 # constraints time them together in that mode alone.
@@ -76,7 +76,7 @@ reason = "acknowledge of the four-phase handshake, held until the request falls"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl_ahb.request_select", "u_ctrl_ahb.request_write", "u_ctrl_ahb.request_data"]
-to = ["u_ctrl_core.acknowledge_data", "u_ctrl_core.flags", "u_ctrl_core.lane_disable", "u_ctrl_core.status"]
+to = ["u_ctrl_core.acknowledge_data", "u_ctrl_core.flags", "u_ctrl_core.lane_disable", "u_ctrl_core.status", "u_ctrl_core.status_reserved"]
 gated_by = ["u_ctrl_core.u_request_sync.stage2"]
 reason = "address, direction and write data are held while the request is high, and the core side uses them only after the synchronized request"
 

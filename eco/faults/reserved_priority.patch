@@ -1,15 +1,0 @@
-deliberate test bug: a clear of STATUS bit 1 wins over a set at the same edge
-
-diff --git a/rtl/pipe_ctrl_core.sv b/rtl/pipe_ctrl_core.sv
-index e700dd3..d4319fa 100644
---- a/rtl/pipe_ctrl_core.sv
-+++ b/rtl/pipe_ctrl_core.sv
-@@ -90,7 +90,7 @@ module pipe_ctrl_core (
-     end else begin
-       flags <= (flags & ~flag_clear) | flag_set;
-       status <= (status & ~status_clear) | status_set;
--      status_reserved <= (status_reserved & ~reserved_clear) | reserved_set;
-+      status_reserved <= (status_reserved | reserved_set) & ~reserved_clear;
-     end
-   end
- 
