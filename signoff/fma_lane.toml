@@ -113,3 +113,8 @@ output_ns = [0.0, 2.2]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# power at TT on the workload: 10% below release 1.2's 10.58 mW (release_1_2_signoff)
+[[goal]]
+figure = "power_mw"
+max = 9.52
