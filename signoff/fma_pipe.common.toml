@@ -311,3 +311,66 @@ says = "clock gate closed"
 patch = "tests/faults/gating_reset_inverted.patch"
 command = "make bench-4state"
 says = "clock gate closed"
+
+# stage, column and load clock gates held open, which no port shows, and held shut outside
+# reset, which the ports show only once a wrong result comes out; the stage gate checks
+# name the gate at its first wrong edge
+[[fault]]
+patch = "tests/faults/gating_stage_open.patch"
+command = "make bench-4state"
+says = "u_lane0.clock_e6 pulsed"
+
+[[fault]]
+patch = "tests/faults/gating_stage_shut.patch"
+command = "make bench-4state"
+says = "u_lane0.clock_e3 stayed low"
+
+[[fault]]
+patch = "tests/faults/gating_issue_column_open.patch"
+command = "make bench-4state"
+says = "u_issue.column_clock bit 0 pulsed"
+
+[[fault]]
+patch = "tests/faults/gating_issue_column_shut.patch"
+command = "make bench-4state"
+says = "u_issue.column_clock bit 0 stayed low"
+
+[[fault]]
+patch = "tests/faults/gating_result_column_open.patch"
+command = "make bench-4state"
+says = "u_result.column_clock bit 0 pulsed"
+
+[[fault]]
+patch = "tests/faults/gating_result_column_shut.patch"
+command = "make bench-4state"
+says = "u_result.column_clock bit 0 stayed low"
+
+[[fault]]
+patch = "tests/faults/gating_b128_stage_open.patch"
+command = "make bench-4state"
+says = "u_b128.clock_e7 pulsed"
+
+[[fault]]
+patch = "tests/faults/gating_b128_stage_shut.patch"
+command = "make bench-4state"
+says = "u_b128.clock_e4 stayed low"
+
+[[fault]]
+patch = "tests/faults/gating_load_open.patch"
+command = "make bench-4state"
+says = "u_lbuf.load_clock pulsed"
+
+[[fault]]
+patch = "tests/faults/gating_load_shut.patch"
+command = "make bench-4state"
+says = "u_lbuf.load_clock stayed low"
+
+[[fault]]
+patch = "tests/faults/gating_load_column_open.patch"
+command = "make bench-4state"
+says = "u_lbuf.column_clock bit 0 pulsed"
+
+[[fault]]
+patch = "tests/faults/gating_load_column_shut.patch"
+command = "make bench-4state"
+says = "u_lbuf.column_clock bit 0 stayed low"

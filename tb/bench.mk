@@ -5,7 +5,7 @@ BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 BENCH_MODELS ?= tb/fakeregfile_64x64.sv $(sort $(wildcard tb/cells/*.sv))
 BENCH_SOURCES ?= tb/ahb_lite_master.sv tb/fma_pipe_tb.sv
 # checkers bound into the design, for RTL runs only
-BENCH_CHECKS ?= tb/fma_pipe_gating.sv tb/fma_lane_window.sv tb/fma_pipe_status.sv
+BENCH_CHECKS ?= tb/fma_pipe_gating.sv tb/fma_lane_window.sv tb/fma_pipe_status.sv tb/fma_pipe_stage_gates.sv
 BENCH_RUNS ?= tb/runs.txt
 BENCH_PERIOD_NS ?= 0.943
 BENCH_ARGS ?=
@@ -30,7 +30,9 @@ $(BENCH_BINARY): $(BENCH_FILES)
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator $(BENCH_FILES)
 
 # one line of plusargs per run; a run passes when its last line, before the simulator's own
-# closing lines that start with a dash, is BENCH PASS
+# closing lines that start with a dash and the GATING lines of the stage gate checker, is
+# BENCH PASS. A failing run shows its first error and its first clock gating error, since
+# a gate held shut fails a result check in the same cycle.
 define bench_loop
 	@mkdir -p $(BENCH_DIR)/$(1); \
 	failed=0; total=0; \
@@ -45,12 +47,14 @@ define bench_loop
 	  status=$$?; \
 	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 	  seconds=$$((tenths / 10)).$$((tenths % 10)); \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  last=$$(grep -v -e '^- ' -e '^GATING ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    printf "pass  %-40s %6s s\n" "$$name" "$$seconds"; \
 	  else \
 	    printf "FAIL  %-40s %6s s  exit %s, see %s\n" "$$name" "$$seconds" "$$status" "$$log"; \
-	    grep -m 1 '^ERROR' $$log | sed 's/^/      /'; \
+	    first=$$(grep -m 1 '^ERROR' $$log); \
+	    [ -n "$$first" ] && echo "$$first" | sed 's/^/      /'; \
+	    grep -m 1 -E '^ERROR .*(pulsed|stayed low|closed) at edge' $$log | grep -v -x -F "$$first" | sed 's/^/      /'; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	  grep "^FIGURE" $$log || true; \
