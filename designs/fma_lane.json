@@ -53,7 +53,8 @@
       "rtl/fma_pipe.sv",
       "tb/fakeregfile_64x64.sv",
       "tb/ahb_lite_master.sv",
-      "tb/fma_pipe_tb.sv"
+      "tb/fma_pipe_tb.sv",
+      "tb/fma_lane_quiet.sv"
     ],
     "inc": [],
     "data": [

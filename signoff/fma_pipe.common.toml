@@ -374,3 +374,10 @@ says = "u_lbuf.column_clock bit 0 pulsed"
 patch = "tests/faults/gating_load_column_shut.patch"
 command = "make bench-4state"
 says = "u_lbuf.column_clock bit 0 stayed low"
+
+# a lane's result outputs change between ops, caught by the bench's lane output checker,
+# which the sign-off bench holds too
+[[fault]]
+patch = "tests/faults/lane_output_hold.patch"
+command = "make bench-4state BENCH_CHECKS=tb/fma_lane_quiet.sv"
+says = "out_data or out_flags changed 6 edges after the E1 of no binary64 op"

@@ -5,7 +5,8 @@ BENCH_RTL ?= $(sort $(wildcard rtl/*.sv))
 BENCH_MODELS ?= tb/fakeregfile_64x64.sv $(sort $(wildcard tb/cells/*.sv))
 BENCH_SOURCES ?= tb/ahb_lite_master.sv tb/fma_pipe_tb.sv
 # checkers bound into the design, for RTL runs only
-BENCH_CHECKS ?= tb/fma_pipe_gating.sv tb/fma_lane_window.sv tb/fma_pipe_status.sv tb/fma_pipe_stage_gates.sv
+BENCH_CHECKS ?= tb/fma_pipe_gating.sv tb/fma_lane_window.sv tb/fma_pipe_status.sv tb/fma_pipe_stage_gates.sv \
+  tb/fma_lane_quiet.sv
 BENCH_RUNS ?= tb/runs.txt
 BENCH_PERIOD_NS ?= 0.943
 BENCH_ARGS ?=
