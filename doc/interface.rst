@@ -1237,17 +1237,19 @@ for each bit, in the middle of the tile's height.
      - out
      - 64
      - south
-     - binary64 result from the lane output register, loaded at E8.
+     - binary64 result from the lane output register, loaded at E8 of a
+       binary64 op only and held between such ops.
    * - ``out_flags``
      - out
      - 4
      - south
-     - Flag nibble of that result, loaded at E8.
+     - Flag nibble of that result, loaded and held as ``out_data``.
    * - ``pp_data``
      - out
      - 114
      - south
-     - Resolved 114-bit product of the two halves, loaded at E5.
+     - Resolved 114-bit product of the two halves, loaded at E5 of an op
+       only and held between ops.
    * - ``fill_in_valid``, ``fill_in_data``, ``fill_in_ecc``
      - in
      - 1, 256, 32

@@ -676,9 +676,16 @@ Clocking
 ``core_clk`` enters on the south edge at the centre. The top carries it on a
 balanced trunk on M7 to the eight tile clock pins (south edge, tile centre)
 and to the column groups of top registers and SRAM clock pins, which hang on
-the register tree. Each tile gates its datapath clock with one clock-gate
-cell at its root. The fill-bus registers sit on an ungated branch of the same
-tile tree.
+the register tree. Each tile has nine clock-gate cells at its root: the
+lane's own gate, which clocks the op tracking while any op is in flight, and
+one for each pipeline stage (E2 to E8, E5 split in two), which opens only at
+the edge where that stage takes an op. The stages that only a binary64 result
+needs (the E5 side registers to E8) skip binary128 ops. The fill-bus registers
+sit on an ungated branch of the same tile tree. In the strip, the issue
+source registers and the result registers are gated by column, the binary128
+back end by stage and the load buffer's write registers by the write in
+flight (see Power saving). Each strip gate hangs beside its column's tap, on
+the tap's input.
 
 .. list-table::
    :header-rows: 1

@@ -176,16 +176,19 @@ module fma_lane (
   // stage clock gates
   // Each stage loads only when the stage ahead of it holds an op, and the stages that only
   // a binary64 result needs (the E5 side registers to E8) skip binary128 ops, whose lane
-  // part ends in the E5 sum. Reset opens every gate, so that each register is flushed.
-  clk_gate u_clk_gate_e2 (.clk(gclk), .enable(in_valid | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e2));
-  clk_gate u_clk_gate_e3 (.clk(gclk), .enable(stage_valid[2] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e3));
-  clk_gate u_clk_gate_e4 (.clk(gclk), .enable(stage_valid[3] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e4));
-  clk_gate u_clk_gate_e5 (.clk(gclk), .enable(stage_valid[4] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e5));
-  clk_gate u_clk_gate_e5_narrow (.clk(gclk), .enable(stage_narrow[4] | ~core_rst_sync_n), .scan_en(scan_en),
+  // part ends in the E5 sum. Reset opens every gate, so that each register is flushed. The
+  // gates sit beside the lane's gate on the port clock rather than behind it, since a stage
+  // that loads implies an op in flight, and a second gate in series would add its delay to
+  // the tile's clock latency.
+  clk_gate u_clk_gate_e2 (.clk(core_clk), .enable(in_valid | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e2));
+  clk_gate u_clk_gate_e3 (.clk(core_clk), .enable(stage_valid[2] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e3));
+  clk_gate u_clk_gate_e4 (.clk(core_clk), .enable(stage_valid[3] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e4));
+  clk_gate u_clk_gate_e5 (.clk(core_clk), .enable(stage_valid[4] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e5));
+  clk_gate u_clk_gate_e5_narrow (.clk(core_clk), .enable(stage_narrow[4] | ~core_rst_sync_n), .scan_en(scan_en),
                                  .gclk(clock_e5_narrow));
-  clk_gate u_clk_gate_e6 (.clk(gclk), .enable(stage_narrow[5] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e6));
-  clk_gate u_clk_gate_e7 (.clk(gclk), .enable(stage_narrow[6] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e7));
-  clk_gate u_clk_gate_e8 (.clk(gclk), .enable(stage_narrow[7] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e8));
+  clk_gate u_clk_gate_e6 (.clk(core_clk), .enable(stage_narrow[5] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e6));
+  clk_gate u_clk_gate_e7 (.clk(core_clk), .enable(stage_narrow[6] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e7));
+  clk_gate u_clk_gate_e8 (.clk(core_clk), .enable(stage_narrow[7] | ~core_rst_sync_n), .scan_en(scan_en), .gclk(clock_e8));
 
   // E2 input register
   always_ff @(posedge clock_e2) begin

@@ -14,8 +14,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # clock gates
 # The placer leaves each gate beside its enable logic. Each is moved to the middle of the
-# cells that it drives, the stage gates first and then the lane's gate, which drives them,
-# so that every gated tree grows from the middle of its registers. They stay the RTL's cells.
+# registers that it drives, so that every gated tree grows from there. They stay the RTL's
+# cells.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
 set root_gates {}
@@ -30,8 +30,8 @@ foreach iterm [$clock_net getITerms] {
         incr ungated
     }
 }
-if {[llength $root_gates] != 1} {
-    error "cts: [llength $root_gates] clock gates on core_clk, one expected"
+if {[llength $root_gates] != 9} {
+    error "cts: [llength $root_gates] clock gates on core_clk, nine expected (the lane's and eight stages')"
 }
 
 proc gate_loads {gate} {
@@ -57,15 +57,7 @@ proc centre_gate {gate} {
     return [llength $loads]
 }
 
-set stage_gates {}
 foreach gate $root_gates {
-    foreach inst [gate_loads $gate] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend stage_gates $inst
-        }
-    }
-}
-foreach gate [concat $stage_gates $root_gates] {
     set loads [centre_gate $gate]
     set_dont_touch [$gate getName]
     lassign [$gate getLocation] x y
@@ -73,7 +65,7 @@ foreach gate [concat $stage_gates $root_gates] {
         [$gate getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $loads]
 }
 detailed_placement
-puts "cts: [llength $stage_gates] stage gates, $ungated registers on the ungated branch"
+puts "cts: [llength $root_gates] gates, $ungated registers on the ungated branch"
 
 # clock tree
 # Clock wires are priced as M5, on which the trunks are routed. SLVT buffers keep the

@@ -274,9 +274,15 @@ dict for {lane driver} $tile_drivers {
 # the gate and their own tree where the others see the tap and the column's tree. Hung on
 # the column's tree, they would come a gate and a tree level late.
 set gated_nets {}
+set gated_registers {}
 dict for {lane gates} $column_gates {
   foreach gate $gates {
     lappend gated_nets [[$gate findITerm GCLK] getNet]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $gate} {
+        dict set gated_registers [string map {\\ {}} [[$iterm getInst] getName]] $lane
+      }
+    }
     puts "cts: gate [$gate getName] in column $lane"
   }
 }
@@ -358,6 +364,8 @@ dict for {lane iterms} $column_sinks {
     dict set columns [string map {\\ {}} [[$iterm getInst] getName]] $lane
   }
 }
+# the gated registers count with their gate's column, since they are most of its registers
+set columns [dict merge $columns $gated_registers]
 set balance {}
 for {set round 0} {$round < 12} {incr round} {
   set added 0
@@ -471,6 +479,19 @@ puts "cts: [hold_spare_flops] spare flops held out of the repairs"
 set ::clock_tree_built 1
 strict_read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# ports that open clock gates keep their port buffers, which setup repair would otherwise take
+# out of the short path to a gate's enable
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ldw_valid|iss_valid|iss_fmt|iss_lane_mask\[\d\])$} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [[$iterm getInst] getName]
+    }
+  }
+}
 
 # repair at both corners
 estimate_parasitics -placement
