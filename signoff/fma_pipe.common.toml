@@ -88,10 +88,11 @@ gated_by = ["u_ctrl_ahb.u_acknowledge_sync.stage2"]
 reason = "read data are held from the acknowledge until the next request, and the slave samples them only after the synchronized acknowledge"
 
 # The fabric chain ends at scan_out[40], which the constraints time against core_clk. In
-# functional mode it carries the last read-data register and nothing reads it.
+# functional mode it carries the chain's last register, which the stitching by place
+# chooses (u_ctrl_ahb.early[0] in this layout), and nothing reads it.
 [[crossing]]
 scheme = "other"
-from = ["u_ctrl_ahb.ahb_hrdata[31]"]
+from = ["u_ctrl_ahb.early[0]"]
 to = ["scan_out[40]"]
 modes = ["func"]
 reason = "scan output of the fabric chain, unused in functional mode"
