@@ -486,6 +486,146 @@ results are kept in ``runs/`` and in the sign-off reports.
        picture is release 1.2's top with the spare groups marked, and the
        README says what ``make signoff`` builds and how long it takes.
      - README (``release_1_2_signoff``)
+   * - 33
+     - Clock gates that no check watches
+     - Each tile now has eight stage gates behind its root gate, and the
+       strip has 30 (eight issue columns, eight result columns, the
+       load-write register, eight load-buffer columns and five back-end
+       stages). The clock-gating checks still watch only the lanes' root
+       gates and the back end's operand registers. Copies of the RTL with the
+       lane's E6 gate held open, with the binary64-only E5 registers loading
+       for binary128 ops, or with the reset terms removed from the lane's E3
+       gate, the issue-column gates, the back end's gates or the load-buffer
+       gates each pass seven bench runs (``workload``, ``mixed``, ``lbuf``,
+       ``disable``, ``core_reset``, ``poweron``, ``random``) in the
+       four-state simulator with every checker bound in, and show the same
+       ports as the ungated RTL at every edge. A gate can therefore lose its
+       saving, the purpose of the change, with no test failing. Such copies
+       are also the kind of survivor that sign-off's mutant draw can take
+       from enables and resets, where the tile's control figure stood on the
+       bar at 14 of 20 (finding 31). Only the result columns' reset term has
+       an effect at the ports. Without it a masked lane of the first result
+       after a reset shows an unknown, and all seven runs fail.
+     - medium
+     - Fixed. ``tb/fma_pipe_stage_gates.sv`` checks in every bench run that
+       each gated clock pulses at every edge at which its group must load and
+       at every edge of a core reset, stays low at all other edges, and
+       prints its off share. Twelve sign-off faults hold each kind of gate
+       open and shut. The lane output checker ``tb/fma_lane_quiet.sv``, in
+       the sign-off bench as well, holds a lane's ``pp_data`` to the E5 edge
+       of an op and ``out_data`` and ``out_flags`` to the E8 edge of a
+       binary64 op, so a tile stage gate left open fails at the tile's ports.
+       The reset terms are kept, because they flush every gated register
+       during a core reset as the ungated design did. Sign-off's mutant
+       figures are in the run record.
+     - ``make bench`` and ``make bench-4state`` with the extended checks,
+       sign-off's faults and mutants of ``fma_lane`` and ``fma_pipe``
+   * - 34
+     - Gated strip registers outside the column balance
+     - The top's tree script delays each column tap until the mean arrival
+       of the registers on the tap is within 8 ps of the tile registers. The
+       registers behind the strip's gates are not on the tap, and the gates
+       are not counted as registers, so the balance leaves out the source
+       operand registers (1,536), the result data and flags (544), the
+       load-write registers (about 1,200) and the back end's stage
+       registers. These hold most of the block's port registers. Their clock
+       passes a gate and a tree built on its own from the tap's input, and no
+       step measures it before sign-off. The reference edge of the port
+       budgets (mean arrival at the port registers, 30 ps tolerance), the
+       tile budgets that end or start at these registers (``in_a``, ``in_b``,
+       ``in_c``, ``out_data``, ``out_flags``, ``pp_data``), the half-cycle
+       write from the load-buffer column registers to the macros, whose
+       clocks follow the ungated registers, and the 100 ps skew limit all
+       depend on it. The script's comment also places each gate beside its
+       tap, while the script places it in the middle of its registers.
+     - medium
+     - Fixed. Counting the gated registers with their column's left the
+       few ungated ones 106 ps early (skew 170.5 ps in ``make top-clock``).
+       Each gate now hangs on its column pair's net and is balanced as a tap
+       of its own, with delay cells ahead of it until its registers' mean
+       arrival is within 8 ps of the tile registers at SS, and the script
+       prints each gate's figure. The comment states where the gate sits.
+     - ``make top-clock``, ``make check-budgets`` and sign-off's slack and
+       skew checks of the top on its next layout
+   * - 35
+     - Gate enables from the issue ports
+     - ``iss_valid``, ``iss_fmt`` and ``iss_lane_mask`` enter at the centre of
+       the south edge 380 ps after the reference edge, and now enable the
+       eight issue-column gates up to about 270 um away. The gate's enable is
+       checked at its own clock pin, which hangs on the tap's input ahead of
+       the tap and the column's tree, an estimated 60 to 100 ps before the
+       registers. That leaves about 430 to 470 ps less the gate's setup for
+       the wire and the decode. The block's worst path of release 1.1, from
+       ``ldw_mask`` to the mask register under column 4 (443 ps for about
+       270 um), met with only 40.5 ps. The new paths were not timed, and
+       the interface's budget of 380 ps cannot move. ``ldw_valid`` enables
+       the load-write gate at the east end, which is short.
+     - medium
+     - Answered by measurement. Sign-off's slack check of the top at SS
+       covers the paths to every gate enable; the figures are in the run
+       record. The port buffers of the ports that open gates are held
+       through setup repair, which had taken the one of ``ldw_valid`` out.
+     - Sign-off's slack check of the top at SS, and the worst-path report
+       of ``make report-paths``
+   * - 36
+     - Gated pipe against the ungated RTL
+     - A gate that stays shut when its group must load changes a result, and
+       registers that now hold may carry unknowns that the ungated design
+       flushed. The cases are a core reset alone in mid-traffic, power-on,
+       lane disable written during traffic, binary128 ops on lanes 0 to 3
+       with columns 2 and 3 of the issue register unloaded, memory operands,
+       reserved ops, back-to-back and mixed formats, and a masked lane of
+       the result that follows a column's last op.
+     - low
+     - Checked, with no fix needed. The RTL before the gates (commit
+       ``30c52b3``) was bound beside the design in all sixteen bench runs,
+       and every output port was compared at every edge from the first
+       reset on, including ``res_data`` and ``res_flags`` while
+       ``res_valid`` is low. There were no differences over 71,678 edges in
+       the two-state simulator and 71,800 edges in the four-state simulator,
+       where unknowns must match as well. From a random start of every
+       register in the two-state simulator, compared from the tenth edge
+       after the first reset and without the AHB read data, there were none
+       over 71,030 edges. Copies whose gates shut too often
+       fail the bench. Without the result columns' return to zero all seven
+       runs fail, since a masked lane of the next result shows the previous
+       one. With column 1 left out of a binary128 op's issue gate six of
+       seven fail, and with the load-buffer column gates a cycle early all
+       seven. Every new gate takes ``scan_en`` on its test enable, so shift
+       opens both levels of a tile's gates. No formal proof of the gated RTL
+       against the ungated RTL was run, the equivalence check proves only
+       the netlist against the RTL, and the scan shift simulation was not
+       run on a netlist of the change.
+     - Lockstep of the sixteen bench runs in both simulators (not part of
+       ``make bench``), ``make bench``, ``make bench-4state``
+   * - 37
+     - Window check on a subtract bit that binary128 ops no longer load
+     - ``subtract_e5`` now loads only for binary64 ops, but the window check
+       reads it for every op at E5. For a binary128 op it therefore pairs
+       the product with the subtract bit of the last binary64 op, or with an
+       unknown after a reset.
+     - low
+     - None needed. A binary128 sum is a product below 2\ :sup:`114`, which
+       lies inside the window for either value of the bit, so the check
+       cannot fail falsely. It checks nothing new for such ops, as before.
+     - ``make bench`` and ``make bench-4state`` (window check in every run)
+   * - 38
+     - Documents that describe one gate per tile
+     - The specification (lane tile, clocking), the interface's tile ports
+       and the integration notes still say that each tile gates its datapath
+       with one gate at its root, and say nothing of the top's gates. The
+       tile's ``out_data`` and ``out_flags`` now hold the last binary64
+       result and ``pp_data`` the last E5 sum between ops, and the spare
+       flops hang on the root gate, one level above the datapath registers.
+       The commit that changed ``rtl/`` after freeze names no report, finding
+       or failing test, as the specification's RTL freeze rule asks.
+     - low
+     - Partly fixed. The clocking section lists the gates of both levels and
+       the interface says when each tile output register loads and that it
+       holds between ops. The tile's stage gates now sit beside the root gate
+       on the port clock, so the spare flops stay one level with the
+       datapath registers. The integration notes are unchanged.
+     - The specification, the interface and the integration notes
 
 Findings 9 to 14 come from a review of the floorplan as built after the trial
 placement, against the same requirements. Later changes to the architecture
@@ -496,4 +636,5 @@ from a review of the landed design after both levels had passed sign-off,
 and findings 22 to 25 from a review of release 1.0 against the specification's
 definition of signed off. Findings 26 to 32 come with release 1.2: its spare
 cells, its metal-only change, which the RTL has since taken in, and the
-review of release 1.1.
+review of release 1.1. Findings 33 to 38 come from a review of the clock gates added for power, in
+the RTL and in the clock tree scripts of both levels.

@@ -196,8 +196,10 @@ Reference edge of the port budgets
 
 The port budgets count from a reference edge, which follows the edge at the
 clock port by the mean arrival at the block's port registers (Mantid-FMA pipe
-interface, section "Port timing"). The latencies are those that sign-off gave
-in ``release_1_1_signoff``, kept in ``constraints/port_clock_latency.csv``, which
+interface, section "Port timing"). The latencies are those of the gated layout
+of release 1.3, 15 to 33 ps later than release 1.2's, since most port
+registers now sit behind a clock gate and the tiles' stage gates. They are kept
+in ``constraints/port_clock_latency.csv``, which
 ``make top-clock`` reads. The constraints count from the port register
 nearest the mean, which is the same point.
 

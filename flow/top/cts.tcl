@@ -270,9 +270,9 @@ dict for {lane driver} $tile_drivers {
   set_dont_touch [$driver getName]
 }
 # clock gates of the strip
-# Each gate hangs on its column tap's input, beside the tap, so that the gated registers see
-# the gate and their own tree where the others see the tap and the column's tree. Hung on
-# the column's tree, they would come a gate and a tree level late.
+# Each gate hangs on its column pair's net, as the column taps do, and is balanced as a tap
+# of its own below, since its tree is as deep as its register count makes it. Hung on the
+# column's tree or on the tap's input, the larger gated groups came up to 100 ps late.
 set gated_nets {}
 set gated_registers {}
 dict for {lane gates} $column_gates {
@@ -280,7 +280,7 @@ dict for {lane gates} $column_gates {
     lappend gated_nets [[$gate findITerm GCLK] getNet]
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
       if {[$iterm getInst] ne $gate} {
-        dict set gated_registers [string map {\\ {}} [[$iterm getInst] getName]] $lane
+        dict set gated_registers [string map {\\ {}} [[$iterm getInst] getName]] [$gate getName]
       }
     }
     puts "cts: gate [$gate getName] in column $lane"
@@ -364,16 +364,18 @@ dict for {lane iterms} $column_sinks {
     dict set columns [string map {\\ {}} [[$iterm getInst] getName]] $lane
   }
 }
-# the gated registers count with their gate's column, since they are most of its registers
-set columns [dict merge $columns $gated_registers]
 set balance {}
+set gate_balance {}
 for {set round 0} {$round < 12} {incr round} {
   set added 0
   set arrivals [column_arrivals $columns]
+  set gate_arrivals [column_arrivals $gated_registers]
+  set targets {}
   dict for {lane tap} $column_taps {
     set pin [get_pins u_lane$lane/core_clk]
     set slew [get_property $pin slew_max_rise]
     set target [expr {[get_property $pin arrival_max_rise] + [tile_clock_latency $tile_view max_clock_tree_path $slew]}]
+    dict set targets $lane $target
     set arrival [dict get $arrivals $lane]
     set need [expr {$target - $arrival}]
     dict set balance $lane [list $target $arrival]
@@ -384,14 +386,27 @@ for {set round 0} {$round < 12} {incr round} {
       set delay [clock_cell clock_column_delay_buffer_${lane}_$round BUFx4_ASAP7_75t_SL [expr {$x - 1.0}] $y $input $delay_net]
       [$tap findITerm A] disconnect
       [$tap findITerm A] connect $delay_net
-      if {[dict exists $column_gates $lane]} {
-        foreach gate [dict get $column_gates $lane] {
-          [$gate findITerm CLK] disconnect
-          [$gate findITerm CLK] connect $delay_net
-        }
-      }
       set_dont_touch [$delay getName]
       incr added
+    }
+  }
+  set index 0
+  dict for {lane gates} $column_gates {
+    foreach gate $gates {
+      incr index
+      set arrival [dict get $gate_arrivals [$gate getName]]
+      set need [expr {[dict get $targets $lane] - $arrival}]
+      dict set gate_balance [$gate getName] [list [dict get $targets $lane] $arrival]
+      if {$need > 8.0} {
+        set input [[$gate findITerm CLK] getNet]
+        set delay_net [clock_net clock_gate_delay_${index}_$round]
+        lassign [box_centre [$gate getBBox]] x y
+        set delay [clock_cell clock_gate_delay_buffer_${index}_$round BUFx4_ASAP7_75t_SL [expr {$x - 1.0}] $y $input $delay_net]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $delay_net
+        set_dont_touch [$delay getName]
+        incr added
+      }
     }
   }
   if {$added == 0} {
@@ -399,6 +414,10 @@ for {set round 0} {$round < 12} {incr round} {
   }
   detailed_placement
   estimate_parasitics -placement
+}
+dict for {name figures} $gate_balance {
+  lassign $figures target arrival
+  puts [format "cts: gate %s registers at %.1f ps, tile registers at %.1f ps" $name $arrival $target]
 }
 dict for {lane gates} $column_gates {
   foreach gate $gates {
