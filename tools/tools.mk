@@ -26,6 +26,16 @@ define equivalence
 	tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(6)
 endef
 
+# extraction and timing of a finished layout from its DEF: script, log
+# OpenROAD stands in for the layout tool here. With the kit's rules the layout tool's own
+# extraction gave 8 to 9% more capacitance than OpenROAD's on both levels of
+# release_1_2_signoff, and it times an output delay's reference pin by that pin's early
+# clock arrival.
+define final_timing
+	@mkdir -p $(dir $(2))
+	openroad -exit -no_init -no_splash $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
 # a picture of a layout from its DEF: script, log
 # The layout tool draws no pictures, so OpenROAD draws them without a display.
 define picture
