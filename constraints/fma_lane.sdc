@@ -40,9 +40,14 @@ set core [at_mean_arrival core_clk]
 # check-budgets holds.
 
 # operands
+# The top's operand registers and feeders deliver the operand buses no earlier than 68.7 ps
+# after the reference edge at FF (release 1.2's layout), so their minimum is that less the
+# 25 ps margin of the setup budgets, rounded down. At 0 each operand path carried about
+# 70 ps of hold buffers at SS, which held the tile's setup margin to 6 ps.
 set operands [get_ports {in_fp128 in_rm[*] in_add_off in_a[*] in_b[*] in_c[*]}]
 set_input_delay {*}$core -max 750 $operands
-set_input_delay {*}$core -min 0 $operands
+set_input_delay {*}$core -min 0 [get_ports {in_fp128 in_rm[*] in_add_off}]
+set_input_delay {*}$core -min 40 [get_ports {in_a[*] in_b[*] in_c[*]}]
 
 # controls
 # in_valid and the reset also open the lane clock gate, whose enable is checked at the

@@ -13,7 +13,7 @@ lane-place: $(LANE)/place.odb
 lane-cts: $(LANE)/cts.odb
 lane-groute: $(LANE)/groute.odb
 lane-route: $(LANE)/route.odb
-lane-final: $(LANE)/final.def $(LANE)/final.gds lane-views lane-clock
+lane-final: $(LANE)/final.def $(LANE)/final.spef $(LANE)/final.gds lane-views lane-clock
 lane-views: $(LANE)/views/fma_lane.lef $(LANE)/views/fma_lane_ss.lib $(LANE)/views/fma_lane_tt.lib \
 	$(LANE)/views/fma_lane_ff.lib
 lane-picture: $(LANE)/reports/place.png $(LANE)/reports/final.png
@@ -100,15 +100,25 @@ $(LANE)/stamps/route: $(LANE_ROUTE_INPUTS) FORCE
 $(LANE)/route.odb: $(LANE)/stamps/route
 	$(call layout,flow/lane/route.tcl,$(LANE)/logs/route.log)
 
-# final database, layout, netlist and parasitics
-LANE_FINISH_INPUTS = $(LANE)/route.odb $(LANE_SDC) flow/common/kit.tcl flow/common/reports.tcl \
+# final database, layout and netlist
+LANE_FINISH_INPUTS = $(LANE)/route.odb flow/common/kit.tcl flow/common/reports.tcl \
 	flow/lane/corners.tcl flow/lane/finish.tcl
 
 $(LANE)/stamps/finish: $(LANE_FINISH_INPUTS) FORCE
 	$(call stamp,$@,$(LANE_FINISH_INPUTS))
 
-$(LANE)/final.def $(LANE)/final.spef &: $(LANE)/stamps/finish
+$(LANE)/final.def: $(LANE)/stamps/finish
 	$(call layout,flow/lane/finish.tcl,$(LANE)/logs/finish.log)
+
+# parasitics and final timing
+LANE_TIMING_INPUTS = $(LANE)/final.def $(LANE_SDC) flow/common/kit.tcl flow/common/reports.tcl \
+	flow/lane/corners.tcl flow/lane/final_timing.tcl
+
+$(LANE)/stamps/final_timing: $(LANE_TIMING_INPUTS) FORCE
+	$(call stamp,$@,$(LANE_TIMING_INPUTS))
+
+$(LANE)/final.spef: $(LANE)/stamps/final_timing
+	$(call final_timing,flow/lane/final_timing.tcl,$(LANE)/logs/final_timing.log)
 
 # layout stream
 # The merge reads the kit's LEFs through a technology file whose paths count from the

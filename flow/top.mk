@@ -29,7 +29,7 @@ top-groute: $(TOP_RESULTS)/5_groute.odb
 top-route: $(TOP_RESULTS)/6_route.odb
 top-eco: $(TOP_RESULTS)/7_eco.odb
 top-shift: $(TOP_RESULTS)/8_shift.odb
-top-final: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.gds
+top-final: $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.spef $(TOP_RESULTS)/final.gds
 top-images: $(TOP_RESULTS)/images/top_layout.png
 top-picture: $(TOP_RESULTS)/images/top_final.png
 top-drop-map: $(TOP_RESULTS)/images/top_drop.png
@@ -133,8 +133,18 @@ TOP_FINISH_INPUTS = $(TOP_RESULTS)/8_shift.odb $(TOP_COMMON) flow/lane/corners.t
 $(TOP_RESULTS)/stamps/finish: $(TOP_FINISH_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_FINISH_INPUTS))
 
-$(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef: $(TOP_RESULTS)/stamps/finish
+$(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.v &: $(TOP_RESULTS)/stamps/finish
 	$(call layout,flow/top/finish.tcl,$(TOP_RESULTS)/logs/final.log)
+
+# parasitics and final timing
+TOP_TIMING_INPUTS = $(TOP_RESULTS)/final.def $(TOP_COMMON) flow/lane/corners.tcl flow/top/final_timing.tcl \
+	$(LANE_VIEWS)_ss.lib $(LANE_VIEWS)_tt.lib $(LANE_VIEWS)_ff.lib
+
+$(TOP_RESULTS)/stamps/final_timing: $(TOP_TIMING_INPUTS) FORCE
+	$(call stamp,$@,$(TOP_TIMING_INPUTS))
+
+$(TOP_RESULTS)/final.spef: $(TOP_RESULTS)/stamps/final_timing
+	$(call final_timing,flow/top/final_timing.tcl,$(TOP_RESULTS)/logs/final_timing.log)
 
 # layout stream, merged with the tile's own layout
 # The merge reads the LEFs through a technology file whose paths count from the DEF's

@@ -41,15 +41,15 @@ input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "in_a*"
-input_ns = [0.0, 0.750]
+input_ns = [0.040, 0.750]
 
 [[timing.port]]
 name = "in_b*"
-input_ns = [0.0, 0.750]
+input_ns = [0.040, 0.750]
 
 [[timing.port]]
 name = "in_c*"
-input_ns = [0.0, 0.750]
+input_ns = [0.040, 0.750]
 
 [[timing.port]]
 name = "in_rm*"

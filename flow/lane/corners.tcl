@@ -15,11 +15,15 @@ proc read_kit_corners {corners} {
     }
 }
 
+# Scenes come as objects in the layout tool and as names in OpenROAD.
+proc scene_names {} {
+    lmap scene [sta::scenes] {expr {[catch {$scene name} name] ? $scene : $name}}
+}
+
 # worst setup and hold slack at each corner, and the setup TNS over all
 proc report_corner_slack {stage file} {
     set text ""
-    foreach scene [sta::scenes] {
-        set corner [$scene name]
+    foreach corner [scene_names] {
         foreach check {max min} label {setup hold} {
             set paths [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1 -sort_by_slack]
             set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]

@@ -112,8 +112,7 @@ proc scene_arrival {pin scene} {
 # arrival at the top registers beside the tiles' own.
 proc report_tile_clock_pins {file} {
   set text ""
-  foreach scene [sta::scenes] {
-    set corner [$scene name]
+  foreach corner [scene_names] {
     set view $::env(LANE_VIEWS)_$corner.lib
     set lates {}
     set insides {}
