@@ -52,7 +52,7 @@ DESIGNS = {
             (r"^((magnitude|coarse_shift|fine_limit|top_exponent|sign|sticky)_e6"
              r"|(significand|round|next|sticky|exponent|sign)_e7|out_(data|flags))\b",
              "normalizer and rounder"),
-            (r"^(op_[abc]_e2|(rm|add_off|fp128)_e2|stage_valid"
+            (r"^(op_[abc]_e2|(rm|add_off)_e2|fp128_e[23]|stage_(valid|narrow)"
              r"|(rm|special|product_sign|subtract)_e\d|base_e3|top_exponent_e[45]"
              r"|limit(_plus_(one|two))?_e[45]|sticky_e5)\b",
              "operand and pipeline registers"),
