@@ -53,8 +53,7 @@
       "rtl/fma_pipe.sv",
       "tb/fakeregfile_64x64.sv",
       "tb/ahb_lite_master.sv",
-      "tb/fma_pipe_tb.sv",
-      "tb/fma_lane_quiet.sv"
+      "tb/fma_pipe_tb.sv"
     ],
     "inc": [],
     "data": [

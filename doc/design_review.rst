@@ -511,10 +511,11 @@ results are kept in ``runs/`` and in the sign-off reports.
        each gated clock pulses at every edge at which its group must load and
        at every edge of a core reset, stays low at all other edges, and
        prints its off share. Twelve sign-off faults hold each kind of gate
-       open and shut. The lane output checker ``tb/fma_lane_quiet.sv``, in
-       the sign-off bench as well, holds a lane's ``pp_data`` to the E5 edge
-       of an op and ``out_data`` and ``out_flags`` to the E8 edge of a
-       binary64 op, so a tile stage gate left open fails at the tile's ports.
+       open and shut. The lane output checker ``tb/fma_lane_quiet.sv`` holds
+       a lane's ``pp_data`` to the E5 edge of an op and ``out_data`` and
+       ``out_flags`` to the E8 edge of a binary64 op, so an output stage gate
+       left open fails at the tile's ports. It binds into the tile, which
+       sign-off's bench may not do, so it runs in ``make bench`` only.
        The reset terms are kept, because they flush every gated register
        during a core reset as the ungated design did. Sign-off's mutant
        figures are in the run record.
@@ -626,6 +627,56 @@ results are kept in ``runs/`` and in the sign-off reports.
        on the port clock, so the spare flops stay one level with the
        datapath registers. The integration notes are unchanged.
      - The specification, the interface and the integration notes
+   * - 39
+     - Sign-off runs killed for memory in ``make signoff``
+     - ``make signoff`` of ``release_1_2_signoff`` ended with two failed
+       steps: the base top's sign-off was killed by the out-of-memory killer
+       while the two top sign-off runs (about 10.7 GB each) ran beside other
+       runs on a 47 GB machine.
+     - medium
+     - Fixed. With the metal-only change in the RTL there is one top
+       sign-off run. ``make signoff`` starts it only after the tile's run and
+       only with room for it and the own checks beside it (17 GB), and
+       records each run's peak resident memory on its summary line.
+     - ``make signoff`` (``release_1_3_signoff``)
+   * - 40
+     - Hold delay cells on the tile's operand inputs
+     - The tile met setup by 5.9 ps at SS against the 10 ps aimed at. Its
+       worst paths run from ``in_a``, ``in_b`` and ``in_c`` to the E2
+       operand registers, and each carried about 70 ps of hold delay cells at
+       SS (363 cells in all), because the constraints let the operands change
+       at the reference edge (minimum delay 0). The top delivers them no
+       earlier than 68.7 ps after it at FF, on ``u_lane0/in_c[55]`` through
+       an AO32 from ``u_issue.src_c[55]`` (release 1.2's layout, timed with
+       sign-off's parasitics).
+     - medium
+     - Fixed at the cause. The operands' minimum delay is 40 ps, the
+       delivered 68.7 ps less the 25 ps margin of the setup budgets, and the
+       top's hold through the tile views holds the top to it. The tile's
+       flow reads +11.0 ps at SS (4.6 ps before). ``in_rm``, ``in_fp128``
+       and ``in_add_off`` stay at 0 ps, so ``add_off_e2`` is now the tile's
+       worst path.
+     - Sign-off's slack checks of both levels (``release_1_3_signoff``)
+   * - 41
+     - Flow timing against sign-off
+     - The layout flow read the top's setup at SS 9.4 ps under sign-off's on
+       the same layout (44.9 against 54.3 ps), so repairs worked to a margin
+       that sign-off does not see. The layout tool's extraction gives 7.9% (top)
+       and 9.2% (tile) more capacitance than sign-off's with the same rules,
+       and it times an output delay's reference pin by its early clock with
+       CRPR, where sign-off takes the late clock, which put the tile's FF
+       setup 9.8 ps under. Derates, uncertainty, the SDC and the tile views
+       were found equal on both sides.
+     - medium
+     - Partly fixed. The final parasitics and reports of both levels come
+       from OpenROAD's extraction with the kit's via resistances and read
+       the constraints after the parasitics. Re-timed on release 1.2's
+       layouts, the eight figures (setup and hold at SS and FF, both levels)
+       are within 0.25 ps of sign-off. The routed repair stages still use the
+       layout tool's extraction, so they repair setup against about 8% more
+       capacitance than sign-off sees.
+     - ``make lane-final``, ``make top-final`` against sign-off's slack
+       (``release_1_3_signoff``)
 
 Findings 9 to 14 come from a review of the floorplan as built after the trial
 placement, against the same requirements. Later changes to the architecture
@@ -637,4 +688,5 @@ and findings 22 to 25 from a review of release 1.0 against the specification's
 definition of signed off. Findings 26 to 32 come with release 1.2: its spare
 cells, its metal-only change, which the RTL has since taken in, and the
 review of release 1.1. Findings 33 to 38 come from a review of the clock gates added for power, in
-the RTL and in the clock tree scripts of both levels.
+the RTL and in the clock tree scripts of both levels, and findings 39 to 41
+from the review of release 1.2.

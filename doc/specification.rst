@@ -1172,6 +1172,14 @@ from the clock to the pin and the outside part is the output delay.
      - Held at 0 in ``func``. In ``shift`` the block's budget of 2.0 ns plus
        the top's tree to the farthest tile
 
+Minimum delays count from the same point and are 0 ps, except on ``in_a``,
+``in_b`` and ``in_c``. Their 40 ps is what the top delivers at FF (68.7 ps on
+``u_lane0/in_c[55]`` through an AO32 from ``u_issue.src_c[55]`` in release
+1.2's layout) less the 25 ps margin of the setup budgets, rounded down. At
+0 ps each operand path carried about 70 ps of hold delay cells at SS, which
+held the tile's setup slack to 6 ps. The top's hold check through the tile
+views holds the top to the 40 ps.
+
 Because the eight tiles are one macro, the fill-bus budgets are set by the
 ends of the row. Between two tiles the path may take 353 ps in the first
 tile and 243 ps in the second, 596 ps of the 913 ps, which leaves 317 ps for

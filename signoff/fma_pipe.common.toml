@@ -376,8 +376,8 @@ patch = "tests/faults/gating_load_column_shut.patch"
 command = "make bench-4state"
 says = "u_lbuf.column_clock bit 0 stayed low"
 
-# a lane's result outputs change between ops, caught by the bench's lane output checker,
-# which the sign-off bench holds too
+# a lane's result outputs change between ops, which no block port shows, caught by the
+# bench's lane output checker (bound into the tile, so not in the sign-off bench)
 [[fault]]
 patch = "tests/faults/lane_output_hold.patch"
 command = "make bench-4state BENCH_CHECKS=tb/fma_lane_quiet.sv"

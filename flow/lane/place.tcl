@@ -60,8 +60,11 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -buffer_name scan_en_p
 # partial-product outputs
 # Each bit leaves a QN-only register through an inverter that also feeds the tile's own
 # logic, then through buffers to the port. The port gets an inverter of its own from QN in
-# place of that chain, placed at the register, which saves stages and drives the run to the
-# back end at the top alone. Cells of the chain that drive nothing else are removed.
+# place of that chain, which saves stages. It is placed at the port, so that no tile wire
+# lies between it and the top's run to the back end: the view models its port as a driver
+# at the pin, and with the inverter at the register, up to 1.2 kOhm of tile wire behind the
+# pin put the views 12 ps above flat timing at lane 0. Cells of the chain that drive nothing
+# else are removed.
 set block [ord::get_db_block]
 set port_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
 
@@ -89,7 +92,10 @@ foreach port [get_ports pp_data*] {
     lappend chain $cell
     set register_net [[$cell findITerm A] getNet]
 
-    lassign [[net_driver $register_net] getLocation] x y
+    set pin_box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_inverter getWidth])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_inverter getHeight])}]
     [[lindex $chain 0] findITerm Y] disconnect
     set inverter [odb::dbInst_create $block $port_inverter pp_port_inverter_$replaced]
     [$inverter findITerm A] connect $register_net

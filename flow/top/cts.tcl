@@ -333,9 +333,10 @@ foreach sram $srams {
       set nearest $iterm
     }
   }
+  # never above the column's tap, whose input comes ahead of the column's delay cells
   set leaf [$nearest getNet]
   foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && ![string match clock_column_buffer_* [[$iterm getInst] getName]]} {
       set leaf [[[$iterm getInst] findITerm A] getNet]
     }
   }
