@@ -347,3 +347,24 @@ $(PATHS)/%.txt: FORCE
 .PHONY: spare-table
 spare-table: $(BUILD)/fma_lane/place.odb $(BUILD)/fma_pipe/3_place.odb
 	@python3 scripts/spare_table.py $(BUILD)/fma_lane/reports/spare_cells.csv $(BUILD)/fma_pipe/reports/spare_cells.csv
+
+# power by unit and kind from the sign-off runs' instance tables, with the macro views that
+# the power runs read; sums only, checks nothing
+POWER_RUNS ?= $(BUILD)/signoff
+POWER_UNITS ?= $(BUILD)/power_units
+POWER_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,RVT LVT SLVT, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_TT_*.lib*)))
+
+.PHONY: power-units
+power-units:
+	@mkdir -p $(POWER_UNITS)
+	python3 scripts/power_units.py $(POWER_RUNS)/fma_lane/power/instances.tsv \
+		--netlist $(POWER_RUNS)/fma_lane/layout/final.v --design tile \
+		$(addprefix --liberty ,$(POWER_LIBERTY)) --title "fma_lane, whole workload" \
+		-o $(POWER_UNITS)/fma_lane.rst
+	python3 scripts/power_units.py $(POWER_RUNS)/fma_pipe/power/instances.tsv \
+		--netlist $(POWER_RUNS)/fma_pipe/layout/final.v --design top \
+		$(addprefix --liberty ,$(POWER_LIBERTY) $(wildcard $(POWER_RUNS)/fma_pipe/power/macro*.lib)) \
+		--macro fma_lane=$$(python3 -c "import json; print(json.load(open('$(POWER_RUNS)/fma_lane/report.json'))['figures']['power_mw'])"):"lane tiles" \
+		--macro "fakeregfile_64x64=3.0:load-buffer SRAMs" --title "fma_pipe, whole workload" \
+		-o $(POWER_UNITS)/fma_pipe.rst
