@@ -376,7 +376,7 @@ patch = "tests/faults/gating_load_column_shut.patch"
 command = "make bench-4state"
 says = "u_lbuf.column_clock bit 0 stayed low"
 
-# a lane's result outputs change between ops, which no block port shows, caught by the
+# a lane's result outputs follow binary128 ops, which no block port shows, caught by the
 # bench's lane output checker (bound into the tile, so not in the sign-off bench)
 [[fault]]
 patch = "tests/faults/lane_output_hold.patch"
