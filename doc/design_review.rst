@@ -653,9 +653,9 @@ results are kept in ``runs/`` and in the sign-off reports.
      - Fixed at the cause. The operands' minimum delay is 40 ps, the
        delivered 68.7 ps less the 25 ps margin of the setup budgets, and the
        top's hold through the tile views holds the top to it. The tile's
-       flow reads +11.0 ps at SS (4.6 ps before). ``in_rm``, ``in_fp128``
-       and ``in_add_off`` stay at 0 ps, so ``add_off_e2`` is now the tile's
-       worst path.
+       setup at SS is +13.0 ps at sign-off (+5.9 ps in release 1.2).
+       ``in_rm``, ``in_fp128`` and ``in_add_off`` stay at 0 ps, so the
+       tile's worst paths now start at those pins.
      - Sign-off's slack checks of both levels (``release_1_3_signoff``)
    * - 41
      - Flow timing against sign-off
@@ -672,7 +672,7 @@ results are kept in ``runs/`` and in the sign-off reports.
        from OpenROAD's extraction with the kit's via resistances and read
        the constraints after the parasitics. Re-timed on release 1.2's
        layouts, the eight figures (setup and hold at SS and FF, both levels)
-       are within 0.25 ps of sign-off. The routed repair stages still use the
+       are within 0.25 ps of sign-off, and on release 1.3's within 1.1 ps. The routed repair stages still use the
        layout tool's extraction, so they repair setup against about 8% more
        capacitance than sign-off sees.
      - ``make lane-final``, ``make top-final`` against sign-off's slack

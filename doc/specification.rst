@@ -52,22 +52,21 @@ cause, and ``make signoff`` names every such row at its end.
      - Target
      - Measured (run)
    * - Core clock at SS, 5% OCV
-     - 943 ps (1.06 GHz)
-     - Tile setup +4.6 ps and top setup +40.5 ps at sign-off
-       (``release_1_1_signoff``). The top's worst path runs from the
-       ``ldw_mask`` port on the east edge through five repeaters to the load
-       buffer's mask register under column 4; the next are the binary128
-       back end's own paths in the strip under column 1.
+     - 943 ps (1.06 GHz), repaired to 10 ps of setup margin
+     - Tile setup +13.0 ps and top setup +25.8 ps at sign-off
+       (``release_1_3_signoff``). The top's worst paths end at the load
+       buffer's write registers and the SRAMs' read enables; the tile's
+       begin at its ``in_rm`` and ``in_add_off`` pins.
    * - Fabric clock
      - 2.5 ns (400 MHz)
-     - Met at sign-off in every corner (``release_1_1_signoff``)
+     - Met at sign-off in every corner (``release_1_3_signoff``)
    * - Setup uncertainty, core and fabric
      - 30 ps and 60 ps
      - (constraint)
    * - Hold uncertainty
      - 8 ps, met at SS and FF
-     - Tile hold +23.1 ps at SS and +6.2 ps at FF, top +33.8 ps at SS and
-       +7.8 ps at FF, at sign-off (``release_1_1_signoff``)
+     - Tile hold +21.4 ps at SS and +9.6 ps at FF, top +25.5 ps at SS and
+       +4.9 ps at FF, at sign-off (``release_1_3_signoff``)
    * - Issue-to-result latency, binary64
      - at most 9 cycles
      - 9 (``test=workload``)
@@ -80,42 +79,47 @@ cause, and ``make signoff`` names every such row at its end.
    * - Fill bus, west to east
      - exactly 8 cycles
      - 8 (``test=workload``)
+   * - Power at TT on the workload
+     - tile at most 9.52 mW, the strip's own logic at most 30.90 mW
+       (both 10% below release 1.2)
+     - Tile 8.52 mW, strip's own logic 25.61 mW, block 164.7 mW
+       (``release_1_3_signoff``)
    * - Clock insertion delay
      - 350 ps in a tile, 595 ps from the block port
-     - Tile 158.3 ps and block 338.0 ps at SS, late with derates
-       (``make lane-clock`` and ``make top-clock`` in ``release_1_1_signoff``)
+     - Tile 164.7 ps and block 393.9 ps at SS, late with derates
+       (``make lane-clock`` and ``make top-clock`` in ``release_1_3_signoff``)
    * - Clock skew across the block
      - 100 ps
-     - Tile 15.9 ps and block 55.6 ps at SS (``release_1_1_signoff``)
+     - Tile 16.4 ps and block 88.6 ps at SS (``release_1_3_signoff``)
    * - Tile utilization
      - 52%
-     - 50.3% placed and 51.7% routed (``make check-floorplan`` and sign-off
-       in ``release_1_1_signoff``)
+     - 51.0% placed and 52.4% routed (``make check-floorplan`` and sign-off
+       in ``release_1_3_signoff``)
    * - Strip utilization (top logic and SRAMs)
      - 54%
-     - 25.9%, listed miss; 42.7% in a strip one macro high, the bound
-       (``make check-floorplan`` in ``release_1_1_signoff``)
+     - 26.3%, listed miss; 43.3% in a strip one macro high, the bound
+       (``make check-floorplan`` in ``release_1_3_signoff``)
    * - SLVT share, tile and top
      - at most 35% of cells
-     - Tile 4.8% and top 5.0%, both routed (``make check-vt`` in
-       ``release_1_1_signoff``)
+     - Tile 6.4% and top 8.4%, both routed (``make check-vt`` in
+       ``release_1_3_signoff``)
    * - Static IR drop
-     - 3% per rail in total (1% tile, 2% top)
-     - Tile 0.31% on VDD and top 1.94% on VSS, the worse rail of each, at
-       sign-off (``release_1_1_signoff``)
+     - 3% per rail in total (1% tile, 2% top, 1.8% held at the top)
+     - Tile 0.27% and top 1.57%, the worse rail of each, at sign-off
+       (``release_1_3_signoff``)
    * - Tile models against flat timing
      - within 10 ps on every path through a tile port
-     - Within 4.7 ps at SS and FF in both modes on the final top, over
+     - Within 2.6 ps at SS and FF in both modes on the final top, over
        14,532 pin checks in mode ``func`` and 14,548 in mode ``shift``
-       (``make check-flat`` in ``release_1_1_signoff``)
+       (``make check-flat`` in ``release_1_3_signoff``)
    * - Fill-bus bits
      - leave on the layer and track on which they enter
      - 0 of 289 off track, tile and block (``make check-floorplan`` in
-       ``release_1_1_signoff``)
+       ``release_1_3_signoff``)
    * - Placed cells
      - about 220,000
-     - 179,099 (8 x 17,538 tile cells and 38,795 top cells, routed, in
-       ``release_1_1_signoff``), short of the target
+     - 183,535 with spare cells (8 x 17,704 tile cells and 41,903 top
+       cells, routed, in ``release_1_3_signoff``), short of the target
 
 Port budgets of the block are listed in the interface. The strip utilization
 misses its target for the reason given under `Strip utilization`_, and is
@@ -952,14 +956,14 @@ analysis (``top_trial_place``).
        points, 184 for VDD and 176 for VSS
      - ``release_1_1_signoff``
    * - Tile power at TT on the workload
-     - 10.34 mW
-     - ``release_1_1_signoff``
+     - 8.52 mW (10.58 mW in release 1.2)
+     - ``release_1_3_signoff``
    * - Static IR drop, tile
-     - 0.31% on VDD and 0.30% on VSS, against the 1.0% share
-     - ``release_1_1_signoff``
+     - 0.27% on VDD and 0.27% on VSS, against the 1.0% share
+     - ``release_1_3_signoff``
    * - Block power at TT on the workload
-     - 187.8 mW, the eight tiles and SRAMs included
-     - ``top_drop``
+     - 164.7 mW, the eight tiles and SRAMs included (189.9 mW in release 1.2)
+     - ``release_1_3_signoff``
    * - Static IR drop, top
      - 1.44% on VDD (10.1 mV at SRAM 0) and 1.61% on VSS (11.3 mV at SRAM 7),
        against the 2.0% share
@@ -978,6 +982,184 @@ and 4.00% (``top_route``, design review finding 12). With M8 and M9 pairs at
 a sixth and a fifth of the bump pitch and the core's M6 straps alone over the
 SRAMs, it read 1.64% and 1.94% (``release_1_1_signoff``).
 
+
+Power saving
+============
+
+Registers that have nothing to load are held by clock gates. Each gate is an
+ASAP7 ICG cell with ``scan_en`` on its test enable, so that every register
+shifts in its chain, and each enable holds a reset term, so that a core reset
+flushes every gated register as the ungated design did. A gate opens only at
+an edge at which its group takes an op or a write. The lane's own gate
+(``gclk``) now clocks only the op tracking and the spare flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 38 14
+
+   * - Group
+     - Registers
+     - Loads at the edge where
+     - Clock off (workload)
+   * - Lane E2 operands (``clock_e2``)
+     - 196
+     - the lane takes an op (``in_valid``)
+     - 41.8%
+   * - Lane E3, E4, E5 sum (``clock_e3`` to ``clock_e5``)
+     - 609, 357, 165
+     - the stage ahead holds an op
+     - 41.8%
+   * - Lane E5 side, E6, E7, E8 (``clock_e5_narrow`` to ``clock_e8``)
+     - 212, 196, 78, 68
+     - the stage ahead holds a binary64 op, since a binary128 op ends in the
+       lane's E5 sum
+     - 59.8%
+   * - Issue source columns (``u_issue.column_clock``)
+     - 8 x 192
+     - an op is issued that a lane of the column takes, or, for binary128,
+       columns 0 and 1 when lanes 0 to 3 are enabled
+     - 50.8%
+   * - Result columns (``u_result.column_clock``)
+     - 8 x 68
+     - the column takes a result, and once more after it so that it returns
+       to zero as before
+     - 43.7%
+   * - Binary128 back end stages (``u_b128.clock_e3`` to ``clock_e8``)
+     - about 2,500
+     - the stage ahead holds a binary128 op (E4 and E5 share one gate)
+     - 64.0% (58.7% for E4 and E5)
+   * - Load-buffer write registers (``u_lbuf.load_clock``,
+       ``u_lbuf.column_clock``)
+     - 582, 8 x 78
+     - a load write is at the port, and one edge later at the columns
+     - 47.7%
+
+The shares are those of the bench's workload run (``make bench``,
+``test=workload``, 1,035 cycles after the first reset), printed by the stage
+gate checker ``tb/fma_pipe_stage_gates.sv``, which checks in every bench run
+that each gated clock pulses whenever its group must load and stays low
+otherwise. A lane's ``out_data`` and ``out_flags`` now hold between binary64
+results and its ``pp_data`` between ops, which ``tb/fma_lane_quiet.sv``
+checks at the tile's ports.
+
+The gates are placed in the middle of their registers. In the tile they sit
+on the port clock beside the lane's gate. In the strip each hangs on its
+column pair's net and gets delay cells ahead of it, as a column tap does,
+until its registers' mean arrival is within 8 ps of the tile registers at SS.
+
+The fill-bus stage is not gated. Its valid is high for most of the workload,
+and its enable would come from a tile input with only 273 ps left after the
+670 ps budget, against a gate clocked ahead of its registers.
+
+Where the power goes
+--------------------
+
+The tables below come from sign-off's power check at TT on the workload run, summed by
+unit with ``make power-units`` (``scripts/power_units.py``): release 1.2 from
+``release_1_2_signoff`` and its parts from ``power_release_1_2``, release 1.3 from
+``release_1_3_signoff``. Each combinational cell counts with the units of the registers and
+ports that it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - 1.2 (mW)
+     - 1.3 (mW)
+     - Change
+   * - Tile: multiplier and compressor tree
+     - 3.79
+     - 3.09
+     - -18%
+   * - Tile: fill-bus stage
+     - 1.58
+     - 1.50
+     - -5%
+   * - Tile: normalizer and rounder
+     - 1.37
+     - 0.84
+     - -39%
+   * - Tile: adder and LZA
+     - 1.29
+     - 1.07
+     - -17%
+   * - Tile: clock tree and gates
+     - 1.27
+     - 1.07
+     - -15%
+   * - Tile: operand and pipeline registers
+     - 1.00
+     - 0.68
+     - -32%
+   * - Tile: aligner
+     - 0.21
+     - 0.18
+     - -17%
+   * - Tile: spare cells and scan chain
+     - 0.05
+     - 0.08
+     - +52%
+   * - Tile, total
+     - 10.58
+     - 8.52
+     - -19%
+   * - Strip: load-buffer control
+     - 9.73
+     - 6.80
+     - -30%
+   * - Strip: binary128 back end
+     - 8.63
+     - 5.45
+     - -37%
+   * - Strip: issue registers
+     - 5.11
+     - 3.94
+     - -23%
+   * - Strip: clock tree
+     - 4.59
+     - 4.30
+     - -6%
+   * - Strip: feeders
+     - 2.86
+     - 2.26
+     - -21%
+   * - Strip: result registers
+     - 2.19
+     - 1.70
+     - -23%
+   * - Strip: scan, fill pass-through, control, spares
+     - 1.22
+     - 1.17
+     - -4%
+   * - Strip, own logic
+     - 34.33
+     - 25.61
+     - -25%
+   * - Eight tiles
+     - 84.62
+     - 68.13
+     - -19%
+   * - Eight load-buffer SRAMs
+     - 70.98
+     - 70.99
+     - +0%
+   * - Block, total
+     - 189.93
+     - 164.73
+     - -13%
+
+With no op (the workload's last 66 cycles, ``power_release_1_2``), release 1.2 spent 2.16 mW
+in each tile, mostly in the ungated fill-bus stage (1.60 mW), the operand pins and the
+clock tree ahead of the lane's gate, and 28.95 mW in the strip, which had no gate: every
+register cost about 1.3 uW for its clock pin alone, the issue and load-write registers
+loaded their buses every cycle, and the back end's registers loaded the tiles'
+partial-product ports. With the gates, the same part reads 1.86 mW and 11.51 mW.
+
+Leakage is 0.2% of the tile's power and 0.1% of the strip's own logic at TT
+(``release_1_2_signoff``: 0.020 mW of 10.58 mW and 0.049 mW of 34.33 mW in
+the instance tables), so no threshold-voltage change is worth making for
+power. At SS leakage is about seven times the TT figure and still under 2%.
 
 Tile timing views
 =================
@@ -1356,6 +1538,12 @@ After freeze, the test-mode multiplexer of ``rst_sync`` was replaced with a
 placed cell (design review, finding 19), because synthesis had
 built the written multiplexer with a consensus term through which
 ``core_rst_n`` reached the synchronized reset in functional mode.
+
+Release 1.3 took STATUS bit 1 into the RTL (see `Reserved-op status bit`_)
+and added the clock gates of `Power saving`_, which the power tables of
+``power_release_1_2`` call for: the issue and load-write registers and the back
+end's registers loaded every cycle whatever the op, and each lane ran its
+binary64-only stages on binary128 ops (design review, findings 33 to 38).
 
 Reserved-op status bit
 ----------------------

@@ -240,3 +240,33 @@ the stage does not give.
      - 0
      - 5,388.7
      - 39,970
+   * - `power_release_1_2 <power_release_1_2.rst>`_ (sign-off's power on release 1.2's layouts over the whole workload and its four parts, summed by unit; no layout)
+     - both
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `release_1_3_signoff <release_1_3_signoff.rst>`_ (make signoff on a clean checkout of 2039c3f, with clock gates; SIGNOFF OPEN on the mutants' control bar; hold at FF)
+     - fma_lane
+     - sign-off
+     - +13.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2,572.3
+     - 17,704
+   * - `release_1_3_signoff <release_1_3_signoff.rst>`_ (SIGNOFF OPEN on the mutants' control bar and the tile's verdict; func setup at SS, hold at FF; overflow in gcells after global route)
+     - fma_pipe
+     - sign-off
+     - +25.8
+     - 0
+     - +4.9
+     - 60
+     - 0
+     - 5,540.7
+     - 41,903

@@ -4,33 +4,33 @@ fma_lane,bench_fp128_latency_cycles,9
 fma_lane,bench_fp128_ops_per_cycle,1
 fma_lane,bench_fp64_latency_cycles,9
 fma_lane,bench_fp64_ops_per_cycle,1
-fma_lane,cell_area_um2,2594.48
+fma_lane,cell_area_um2,2572.31
 fma_lane,core_area_um2,4954.6
 fma_lane,die_area_um2,5107.81
 fma_lane,excepted_endpoints,0
 fma_lane,exceptions,1
-fma_lane,hold_slack_ns,0.008176
+fma_lane,hold_slack_ns,0.009582
 fma_lane,period_ns,0.943
-fma_lane,power_mw,10.5772
-fma_lane,setup_slack_ns,0.005911
-fma_lane,synth_cells,14999
-fma_lane,timed_endpoints,11909
-fma_lane,wire_length_um,113730
+fma_lane,power_mw,8.51647
+fma_lane,setup_slack_ns,0.012993
+fma_lane,synth_cells,15037
+fma_lane,timed_endpoints,11958
+fma_lane,wire_length_um,105599
 fma_pipe,bench_fill_latency_cycles,8
 fma_pipe,bench_fp128_latency_cycles,9
 fma_pipe,bench_fp128_ops_per_cycle,1
 fma_pipe,bench_fp64_latency_cycles,9
 fma_pipe,bench_fp64_ops_per_cycle,1
-fma_pipe,cell_area_um2,5388.7
+fma_pipe,cell_area_um2,5540.71
 fma_pipe,core_area_um2,71680.2
 fma_pipe,die_area_um2,71807.3
-fma_pipe,excepted_endpoints,234
+fma_pipe,excepted_endpoints,236
 fma_pipe,exceptions,9
-fma_pipe,hold_slack_ns,0.007923
+fma_pipe,hold_slack_ns,0.004856
 fma_pipe,max_delays_ns,0.943
 fma_pipe,period_ns,0.943
-fma_pipe,power_mw,189.929
-fma_pipe,setup_slack_ns,0.054329
-fma_pipe,synth_cells,25067
-fma_pipe,timed_endpoints,45054
-fma_pipe,wire_length_um,656772
+fma_pipe,power_mw,164.734
+fma_pipe,setup_slack_ns,0.025755
+fma_pipe,synth_cells,25231
+fma_pipe,timed_endpoints,45259
+fma_pipe,wire_length_um,673405
