@@ -111,8 +111,8 @@ Release runs on the same build, beside the top's sign-off:
 
 * ``SIGNOFF FAIL fma_lane (not signed off): 28 passed; failed: mutants`` (25 min), since a
   release allows nothing open.
-* ``fma_pipe``: still running when this record was written; its verdict is added below
-  once it ends.
+* ``SIGNOFF FAIL fma_pipe (not signed off): 30 passed; failed: mutants, levels`` (98 min on
+  3 threads), on the same rows: the control bar and the tile's verdict.
 
 CI (``.ci/run``) on a fresh clone of 2039c3f with an empty HOME, beside this run's layouts
 and the tile's sign-off, ended ``10 passed, 0 failed`` in 1,135 s (18 min 55 s).
@@ -362,7 +362,7 @@ Memory
 ------
 
 Peak resident memory of the largest process of each sign-off run (GNU time): tile 2.9 GB,
-top 12.6 GB in ``make signoff``; release runs 2.9 GB (tile) and see below (top). The machine has 47 GB.
+top 12.6 GB in ``make signoff``; release runs 2.9 GB (tile) and 12.2 GB (top). The machine has 47 GB.
 ``make signoff`` started the top's run once the tile's had ended and 17 GB were free.
 
 Mutants and ``signoff/pending``
