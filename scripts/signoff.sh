@@ -114,6 +114,7 @@ step_background lane-signoff $lane_signoff_gb signoff run signoff/fma_lane.toml 
 # top, with every run of the testbench and its checkers on the RTL
 step top-layout make top-final top-views
 step bench make bench
+step bench-reset make bench-reset
 
 # The top's run checks the tile's verdict, so it starts once the tile's run has ended, and
 # once the machine has room for it beside the own checks.

@@ -382,3 +382,11 @@ says = "u_lbuf.column_clock bit 0 stayed low"
 patch = "tests/faults/lane_output_hold.patch"
 command = "make bench-4state BENCH_CHECKS=tb/fma_lane_quiet.sv"
 says = "out_data or out_flags changed 6 edges after the E1 of no binary64 op"
+
+# a lane's clock gate held shut, reset included, which the bench's result checks catch from
+# the simulator's zero start: the lane's op tracking then stays 0 and no stage loads. From an
+# all-ones start the tracking stays 1, every stage gate stays open and the lane computes.
+[[fault]]
+patch = "tests/faults/lane_gate_shut.patch"
+command = "make bench BENCH_CHECKS="
+says = "result of the op issued"

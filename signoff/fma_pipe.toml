@@ -36,3 +36,10 @@ says = "STATUS bit 1 rose to 1 at an edge with no op"
 [[goal]]
 figure = "power_mw"
 max = 178.0
+
+# core resets alone, with load writes, ops and fill beats offered in every cycle that ignores
+# them, after which the load buffer must still hold what was written before the reset
+[[extra_bench]]
+top = "fma_pipe_reset_tb"
+files = ["tb/fakeregfile_64x64.sv", "tb/fma_pipe_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

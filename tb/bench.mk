@@ -116,3 +116,15 @@ bench-window-bad:
 	  echo "window check passed its bad input"; exit 1; fi
 	@grep -m 1 'out of the window' $(WINDOW_BAD)/bench/verilator/*.log || { echo "window check failed its bad input without its message"; exit 1; }
 	@echo "window check failed its bad input"
+
+# second testbench, for the load buffer and the ignored inputs through core resets alone, with
+# the same checkers bound in
+RESET_BENCH_DIR = $(BUILD)/bench_reset
+RESET_BENCH_SETTINGS = BENCH_TOP=fma_pipe_reset_tb BENCH_DIR=$(RESET_BENCH_DIR) \
+  BENCH_SOURCES=tb/fma_pipe_reset_tb.sv BENCH_RUNS=tb/reset_runs.txt
+
+.PHONY: bench-reset
+
+bench-reset:
+	@$(MAKE) --no-print-directory bench $(RESET_BENCH_SETTINGS)
+	@$(MAKE) --no-print-directory bench-4state $(RESET_BENCH_SETTINGS)
