@@ -1040,7 +1040,9 @@ gate checker ``tb/fma_pipe_stage_gates.sv``, which checks in every bench run
 that each gated clock pulses whenever its group must load and stays low
 otherwise. A lane's ``out_data`` and ``out_flags`` now hold between binary64
 results and its ``pp_data`` between ops, which ``tb/fma_lane_quiet.sv``
-checks at the tile's ports.
+checks at the tile's ports in every run of the block's testbench, and the
+lane tile testbench ``fma_lane_tb`` checks on a tile alone, from any start
+state once a reset has acted.
 
 The gates are placed in the middle of their registers. In the tile they sit
 on the port clock beside the lane's gate. In the strip each hangs on its
@@ -1506,6 +1508,21 @@ are selected by ``+test=``:
 The workload run prints ``FIGURE fp64_ops_per_cycle``,
 ``FIGURE fp128_ops_per_cycle``, ``FIGURE fp64_latency_cycles``,
 ``FIGURE fp128_latency_cycles`` and ``FIGURE fill_latency_cycles``.
+
+A second testbench, ``fma_pipe_reset_tb``, applies core resets alone between
+rounds of traffic and offers an op, a load write and a fill beat in every
+cycle that the reset ignores. It then reads back every load-buffer entry
+that was written before the reset, through ops whose exact result is the
+entry, and checks ``core_ready``, ``res_valid`` and ``fill_out_valid`` at
+every edge. Sign-off runs it beside the main testbench for coverage and
+mutants (``make bench-reset`` runs it with the checkers bound in).
+
+The lane tile testbench, ``fma_lane_tb``, drives one tile at its own ports
+with both formats, idle gaps and resets with ops in flight, and checks the
+tile's hold rules (``pp_data`` loads only at E5 of an op, ``out_data`` and
+``out_flags`` only at E8 of a binary64 op), the binary128 product, exact
+binary64 results and the fill stage. Sign-off runs it for the tile's
+coverage and mutants (``make bench-lane``).
 
 The sign-off command checks the testbench on RTL and netlists, coverage and
 mutants, equivalence, clock-domain crossings, timing in both modes at the

@@ -115,6 +115,7 @@ step_background lane-signoff $lane_signoff_gb signoff run signoff/fma_lane.toml 
 step top-layout make top-final top-views
 step bench make bench
 step bench-reset make bench-reset
+step bench-lane make bench-lane
 
 # The top's run checks the tile's verdict, so it starts once the tile's run has ended, and
 # once the machine has room for it beside the own checks.

@@ -118,3 +118,9 @@ load_ff = 5
 [[goal]]
 figure = "power_mw"
 max = 9.52
+
+# the tile alone at its own ports, where a change of out_data or pp_data between ops shows
+[[extra_bench]]
+top = "fma_lane_tb"
+files = ["tb/fma_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

@@ -128,3 +128,17 @@ RESET_BENCH_SETTINGS = BENCH_TOP=fma_pipe_reset_tb BENCH_DIR=$(RESET_BENCH_DIR) 
 bench-reset:
 	@$(MAKE) --no-print-directory bench $(RESET_BENCH_SETTINGS)
 	@$(MAKE) --no-print-directory bench-4state $(RESET_BENCH_SETTINGS)
+
+# testbench of the lane tile at its own ports, for the tile's output hold rules and the fill
+# stage, with the clock-gate cell model and no bound checkers
+LANE_BENCH_DIR = $(BUILD)/bench_lane
+LANE_BENCH_RTL = rtl/clk_gate.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/fma_lane.sv
+LANE_BENCH_SETTINGS = BENCH_TOP=fma_lane_tb BENCH_DIR=$(LANE_BENCH_DIR) BENCH_RTL="$(LANE_BENCH_RTL)" \
+  BENCH_MODELS="$(sort $(wildcard tb/cells/*.sv))" BENCH_SOURCES=tb/fma_lane_tb.sv BENCH_CHECKS= \
+  BENCH_RUNS=tb/lane_runs.txt
+
+.PHONY: bench-lane
+
+bench-lane:
+	@$(MAKE) --no-print-directory bench $(LANE_BENCH_SETTINGS)
+	@$(MAKE) --no-print-directory bench-4state $(LANE_BENCH_SETTINGS)
