@@ -128,6 +128,7 @@ for check in floorplan scan xreset vt flat budgets liberty lef; do
     step check-$check-bad make check-$check-bad FLAT_STAGE=final
 done
 step select-proofs make select-proofs
+step gate-proofs make gate-proofs
 step bench-window-bad make bench-window-bad
 step lane-clock make lane-clock
 step lane-clock-bad make lane-clock-bad

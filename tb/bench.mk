@@ -142,3 +142,62 @@ LANE_BENCH_SETTINGS = BENCH_TOP=fma_lane_tb BENCH_DIR=$(LANE_BENCH_DIR) BENCH_RT
 bench-lane:
 	@$(MAKE) --no-print-directory bench $(LANE_BENCH_SETTINGS)
 	@$(MAKE) --no-print-directory bench-4state $(LANE_BENCH_SETTINGS)
+
+# surviving clock-gate mutants of the block's draw, each proved equal to the original
+# where the block's ports carry meaning, in two parts: two tiles at the outputs that the
+# block samples, and two blocks with the tiles replaced by what that part proves. A lane
+# patch goes into u_lane0, as in the draw, and the task original of each part covers the
+# unchanged tiles or the block around a changed tile. The bad inputs must be told apart.
+GATE_PROOFS = $(BUILD)/gate_proofs
+GATE_MUTANTS = $(basename $(notdir $(wildcard tests/cases/gate_mutants/*.patch)))
+GATE_LANE_FILES = rtl/fma_lane.sv rtl/clk_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/formal/gate_lane_miter.sv \
+  tb/formal/gate_stubs.sv tb/formal/free_values.v tb/formal/gate_lanes.sby
+GATE_PARTS ?= lane block
+GATE_BLOCK_FILES = rtl/fma_pipe.sv rtl/fma_b128.sv rtl/pipe_issue.sv rtl/pipe_feed.sv rtl/pipe_result.sv rtl/lbuf.sv \
+  rtl/clk_gate.sv rtl/rst_sync.sv rtl/cdc_sync.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/AO21x1_ASAP7_75t_R.sv \
+  tb/formal/gate_miter.sv tb/formal/gate_stubs.sv tb/formal/gate_lane_contract.sv tb/formal/free_values.v \
+  tb/formal/gate_mutants.sby
+
+.PHONY: gate-proofs
+
+# A patch changes one module. Its copy is renamed with _mutant, and for the block part so
+# is a copy of fma_pipe that instantiates it.
+gate-proofs:
+	@[ -n "$(strip $(GATE_PARTS))" ] || { echo "gate proofs: GATE_PARTS is empty"; exit 1; }
+	@rm -rf $(GATE_PROOFS)
+	@mkdir -p $(GATE_PROOFS)/lane/original $(GATE_PROOFS)/block/original
+	@cp $(GATE_LANE_FILES) $(GATE_PROOFS)/lane/
+	@cp $(GATE_BLOCK_FILES) $(GATE_PROOFS)/block/
+	@sed 's/^module fma_lane (/module fma_lane_mutant (/' rtl/fma_lane.sv > $(GATE_PROOFS)/lane/original/mutant.sv
+	@sed 's/^module fma_pipe (/module fma_pipe_mutant (/' rtl/fma_pipe.sv > $(GATE_PROOFS)/block/original/mutant.sv
+	@for name in $(GATE_MUTANTS); do \
+	  patch_file=tests/cases/gate_mutants/$$name.patch; \
+	  module=$$(sed -n 's/^+++ b\/rtl\/\([a-z0-9_]*\)\.sv.*/\1/p' $$patch_file); \
+	  [ $$(echo $$module | wc -w) -eq 1 ] || { echo "$$name: the patch must change exactly one module"; exit 1; }; \
+	  part=block; sby_file=gate_mutants.sby; \
+	  [ $$module = fma_lane ] && { part=lane; sby_file=gate_lanes.sby; }; \
+	  grep -q "^$$name " tb/formal/$$sby_file || { echo "no proof task for $$name in $$sby_file"; exit 1; }; \
+	  work=$(GATE_PROOFS)/$$part/$$name; \
+	  mkdir -p $$work/rtl; \
+	  cp rtl/$$module.sv $$work/rtl/; \
+	  patch -s -p1 -d $$work < $$patch_file || exit 1; \
+	  sed "s/^module $$module (/module $${module}_mutant (/" $$work/rtl/$$module.sv > $$work/mutant.sv; \
+	  if [ $$part = block ]; then \
+	    sed "s/^module fma_pipe (/module fma_pipe_mutant (/; s/^  $$module u_/  $${module}_mutant u_/" \
+	      rtl/fma_pipe.sv >> $$work/mutant.sv; \
+	    [ $$(grep -c "^  $${module}_mutant u_" $$work/mutant.sv) -eq 1 ] || \
+	      { echo "$$name: $$module is not instantiated once in fma_pipe"; exit 1; }; \
+	  fi; \
+	done
+	@failed=0; \
+	for part in $(GATE_PARTS); do \
+	  dir=$(GATE_PROOFS)/$$part; config=gate_mutants; [ $$part = lane ] && config=gate_lanes; \
+	  (cd $$dir && sby -j $(THREADS) $$config.sby > sby.log 2>&1) || failed=1; \
+	  for task in $$(sed -n 's/^\([a-z0-9_]*\) \(equivalent\|different\)$$/\1/p' $$dir/$$config.sby); do \
+	    printf "%-6s %-30s %-8s %s s\n" $$part $$task \
+	      "$$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' $$dir/$${config}_$$task/logfile.txt 2>/dev/null)" \
+	      "$$(sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$$/\1/p' $$dir/$${config}_$$task/logfile.txt 2>/dev/null)"; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "gate proofs: a task did not end as expected, see $(GATE_PROOFS)/*/sby.log"; exit 1; fi
+	@echo "gate proofs: every task as expected"
