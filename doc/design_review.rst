@@ -677,6 +677,79 @@ results are kept in ``runs/`` and in the sign-off reports.
        capacitance than sign-off sees.
      - ``make lane-final``, ``make top-final`` against sign-off's slack
        (``release_1_3_signoff``)
+   * - 42
+     - Fast timing view with the slow corner's delays
+     - A partition's timing views written in one session with several
+       corners loaded give the fast view the slow corner's clock-to-output
+       delays, which hides hold misses at the level above. The tile's views
+       were read for it.
+     - low
+     - No change. ``flow/lane/views.tcl`` loads one corner a session and
+       writes that corner's view alone, and ``make lane-views`` runs it once
+       for each of SS, TT and FF. The first clock-to-output entry of
+       ``out_data[0]`` reads 259.00 ps at SS, 183.68 ps at TT and 141.75 ps
+       at FF in the committed views.
+     - ``make lane-views`` and the committed views
+   * - 43
+     - Load buffer through a core reset
+     - The specification keeps the load buffer's content through a core reset
+       and ignores load writes from the first edge after ``core_rst_n`` falls
+       up to R+1, but no bench run wrote an entry, reset the core and read the
+       entry back. Sign-off's control mutant that sets the load-write valid
+       register during a core reset, so that the write registers captured
+       during the reset reach the buffer after it, survived every run.
+     - medium
+     - Fixed in the tests. The second testbench ``fma_pipe_reset_tb`` offers
+       ops, load writes and fill beats in every ignored cycle and reads every
+       entry back after each core reset. It fails on that mutant and on five
+       other faults of the reset rules (``tb/README.rst``). Sign-off runs it
+       as an extra bench of the block, so it counts outside a release only.
+     - ``make bench-reset``, sign-off's mutants of the block
+   * - 44
+     - A lane clock gate held shut survives from an all-ones start
+     - Sign-off's mutant runs start every register at 1. With the lane's clock
+       gate held shut, reset included, the lane's op tracking then stays at 1,
+       so every stage gate stays open and the lane computes as if it had no
+       gate. The mutant survives although the lane is dead from any other
+       start.
+     - low
+     - Listed. The bench's result checks catch it from the simulator's zero
+       start and from a random start (``make bench``). The sign-off fault
+       ``lane_gate_shut`` records that, and the mutant stays a survivor of
+       sign-off's draw.
+     - Sign-off's faults of the block
+   * - 45
+     - The tile's hold rules untested where sign-off counts
+     - The interface holds a tile's ``pp_data`` between ops and its
+       ``out_data`` and ``out_flags`` between binary64 results. Only the
+       checker bound into the tile saw them, and sign-off's bench may not
+       bind it, so control mutants that reload the E5 or E8 registers after a
+       reset (the E5 gate's reset term inverted, the E8 gate held open, the
+       op tracking without its reset) survived sign-off's draw at the tile,
+       9 of 20 caught against 14.
+     - medium
+     - Fixed in the tests. The lane tile testbench ``fma_lane_tb`` checks the
+       hold rules, the binary128 product, exact binary64 results and the
+       fill stage at the tile's own ports, from any start once a reset has
+       acted. As an extra bench of the tile it catches five of those
+       mutants (14 of 20). A release counts the block's bench alone, which
+       still catches 9.
+     - ``make bench-lane``, sign-off's mutants of the tile
+   * - 46
+     - Clock-gate mutants that no port shows
+     - Twelve control mutants of the block's draw in the clock gates and the
+       lane's stage bits add loads of a held value or drop a flush during a
+       core reset, which no port of the block shows. Sign-off's proof starts
+       from zeros with the reset free and stops at its time limit on the
+       block, so it did not show them equal, and they had neither a test nor
+       a proof.
+     - low
+     - Proved equal. ``make gate-proofs`` proves each equal to the original
+       wherever the block's ports carry meaning, after a core reset of four
+       cycles, with the datapath, the load-buffer content and the control
+       block abstracted alike in both copies (``tb/README.rst``). Five of
+       them remain survivors of the block's draw and are listed.
+     - ``make gate-proofs``
 
 Findings 9 to 14 come from a review of the floorplan as built after the trial
 placement, against the same requirements. Later changes to the architecture
@@ -689,4 +762,6 @@ definition of signed off. Findings 26 to 32 come with release 1.2: its spare
 cells, its metal-only change, which the RTL has since taken in, and the
 review of release 1.1. Findings 33 to 38 come from a review of the clock gates added for power, in
 the RTL and in the clock tree scripts of both levels, and findings 39 to 41
-from the review of release 1.2.
+from the review of release 1.2. Findings 42 to 46 come from release 1.3's
+closing run and its mutant report: the timing views, and the mutants of
+sign-off's draw that no bench run caught.
