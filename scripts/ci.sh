@@ -26,7 +26,7 @@ step() {
 # rest, and their output is printed once they end.
 mkdir -p build/ci
 pipe_start=$SECONDS
-signoff run signoff/fma_pipe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/pipe-function \
+signoff run signoff/fma_pipe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/pipe-function \
     > build/ci/pipe-function.log 2>&1 &
 pipe_job=$!
 
