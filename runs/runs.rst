@@ -270,3 +270,23 @@ the stage does not give.
      - 0
      - 5,540.7
      - 41,903
+   * - `release_1_3b_signoff <release_1_3b_signoff.rst>`_ (make signoff on a clean checkout of d914e84, the same layouts with the lane tile testbench; SIGNOFF PASS; hold at FF)
+     - fma_lane
+     - sign-off
+     - +13.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2,572.3
+     - 17,704
+   * - `release_1_3b_signoff <release_1_3b_signoff.rst>`_ (SIGNOFF OPEN on the mutants' control bar, a tool row; func setup at SS, hold at FF; overflow as in release_1_3_signoff)
+     - fma_pipe
+     - sign-off
+     - +25.8
+     - 0
+     - +4.9
+     - 60
+     - 0
+     - 5,540.7
+     - 41,903
