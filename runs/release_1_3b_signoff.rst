@@ -114,8 +114,9 @@ Release runs on the same build, beside the top's sign-off:
 * ``SIGNOFF FAIL fma_lane (not signed off): 28 passed; failed: mutants; not applicable:
   frozen, macros, antenna, levels, faults`` (2,805 s, peak 3.1 GB): control 9 of 20, since
   a release counts the design's own bench alone.
-* The top's release run had reached its drc check when this record was written; its
-  verdict is added below once it ends.
+* ``SIGNOFF FAIL fma_pipe (not signed off): 31 passed; failed: mutants; not applicable:
+  frozen, antenna`` (10,000 s on 4 threads, peak 13.0 GB): control 11 of 20 with the
+  design's own bench; every other check passed, levels among them.
 
 The timing, power, clock and layout figures are those of ``release_1_3_signoff``, whose
 record holds them, since both final DEFs are the same files: tile setup +13.0 ps at SS and
