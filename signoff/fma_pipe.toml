@@ -43,3 +43,11 @@ max = 178.0
 top = "fma_pipe_reset_tb"
 files = ["tb/fakeregfile_64x64.sv", "tb/fma_pipe_reset_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+# the register handshake through core and fabric resets: writes and reads cut by a core reset,
+# a write held over a fabric reset release and cut by a core reset, and accesses served after
+# either reset at three clock ratios
+[[extra_bench]]
+top = "fma_pipe_handshake_tb"
+files = ["tb/fakeregfile_64x64.sv", "tb/fma_pipe_handshake_tb.sv"]
+plusargs = ["+test=write_cut +seed=1", "+test=write_cut +seed=2 +fabric_period_ns=7", "+test=fabric_hold +seed=3", "+test=fabric_hold +seed=4 +core_period_ns=5", "+test=read_cut +seed=5", "+test=served +seed=6", "+test=served +seed=7 +core_period_ns=7", "+test=served +seed=8 +fabric_period_ns=7"]

@@ -129,6 +129,18 @@ bench-reset:
 	@$(MAKE) --no-print-directory bench $(RESET_BENCH_SETTINGS)
 	@$(MAKE) --no-print-directory bench-4state $(RESET_BENCH_SETTINGS)
 
+# testbench of the control-register handshake through core and fabric resets, with
+# the same checkers bound in
+HANDSHAKE_BENCH_DIR = $(BUILD)/bench_handshake
+HANDSHAKE_BENCH_SETTINGS = BENCH_TOP=fma_pipe_handshake_tb BENCH_DIR=$(HANDSHAKE_BENCH_DIR) \
+  BENCH_SOURCES=tb/fma_pipe_handshake_tb.sv BENCH_RUNS=tb/handshake_runs.txt
+
+.PHONY: bench-handshake
+
+bench-handshake:
+	@$(MAKE) --no-print-directory bench $(HANDSHAKE_BENCH_SETTINGS)
+	@$(MAKE) --no-print-directory bench-4state $(HANDSHAKE_BENCH_SETTINGS)
+
 # testbench of the lane tile at its own ports, for the tile's output hold rules and the fill
 # stage, with the clock-gate cell model and no bound checkers
 LANE_BENCH_DIR = $(BUILD)/bench_lane
