@@ -138,8 +138,8 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
     # The acknowledge passes a two-flop synchronizer while read data are held until the
-    # next request, and the synchronized core reset has its own synchronizer, so one core
-    # period bounds them.
+    # core side serves the next request, and the synchronized core reset has its own
+    # synchronizer, so one core period bounds them.
     set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
     # the clocks are asynchronous, so there is no hold relation between them
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -1015,8 +1015,9 @@ at 1, or at R+2.
 The fabric side learns of a core reset through a synchronizer on
 ``fabric_clk``, two or three ``fabric_clk`` edges after ``core_rst_n`` falls.
 An access to the three registers that is in progress when the fabric side
-sees the reset ends with ERROR. A read ending so returns no data, and a write
-may or may not have taken effect. After ``core_rst_n`` rises, an access whose
+sees the reset ends with ERROR. A read ending so returns no data. A write ending
+so has taken effect only if the core side performed it before ``core_rst_n``
+fell, so a write whose address phase is sampled after the fall has no effect. After ``core_rst_n`` rises, an access whose
 address phase is sampled at the first ``fabric_clk`` edge ends with ERROR, and
 one whose address phase is sampled at the fifth edge or later is served.
 Between these, either outcome can occur.

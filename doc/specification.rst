@@ -793,13 +793,23 @@ reset and pass it to the slave at its release, and its data phase is held
 with wait states until then, so that the first transfer after a fabric reset
 is served and not answered OKAY with no effect. They need no reset because an
 AHB-Lite master drives IDLE during reset, so they hold 0 after the first two
-edges of any reset; they are the only control registers without one.
+edges of any reset. Besides the synchronizers, they and the register that
+returns the synchronized core reset to the core side are the only control
+registers without one; that register follows the synchronizer through a
+fabric reset too.
 
 Each side of the control handshake is also cleared by the other side's reset,
 synchronized into the receiving clock, so that a reset of one side alone cannot
-leave the handshake out of step. The core side returns to a state in which
-it waits for the request to fall, so a request left over from before a reset
-is not served.
+leave the handshake out of step. The core side serves no request while it sees
+either reset. A request that the slave raised before it saw a core reset can
+reach the core side after a short reset has ended, so from the first edge of a
+core reset the core side serves nothing until the slave shows that it has seen
+the reset. The slave returns its synchronized core reset, one register behind
+its synchronizer, which rises at the edge at which it drops any request in
+progress with ERROR, and the core side takes it through a two-register
+synchronizer of its own. A request that the slave raises after it has seen the
+release is served, also where the core side leaves its reset later. Read data
+are therefore loaded only by a served request and held until the next one.
 
 Lane disable is cleared only when both resets are asserted together, which is
 the power-on case. A core reset alone must not clear it, because the lane
@@ -1516,6 +1526,17 @@ that was written before the reset, through ops whose exact result is the
 entry, and checks ``core_ready``, ``res_valid`` and ``fill_out_valid`` at
 every edge. Sign-off runs it beside the main testbench for coverage and
 mutants (``make bench-reset`` runs it with the checkers bound in).
+
+A third testbench, ``fma_pipe_handshake_tb``, drives the AHB-Lite slave with
+a master of its own and places core resets against chosen ``fabric_clk``
+edges: a write of LANE_DISABLE sampled at the first edge after ``core_rst_n``
+falls, also as the first transfer after a fabric reset held over F+1, must end
+with ERROR and have no effect; a FLAGS or STATUS read cut by a
+core reset two to four cycles after its address phase must return the value
+from before the reset if it ends OKAY; and accesses after either reset must be
+served, with the core clock slower or faster than the fabric clock. Sign-off
+runs it beside the main testbench for coverage and mutants (``make
+bench-handshake``).
 
 The lane tile testbench, ``fma_lane_tb``, drives one tile at its own ports
 with both formats, idle gaps and resets with ops in flight, and checks the

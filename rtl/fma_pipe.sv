@@ -98,6 +98,7 @@ module fma_pipe (
   logic                status_set;
   logic [7:0]          lane_disable;
   logic                request;
+  logic                reset_seen;
   logic [1:0]          request_select;
   logic                request_write;
   logic [31:0]         request_data;
@@ -463,6 +464,7 @@ module fma_pipe (
     .ahb_hrdata        (ahb_hrdata),
     .ahb_hresp         (ahb_hresp),
     .request           (request),
+    .reset_seen        (reset_seen),
     .request_select    (request_select),
     .request_write     (request_write),
     .request_data      (request_data),
@@ -475,6 +477,7 @@ module fma_pipe (
     .core_rst_sync_n   (core_rst_sync_n),
     .fabric_rst_core_n (fabric_rst_core_n),
     .request           (request),
+    .reset_seen        (reset_seen),
     .request_select    (request_select),
     .request_write     (request_write),
     .request_data      (request_data),

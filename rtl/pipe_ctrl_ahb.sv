@@ -12,6 +12,7 @@ module pipe_ctrl_ahb (
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hresp,
   output logic        request,
+  output logic        reset_seen,
   output logic [1:0]  request_select,
   output logic        request_write,
   output logic [31:0] request_data,
@@ -46,6 +47,13 @@ module pipe_ctrl_ahb (
   );
 
   assign core_in_reset = ~core_rst_fabric_n;
+
+  // A core reset as the state machine acts on it, one edge behind the synchronizer: it rises at
+  // the edge at which a request is dropped with ERROR. The core side waits for it after each
+  // core reset. It follows the synchronizer through a fabric reset as well, so it has no reset.
+  always_ff @(posedge fabric_clk) begin
+    reset_seen <= core_in_reset;
+  end
 
   // address phase
   assign transfer = ahb_hsel & ahb_hready & ahb_htrans_active;

@@ -3,6 +3,7 @@ module pipe_ctrl_core (
   input  logic        core_rst_sync_n,
   input  logic        fabric_rst_core_n,
   input  logic        request,
+  input  logic        reset_seen,
   input  logic [1:0]  request_select,
   input  logic        request_write,
   input  logic [31:0] request_data,
@@ -20,6 +21,8 @@ module pipe_ctrl_core (
   localparam logic [1:0] SELECT_STATUS = 2'd2;
 
   logic        request_sync;
+  logic        reset_seen_sync;
+  logic        hold;
   logic        handshake_rst_n;
   logic        access;
   logic        write_lane_disable;
@@ -38,26 +41,43 @@ module pipe_ctrl_core (
     .q   (request_sync)
   );
 
+  cdc_sync u_reset_seen_sync (
+    .clk (core_clk),
+    .d   (reset_seen),
+    .q   (reset_seen_sync)
+  );
+
   // handshake, cleared by either reset
   assign handshake_rst_n = core_rst_sync_n & fabric_rst_core_n;
 
-  // a request still high after either reset is served then, and the fabric side waits for the
-  // acknowledge to fall before its next request
+  // A request raised before the slave saw a core reset may reach the core side after the
+  // reset has ended. From the first edge of a core reset, no request is served until the slave
+  // shows that it has seen the reset; by then it has dropped such a request, and it raises the
+  // next one only after it has seen the release.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n && core_ready) begin
+      hold <= 1'b1;
+    end else if (reset_seen_sync) begin
+      hold <= 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!handshake_rst_n) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_sync;
+      acknowledge <= request_sync & ~hold;
     end
   end
 
-  assign access = request_sync & ~acknowledge;
+  assign access = handshake_rst_n & request_sync & ~acknowledge & ~hold;
 
   // request select, write flag and data are held by the fabric side while the request is high
   assign write_lane_disable = access & request_write & (request_select == SELECT_LANE_DISABLE);
   assign write_flags = access & request_write & (request_select == SELECT_FLAGS);
   assign write_status = access & request_write & (request_select == SELECT_STATUS);
 
+  // read data, loaded only by a served request and held until the next one
   always_ff @(posedge core_clk) begin
     if (access) begin
       case (request_select)

@@ -130,6 +130,8 @@ done
 step select-proofs make select-proofs
 step gate-proofs make gate-proofs
 step bench-window-bad make bench-window-bad
+step bench-handshake make bench-handshake
+step bench-handshake-bad make bench-handshake-bad
 step lane-clock make lane-clock
 step lane-clock-bad make lane-clock-bad
 step top-clock make top-clock

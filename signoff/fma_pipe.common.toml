@@ -74,6 +74,12 @@ to = ["u_ctrl_ahb.u_acknowledge_sync.stage1"]
 reason = "acknowledge of the four-phase handshake, held until the request falls"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl_ahb.reset_seen"]
+to = ["u_ctrl_core.u_reset_seen_sync.stage1"]
+reason = "the slave's synchronized core reset, returned one register behind its synchronizer; a level that follows the core reset, which the core side waits for after each core reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ctrl_ahb.request_select", "u_ctrl_ahb.request_write", "u_ctrl_ahb.request_data"]
 to = ["u_ctrl_core.acknowledge_data", "u_ctrl_core.flags", "u_ctrl_core.lane_disable", "u_ctrl_core.status", "u_ctrl_core.status_reserved"]
@@ -85,14 +91,14 @@ scheme = "qualified"
 from = ["u_ctrl_core.acknowledge_data"]
 to = ["u_ctrl_ahb.ahb_hrdata"]
 gated_by = ["u_ctrl_ahb.u_acknowledge_sync.stage2"]
-reason = "read data are held from the acknowledge until the next request, and the slave samples them only after the synchronized acknowledge"
+reason = "read data are loaded only when the core side serves a request outside either reset, and held until it serves the next one, which the slave starts only after it has sampled them behind the synchronized acknowledge"
 
 # The fabric chain ends at scan_out[40], which the constraints time against core_clk. In
 # functional mode it carries the chain's last register, which the stitching by place
-# chooses (u_ctrl_ahb.early[0] in this layout), and nothing reads it.
+# chooses (u_ctrl_ahb.ahb_hrdata[25] in this layout), and nothing reads it.
 [[crossing]]
 scheme = "other"
-from = ["u_ctrl_ahb.early[0]"]
+from = ["u_ctrl_ahb.ahb_hrdata[25]"]
 to = ["scan_out[40]"]
 modes = ["func"]
 reason = "scan output of the fabric chain, unused in functional mode"

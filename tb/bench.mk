@@ -141,6 +141,26 @@ bench-handshake:
 	@$(MAKE) --no-print-directory bench $(HANDSHAKE_BENCH_SETTINGS)
 	@$(MAKE) --no-print-directory bench-4state $(HANDSHAKE_BENCH_SETTINGS)
 
+# a copy of the RTL whose core side of the handshake serves requests in and after a core reset,
+# on which the handshake testbench must fail
+HANDSHAKE_BAD = $(BUILD)/bench_handshake_bad
+
+.PHONY: bench-handshake-bad
+
+bench-handshake-bad:
+	@rm -rf $(HANDSHAKE_BAD) && mkdir -p $(HANDSHAKE_BAD) && cp -r rtl $(HANDSHAKE_BAD)/rtl
+	@patch -s -p1 -d $(HANDSHAKE_BAD) < tests/cases/handshake_bad.patch
+	@grep -e '+test=write_cut +seed=1$$' -e '+test=read_cut' tb/handshake_runs.txt > $(HANDSHAKE_BAD)/runs.txt
+	@[ $$(wc -l < $(HANDSHAKE_BAD)/runs.txt) -eq 2 ] || { echo "handshake check: its two runs are not in tb/handshake_runs.txt"; exit 1; }
+	@if $(MAKE) --no-print-directory bench $(HANDSHAKE_BENCH_SETTINGS) BENCH_DIR=$(HANDSHAKE_BAD)/bench \
+	    BENCH_RUNS=$(HANDSHAKE_BAD)/runs.txt BENCH_RTL="$(addprefix $(HANDSHAKE_BAD)/,$(sort $(wildcard rtl/*.sv)))" \
+	    > $(HANDSHAKE_BAD)/make.log 2>&1; then \
+	  echo "handshake testbench passed its bad input"; exit 1; fi
+	@grep -E '^(pass|FAIL) ' $(HANDSHAKE_BAD)/make.log
+	@grep -h -m 1 '^ERROR.*LANE_DISABLE' $(HANDSHAKE_BAD)/bench/verilator/test=write_cut*.log || \
+	  { echo "handshake testbench failed its bad input without a LANE_DISABLE error in write_cut"; exit 1; }
+	@echo "handshake testbench failed its bad input"
+
 # testbench of the lane tile at its own ports, for the tile's output hold rules and the fill
 # stage, with the clock-gate cell model and no bound checkers
 LANE_BENCH_DIR = $(BUILD)/bench_lane
