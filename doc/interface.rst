@@ -37,8 +37,10 @@ Clocks
      - 200 MHz
      - AHB-Lite slave and the fabric scan chain.
 
-In functional operation the two clocks are asynchronous to each other. In
-scan shift and capture the tester drives both from one source (see `Scan and
+In functional operation the two clocks are asynchronous to each other. Either
+clock may run slower than in the table, at any ratio to the other, provided
+each reset is held low for longer than one cycle of the other clock as well.
+In scan shift and capture the tester drives both from one source (see `Scan and
 test`_). The register map lives in the
 core domain and is reached from the fabric side through a request and
 acknowledge handshake.
@@ -884,7 +886,7 @@ Register map
      - RW
      - 0x00
      - Bit k disables lane k for yield. Cleared only when both resets are
-       asserted together.
+       asserted together (see `Both resets`_).
    * - 0x00
      - LANE_DISABLE
      - 31:8
@@ -1002,7 +1004,8 @@ at 1, or at R+2.
      - Dropped.
    * - Load writes
      - A write accepted in the two cycles before the reset is asserted may or
-       may not be written. Earlier writes are kept.
+       may not be written. Each such write is written whole or not at all, and
+       a later one only if the earlier ones are. Earlier writes are kept.
    * - Load-buffer content
      - Kept.
    * - FLAGS, STATUS
@@ -1042,7 +1045,8 @@ transfer whose address phase is sampled at F or F+1. Such an address phase is
 not lost: its data phase is held with ``ahb_hreadyout`` at 0 up to edge F+2,
 at which the slave takes it as if its address phase had been sampled there. A
 write to LANE_DISABLE in the first transfer after the reset therefore takes
-effect, and a read returns the register's value.
+effect, and a read returns the register's value. Once released,
+``fabric_rst_n`` must stay high at least until edge F+2.
 
 While ``fabric_rst_n`` is low, ``ahb_htrans`` must be IDLE. An address phase
 that is nevertheless sampled before F has no effect, and may hold
@@ -1063,6 +1067,10 @@ both clocks running. The two registers that hold an address phase over the
 release of the fabric reset have no reset and power up unknown, so
 ``ahb_hreadyout`` may be 0 until the second ``fabric_clk`` edge of the
 power-on reset.
+
+Resets that are more than three ``core_clk`` cycles apart leave LANE_DISABLE
+unchanged. A shorter gap, or an overlap shorter than four ``fabric_clk``
+cycles, may or may not clear it.
 
 
 Concurrent requests
@@ -1094,7 +1102,8 @@ Concurrent requests
    * - FLAGS or STATUS read while results arrive
      - The value includes all results presented before the address phase
        and none presented after the data phase ends. Results presented during
-       the access may or may not be included.
+       the access may or may not be included. The value is the register's
+       content at one ``core_clk`` edge during the access.
    * - FLAGS or STATUS written (W1C) while results arrive
      - Bits from results presented before the address phase are cleared where
        the write has a 1. Bits from results presented after the data phase
