@@ -515,6 +515,7 @@ module pipe_ctrl_ahb (
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hresp,
   output logic        request,
+  output logic        reset_seen,
   output logic [1:0]  request_select,
   output logic        request_write,
   output logic [31:0] request_data,
@@ -522,12 +523,12 @@ module pipe_ctrl_ahb (
   input  logic [31:0] acknowledge_data
 );
 
-  logic [69:0] values;
+  logic [70:0] values;
   logic [4095:0] free;
 
   free_values u_free (.value(free));
   assign values = free[$bits(values)-1:0];
-  assign {ahb_hreadyout, ahb_hrdata, ahb_hresp, request, request_select, request_write, request_data} = values;
+  assign {ahb_hreadyout, ahb_hrdata, ahb_hresp, request, reset_seen, request_select, request_write, request_data} = values;
 
 endmodule
 
@@ -536,6 +537,7 @@ module pipe_ctrl_core (
   input  logic        core_rst_sync_n,
   input  logic        fabric_rst_core_n,
   input  logic        request,
+  input  logic        reset_seen,
   input  logic [1:0]  request_select,
   input  logic        request_write,
   input  logic [31:0] request_data,
