@@ -290,3 +290,23 @@ the stage does not give.
      - 0
      - 5,540.7
      - 41,903
+   * - `release_1_4_signoff <release_1_4_signoff.rst>`_ (make signoff on a clean checkout of faefecb; the tile's RTL and flow of release 1.3; SIGNOFF PASS; hold at FF)
+     - fma_lane
+     - sign-off
+     - +13.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2,572.3
+     - 17,704
+   * - `release_1_4_signoff <release_1_4_signoff.rst>`_ (the register handshake repaired; SIGNOFF PASS; func setup at SS, hold at FF; overflow in tracks, all with free tracks)
+     - fma_pipe
+     - sign-off
+     - +48.0
+     - 0
+     - +4.6
+     - 103
+     - 0
+     - 5,468.2
+     - 40,439

@@ -21,16 +21,16 @@ fma_pipe,bench_fp128_latency_cycles,9
 fma_pipe,bench_fp128_ops_per_cycle,1
 fma_pipe,bench_fp64_latency_cycles,9
 fma_pipe,bench_fp64_ops_per_cycle,1
-fma_pipe,cell_area_um2,5540.71
+fma_pipe,cell_area_um2,5468.17
 fma_pipe,core_area_um2,71680.2
 fma_pipe,die_area_um2,71807.3
-fma_pipe,excepted_endpoints,236
+fma_pipe,excepted_endpoints,238
 fma_pipe,exceptions,9
-fma_pipe,hold_slack_ns,0.004856
+fma_pipe,hold_slack_ns,0.004635
 fma_pipe,max_delays_ns,0.943
 fma_pipe,period_ns,0.943
-fma_pipe,power_mw,164.734
-fma_pipe,setup_slack_ns,0.025755
-fma_pipe,synth_cells,25231
-fma_pipe,timed_endpoints,45259
-fma_pipe,wire_length_um,673405
+fma_pipe,power_mw,164.336
+fma_pipe,setup_slack_ns,0.047989
+fma_pipe,synth_cells,25202
+fma_pipe,timed_endpoints,45273
+fma_pipe,wire_length_um,671389
