@@ -1023,7 +1023,9 @@ so has taken effect only if the core side performed it before ``core_rst_n``
 fell, so a write whose address phase is sampled after the fall has no effect. After ``core_rst_n`` rises, an access whose
 address phase is sampled at the first ``fabric_clk`` edge ends with ERROR, and
 one whose address phase is sampled at the fifth edge or later is served.
-Between these, either outcome can occur.
+Between these, either outcome can occur. Once released, ``core_rst_n``
+must stay high for at least four ``fabric_clk`` cycles plus four ``core_clk``
+cycles (13.8 ns at the nominal frequencies).
 
 Fabric reset
 ------------

@@ -807,7 +807,10 @@ core reset the core side serves nothing until the slave shows that it has seen
 the reset. The slave returns its synchronized core reset, one register behind
 its synchronizer, which rises at the edge at which it drops any request in
 progress with ERROR, and the core side takes it through a two-register
-synchronizer of its own. A request that the slave raises after it has seen the
+synchronizer of its own. This relies on the minimum time for which the
+interface has ``core_rst_n`` stay high after a release, so that the returned
+reset of one core reset has fallen at the core side before the next one is
+asserted. A request that the slave raises after it has seen the
 release is served, also where the core side leaves its reset later. Read data
 are therefore loaded only by a served request and held until the next one.
 
